@@ -1,0 +1,464 @@
+Interface of ide_tx
+===================
+
+``ide_tx`` stamps a per-stream counter into every flit that the protocol layer
+sends to the die-to-die adapter, closes an authentication tag over every four
+flits of a stream, and keeps enough of each flit to replay it with its original
+counter and tag. This page states everything that can be seen at its ports and
+registers. You can verify the block from it alone.
+
+All times are in cycles of ``clk`` (1.0 GHz) unless the register port is named,
+which runs on ``clk_csr`` (250 MHz, asynchronous). Every port but ``clk_csr``,
+``rst_csr_n`` and the ``csr_`` group belongs to ``clk``. Inputs are sampled and
+outputs change on the rising edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``clk_csr``
+     - in
+     - 1
+     - register-port clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low
+   * - ``rst_csr_n``
+     - in
+     - 1
+     - register-port reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+   * - ``ing_tvalid``, ``ing_tready``
+     - in, out
+     - 1, 1
+     - ingress handshake (AXI4-Stream)
+   * - ``ing_tdata``
+     - in
+     - 128
+     - ingress beat
+   * - ``ing_tlast``
+     - in
+     - 1
+     - last beat of a flit (beat 15)
+   * - ``ing_tuser``
+     - in
+     - 17
+     - flit attributes, see below
+   * - ``ing_new_ready``
+     - out
+     - 1
+     - new flits permitted
+   * - ``ing_rpl_valid``, ``ing_rpl_ready``
+     - out, in
+     - 1, 1
+     - replay request to the protocol layer
+   * - ``ing_rpl_seq``
+     - out
+     - 8
+     - first sequence number to resend
+   * - ``egr_tvalid``, ``egr_tready``
+     - out, in
+     - 1, 1
+     - egress handshake (AXI4-Stream)
+   * - ``egr_tdata``
+     - out
+     - 128
+     - egress beat
+   * - ``egr_tlast``
+     - out
+     - 1
+     - last beat of a flit
+   * - ``egr_tuser``
+     - out
+     - 17
+     - flit attributes, see below
+   * - ``rty_valid``, ``rty_ready``
+     - in, out
+     - 1, 1
+     - acknowledge and retry handshake from the adapter
+   * - ``rty_replay``
+     - in
+     - 1
+     - 1 for a retry, 0 for an acknowledgement
+   * - ``rty_seq``
+     - in
+     - 8
+     - sequence number
+   * - ``msk_req_valid``, ``msk_req_ready``
+     - out, in
+     - 1, 1
+     - mask request to the AES engine
+   * - ``msk_req_stream``
+     - out
+     - 7
+     - stream of the closing flit
+   * - ``msk_req_counter``
+     - out
+     - 56
+     - counter of the closing flit
+   * - ``msk_rsp_valid``, ``msk_rsp_ready``
+     - in, out
+     - 1, 1
+     - mask response
+   * - ``msk_rsp_data``
+     - in
+     - 128
+     - mask
+   * - ``rky_valid``, ``rky_ready``
+     - in, out
+     - 1, 1
+     - rekey handshake from the AES engine
+   * - ``rky_stream``
+     - in
+     - 7
+     - stream to rekey
+   * - ``rky_data``
+     - in
+     - 256
+     - H in [127:0], H^2 in [255:128]
+   * - ``csr_req``, ``csr_ack``
+     - in, out
+     - 1, 1
+     - register access request and acknowledge
+   * - ``csr_we``
+     - in
+     - 1
+     - 1 for a write
+   * - ``csr_addr``
+     - in
+     - 8
+     - byte address
+   * - ``csr_wdata``, ``csr_rdata``
+     - in, out
+     - 32, 32
+     - write and read data
+
+Every valid/ready pair follows the AXI4-Stream rule: a transfer takes place in
+a cycle where both are high, and the sender keeps valid and its data stable
+until then. Every output of the block comes from a register, so no ready
+depends combinationally on a valid or on data.
+
+Flit format
+-----------
+
+A flit is 16 beats of 128 bits. Beat 0 is the header, beats 1 to 14 are
+payload, and beat 15 is the trailer. ``ing_tlast`` is high on beat 15. The
+128-bit value of a beat is read as a GCM block with ``tdata[127:120]`` as its
+first byte and ``tdata[127]`` as its first bit (NIST SP 800-38D, section 6.3).
+
+.. list-table:: TUSER, on ingress and egress
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Ingress
+     - Egress
+   * - [6:0]
+     - stream
+     - valid on beat 0
+     - the flit's value on every beat
+   * - [14:7]
+     - sequence number
+     - valid on beat 0
+     - the flit's value on every beat
+   * - [15]
+     - replay
+     - valid on beat 0
+     - the flit's value on every beat
+   * - [16]
+     - first beat
+     - 1 on beat 0, 0 on the others
+     - 1 on beat 0, 0 on the others
+
+The engine changes two parts of a flit. It writes the stream's counter into
+``tdata[55:0]`` of beat 0, and it replaces beat 15 with the tag or with zero.
+Everything else leaves as it came, in the order in which ingress accepted it.
+
+Counters and tags
+-----------------
+
+Each of the 128 streams has a 56-bit counter and a hash key H (with H^2).
+A new flit of stream s is stamped with the stream's counter C, and the counter
+becomes C + 1. The flit's position is C mod 4. A counter only increases.
+
+The four flits of one stream with counters 4k, 4k+1, 4k+2 and 4k+3, under one
+key, form an aggregate. Its 61 blocks are beats 0 to 14 of each flit in counter
+order (beat 0 as stamped), followed by the length block
+L = ``{64'd7680, 64'd0}``. The flits' trailers are not hashed. With blocks
+X_0 to X_60,
+
+   Y = X_0 H^61 + X_1 H^60 + ... + X_60 H
+
+in GF(2^128) as GCM defines it (NIST SP 800-38D, sections 6.3 and 6.4). This is
+GHASH of 60 blocks of authenticated data and no ciphertext. The tag is
+T = Y xor M, where M is the mask that the AES engine returns for the closing
+flit (counter 4k+3). The trailer of the closing flit carries T. The trailers of
+the flits at positions 0 to 2 are zero.
+
+Mask link
+---------
+
+For each new closing flit, ``msk_req_valid`` is raised with the flit's stream
+and counter once its counter is allocated. The AES engine answers in request
+order. The block is specified for answers within 20 cycles of the request's
+transfer. A mask may arrive later than that: if it has not arrived when the
+closing flit's trailer reaches the exit of the hold line, egress stops until it
+does, and the event is counted in ``MASK_LATE``. Replayed flits make no request.
+
+``msk_rsp_ready`` is high from the cycle after the core reset ends (the reset
+synchronizer's release). A response that arrives while no request is
+outstanding is taken and discarded, and counted in ``MASK_STRAY``. The engine
+keeps no limit on outstanding requests beyond its own pipeline, which holds at
+most four.
+
+Rekey link
+----------
+
+A rekey loads H and H^2 of ``rky_stream``. The AES engine keeps ``rky_valid``,
+``rky_stream`` and ``rky_data`` stable until ``rky_ready``. The engine raises
+``rky_ready`` for exactly one cycle, and only when
+
+* the core is out of reset and the clear walk has finished,
+* no flit of that stream is between the ingress register and the write-back
+  of the stream's hash state, and
+* every mask requested for that stream has arrived.
+
+While ``rky_valid`` is high, the engine holds the next beat 0 of that stream
+at the head of ingress, so the condition is reached. The AES engine must use
+the old key for every mask request that it accepted before the rekey transfer,
+and the new key afterwards. When the rekey is taken, the stream's H and H^2
+are loaded, its partial aggregate is cleared, its counter is rounded up to the
+next multiple of 4 (a multiple of 4 stays), and the stream becomes keyed. If
+the counter was not a multiple of 4 and the stream was keyed, an open aggregate
+is abandoned and counted in ``ABANDON``. The held flit then proceeds and is at
+position 0.
+
+A rekey of an idle stream takes ``rky_ready`` within 8 cycles of
+``rky_valid``. A rekey of a stream with traffic stops ingress for at most 64
+cycles, counted from the first cycle in which the held beat 0 is at the head of
+ingress, when masks arrive within 20 cycles and egress is always ready.
+
+A flit of a stream that is not keyed is held in the same way until a rekey of
+that stream is taken. A core reset clears every stream's keyed bit and counter,
+so you must rekey a stream after each core reset before it can send.
+
+Replay and acknowledgement
+--------------------------
+
+New flits carry consecutive sequence numbers modulo 256, starting at 0 after a
+core reset. The engine numbers its log entries by the TUSER value. A new flit
+whose number is not the next one expected is still sent and is counted in
+``SEQ_ERR``.
+
+Three pointers describe the window, all modulo 256: ``oldest`` (the oldest
+unacknowledged sequence number), ``sent`` (one past the last flit whose
+trailer has left egress) and ``next`` (one past the last new flit accepted).
+All three are 0 after a core reset. A number N is *sent-outstanding* if
+(N - oldest) mod 256 < (sent - oldest) mod 256, and *allocated* if
+(N - oldest) mod 256 < (next - oldest) mod 256.
+
+The adapter sends acknowledgements and retries on ``rty_``. ``rty_ready``
+depends only on internal state.
+
+* An acknowledgement (``rty_replay`` = 0) of a sent-outstanding N acknowledges
+  every flit up to N, so ``oldest`` becomes N + 1.
+* A retry (``rty_replay`` = 1) of a sent-outstanding N is forwarded:
+  ``ing_rpl_valid`` rises with ``ing_rpl_seq`` = N and stays high until
+  ``ing_rpl_ready``. ``rty_ready`` stays low while a forwarded retry waits.
+* Any other acknowledgement or retry is taken, dropped and counted in
+  ``RTY_DROP``.
+
+The protocol layer answers a retry by resending flits N onward with the replay
+bit set. A replayed flit is checked at its beat 0. If its number is not
+allocated, the whole flit (16 beats) is taken and discarded, and counted in
+``RPL_DROP``. Otherwise it is sent with the counter that was logged for that
+number in ``tdata[55:0]`` of beat 0. Its trailer is zero unless the logged
+counter's position is 3, and then it is the logged tag. A replayed flit does
+not change any counter, hash state or pointer, and makes no mask request.
+
+The tag of a closing flit is logged before its original trailer leaves egress.
+A replayed closing trailer whose tag is not yet logged holds ingress until it
+is. When the tag is written in the same cycle that a replayed trailer needs it,
+the write goes first and ingress stops for one cycle.
+
+``ing_new_ready`` comes from a register. It is high while fewer than 254 flits
+are allocated and unacknowledged, counting the one being taken. You present
+the beat 0 of a new flit only while it is high. Ingress stops a new flit's
+beat 0 while 255 flits are allocated and unacknowledged, and it always accepts
+replayed flits, so a retry can always empty the window.
+
+Ingress and egress flow
+-----------------------
+
+``ing_tready`` comes from a register and falls when the ingress skid buffer
+is nearly full. It is low during a core reset and during the clear walk that
+follows it. Ingress stops for the reasons above (a held beat 0, a full window,
+a replayed trailer waiting for its tag) and when the hold line stops because
+egress is stopped.
+
+The hold line delays every beat by ``HOLD_DEPTH`` cycles so that a closing
+flit's tag is ready when its trailer leaves. It advances unless its exit holds
+a beat that egress cannot take. Egress has a two-entry output buffer, so
+``egr_tvalid`` and ``egr_tdata`` come from registers.
+
+With egress always ready, masks within 20 cycles and keyed streams, ingress
+accepts any 64 consecutive beats of new flits within 66 cycles, and the first
+beat of a flit leaves egress at most ``HOLD_DEPTH`` + 6 cycles after ingress
+took it. ``HOLD_DEPTH`` is a parameter of the RTL between 12 and 20, and the
+value built is read in register ``CONFIG``.
+
+The framer counts beats itself. A beat whose ``ing_tlast`` or first-beat bit
+disagrees with that count is still taken in the framer's place for it, and
+counted in ``FRAME_ERR``. After a core reset the framer takes and discards
+beats until one has the first-beat bit set, and counts them in
+``RESYNC_DROP``. The adapter must drop a flit that it holds unfinished when it
+sees a beat with the first-beat bit.
+
+Register port
+-------------
+
+An access starts when ``csr_req`` is high. You keep ``csr_req``, ``csr_we``,
+``csr_addr`` and ``csr_wdata`` stable until ``csr_ack``, which is high for one
+``clk_csr`` cycle. ``csr_rdata`` is valid in that cycle and holds its value
+until the next ``csr_ack``. A new access may start in the cycle after
+``csr_ack``. Each access crosses to ``clk`` and back, and takes about six
+``clk_csr`` cycles. Only ``csr_addr[7:2]`` is decoded.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x49445458
+   * - 0x04
+     - ``CONFIG``
+     - RO
+     - [7:0] ``HOLD_DEPTH``, [15:8] number of streams minus 1 (127)
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - [0] clear walk done, [1] window full (255 allocated), [2] rekey
+       pending, [15:8] allocated and unacknowledged flits, [23:16]
+       ``oldest``, [31:24] ``next``
+   * - 0x0C
+     - ``SCRATCH``
+     - RW
+     - 32 bits, no function
+   * - 0x10
+     - ``RTY_DROP``
+     - RO, W clears
+     - dropped retries and acknowledgements
+   * - 0x14
+     - ``RPL_DROP``
+     - RO, W clears
+     - discarded replayed flits
+   * - 0x18
+     - ``ABANDON``
+     - RO, W clears
+     - aggregates abandoned by a rekey
+   * - 0x1C
+     - ``MASK_LATE``
+     - RO, W clears
+     - closing trailers that waited for their mask at the hold-line exit
+   * - 0x20
+     - ``MASK_STRAY``
+     - RO, W clears
+     - discarded mask responses
+   * - 0x24
+     - ``FRAME_ERR``
+     - RO, W clears
+     - beats whose ``tlast`` or first-beat bit disagreed with the count
+   * - 0x28
+     - ``RESYNC_DROP``
+     - RO, W clears
+     - beats discarded after a core reset
+   * - 0x2C
+     - ``SEQ_ERR``
+     - RO, W clears
+     - new flits with an unexpected sequence number
+   * - 0x30
+     - ``FLITS``
+     - RO, W clears
+     - trailers that left egress
+   * - 0x34
+     - ``RETRIES``
+     - RO, W clears
+     - retries forwarded on ``ing_rpl_``
+
+Counters are 16 bits wide in [15:0] and stop at 0xFFFF. A write of any value
+clears a counter. When a write clears a counter in the cycle that an event
+would count, the counter becomes 0 and the event is not counted. Other
+addresses read 0, and writes to them and to RO registers have no effect. Every
+register but ``SCRATCH``'s storage belongs to ``clk`` and is cleared by the
+core reset. ``SCRATCH`` is cleared by the core reset too.
+
+Resets
+------
+
+Each reset is asserted and released through a two-stage synchronizer of its
+own clock, so the logic behind it enters and leaves reset on a clock edge.
+In test mode (``test_mode`` = 1) the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - everything on ``clk``: pipelines, hold line, output buffer, logs'
+       pointers and tag-written bits, counters, registers; then a clear walk
+       of 128 cycles sets every stream's counter to 0 and clears its keyed bit
+   * - ``rst_csr_n``
+     - 4 ``clk_csr`` cycles
+     - the register-port front end
+
+While ``rst_n`` is low and until the clear walk ends, the ready outputs
+``ing_tready``, ``rty_ready`` and ``rky_ready``, the valid outputs
+``egr_tvalid``, ``ing_rpl_valid`` and ``msk_req_valid``, and
+``ing_new_ready`` are low. ``msk_rsp_ready`` is the exception: it is high from
+the end of the reset, during the walk too. Flits in flight are lost. Egress restarts at a
+flit boundary, so its next beat has the first-beat bit. A mask response that
+was outstanding at the reset counts as stray.
+
+A core reset alone leaves the register-port front end running. An access that
+is waiting when the core reset starts is carried out after it ends, and is
+then acknowledged. An access that the core had already carried out is
+acknowledged with its result, and a write's effect is then cleared by the
+reset. Which of the two happens depends on the cycle, and either is correct.
+
+A register-port reset alone leaves the core running. An access in flight is
+not acknowledged, and may or may not have been carried out in the core. The
+front end takes a new access only once the core has seen the old one end.
