@@ -196,20 +196,41 @@ first byte and ``tdata[127]`` as its first bit (NIST SP 800-38D, section 6.3).
      - 1 on beat 0, 0 on the others
      - 1 on beat 0, 0 on the others
 
-The engine changes two parts of a flit. It writes the stream's counter into
-``tdata[55:0]`` of beat 0, and it replaces beat 15 with the tag or with zero.
-Everything else leaves as it came, in the order in which ingress accepted it.
+The engine changes two parts of a flit. It writes four header fields into
+beat 0, and it replaces beat 15 with the tag or with zero. Everything else
+leaves as it came, in the order in which ingress accepted it.
+
+.. list-table:: Header fields written by the engine (beat 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [55:0]
+     - counter
+   * - [62:56]
+     - stream
+   * - [70:63]
+     - sequence number
+   * - [72:71]
+     - position in the aggregate (counter mod 4)
+
+Bits [127:73] of beat 0 are the protocol layer's own header and pass
+unchanged. For a new flit the stream and sequence number come from TUSER. For
+a replayed flit the counter and stream come from the log entry of its sequence
+number, and the sequence number from TUSER. Egress TUSER always carries the
+ingress TUSER of the flit.
 
 Counters and tags
 -----------------
 
 Each of the 128 streams has a 56-bit counter and a hash key H (with H^2).
 A new flit of stream s is stamped with the stream's counter C, and the counter
-becomes C + 1. The flit's position is C mod 4. A counter only increases.
+becomes C + 1. The flit's position is C mod 4. A counter only increases. At one flit every 16 ns a
+56-bit counter cannot wrap in service, so the engine does not check for it.
 
 The four flits of one stream with counters 4k, 4k+1, 4k+2 and 4k+3, under one
 key, form an aggregate. Its 61 blocks are beats 0 to 14 of each flit in counter
-order (beat 0 as stamped), followed by the length block
+order (beat 0 with the header fields written), followed by the length block
 L = ``{64'd7680, 64'd0}``. The flits' trailers are not hashed. With blocks
 X_0 to X_60,
 
@@ -241,7 +262,8 @@ Rekey link
 ----------
 
 A rekey loads H and H^2 of ``rky_stream``. The AES engine keeps ``rky_valid``,
-``rky_stream`` and ``rky_data`` stable until ``rky_ready``. The engine raises
+``rky_stream`` and ``rky_data`` stable until ``rky_ready``. The AES engine must supply
+H^2 = H * H in GF(2^128), because the hash uses both. The engine raises
 ``rky_ready`` for exactly one cycle, and only when
 
 * the core is out of reset and the clear walk has finished,
@@ -274,7 +296,7 @@ Replay and acknowledgement
 New flits carry consecutive sequence numbers modulo 256, starting at 0 after a
 core reset. The engine numbers its log entries by the TUSER value. A new flit
 whose number is not the next one expected is still sent and is counted in
-``SEQ_ERR``.
+``SEQ_ERR``, and ``next`` then becomes its number plus one.
 
 Three pointers describe the window, all modulo 256: ``oldest`` (the oldest
 unacknowledged sequence number), ``sent`` (one past the last flit whose
@@ -307,8 +329,9 @@ A replayed closing trailer whose tag is not yet logged holds ingress until it
 is. When the tag is written in the same cycle that a replayed trailer needs it,
 the write goes first and ingress stops for one cycle.
 
-``ing_new_ready`` comes from a register. It is high while fewer than 254 flits
-are allocated and unacknowledged, counting the one being taken. You present
+``ing_new_ready`` comes from a register. It is high in a cycle when, at the
+end of the cycle before, fewer than 254 flits were allocated and
+unacknowledged ((next - oldest) mod 256 < 254). You present
 the beat 0 of a new flit only while it is high. Ingress stops a new flit's
 beat 0 while 255 flits are allocated and unacknowledged, and it always accepts
 replayed flits, so a retry can always empty the window.
@@ -410,11 +433,11 @@ until the next ``csr_ack``. A new access may start in the cycle after
    * - 0x30
      - ``FLITS``
      - RO, W clears
-     - trailers that left egress
+     - trailers that left egress, replayed ones included
    * - 0x34
      - ``RETRIES``
      - RO, W clears
-     - retries forwarded on ``ing_rpl_``
+     - retries taken from ``rty_`` to be forwarded on ``ing_rpl_``
 
 Counters are 16 bits wide in [15:0] and stop at 0xFFFF. A write of any value
 clears a counter. When a write clears a counter in the cycle that an event
