@@ -281,8 +281,8 @@ the counter was not a multiple of 4 and the stream was keyed, an open aggregate
 is abandoned and counted in ``ABANDON``. The held flit then proceeds and is at
 position 0.
 
-A rekey of an idle stream takes ``rky_ready`` within 8 cycles of
-``rky_valid``. A rekey of a stream with traffic stops ingress for at most 64
+A rekey of an idle stream (no flit in the pipeline and no mask outstanding)
+takes ``rky_ready`` within 8 cycles of ``rky_valid``. A rekey of a stream with traffic stops ingress for at most 64
 cycles, counted from the first cycle in which the held beat 0 is at the head of
 ingress, when masks arrive within 20 cycles and egress is always ready.
 
@@ -443,14 +443,17 @@ Counters are 16 bits wide in [15:0] and stop at 0xFFFF. A write of any value
 clears a counter. When a write clears a counter in the cycle that an event
 would count, the counter becomes 0 and the event is not counted. Other
 addresses read 0, and writes to them and to RO registers have no effect. Every
-register but ``SCRATCH``'s storage belongs to ``clk`` and is cleared by the
-core reset. ``SCRATCH`` is cleared by the core reset too.
+register, ``SCRATCH`` included, belongs to ``clk`` and is cleared by the core
+reset alone.
 
 Resets
 ------
 
 Each reset is asserted and released through a two-stage synchronizer of its
-own clock, so the logic behind it enters and leaves reset on a clock edge.
+own clock, so the logic behind it enters and leaves reset on a clock edge. The
+logic sees a change of the pin on the second or third rising edge after it,
+and a transfer can still complete in the cycles between. The sentences below
+that say "while the reset is low" mean the synchronized reset.
 In test mode (``test_mode`` = 1) the synchronizers are bypassed.
 
 .. list-table::

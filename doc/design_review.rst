@@ -1,0 +1,204 @@
+Design review of ide_tx
+=======================
+
+The plan of ``ide_tx`` was worked through with concrete cases before design
+work began. The cases covered ordinary traffic, limits and mode changes, and
+the area, pin, timing, clock and power budgets. Each row below is a fault that
+a case showed, with its severity and the fix that the design now carries. Rows
+R13 to R18 come from a second reading of the fixed plan.
+
+The last column names the bench run (``test=...``), the protocol model or the
+flow run that is assigned to cover the case. This page does not record their
+results, which are kept with the bench logs and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 33 8 33 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1, hold line and back-pressure
+     - The hold line moved only when egress accepted a beat, so an empty exit
+       never advanced and the first flit never left. With no spare entry, a
+       beat accepted in the cycle that ``egr_tready`` fell was lost. An
+       ``ing_tready`` that followed ``egr_tready`` combinationally would have
+       1,000 - 400 - 550 - 30 = 20 ps to cross the die.
+     - serious
+     - The line advances unless its exit holds a beat that egress does not
+       take. A skid buffer of about five beats sits in front of it,
+       ``ing_tready`` comes from a flop on its fill level, and egress has a
+       two-entry output buffer.
+     - ``test=backpressure``. Port timing of ``ing_tready`` and
+       ``egr_tready`` in ``func`` in the first placement run
+   * - R2, start of an aggregate
+     - A closing flit followed by a flit of the same stream. The bypass fed
+       the old aggregate's A and B into the new one, and A still held block
+       58's value because the length result lands a cycle later. Every tag
+       after the first was wrong on single-stream traffic, and A xor B
+       existed for one cycle only.
+     - serious
+     - A flit at position 0 starts A and B at zero and ignores the row and
+       the bypass. Y is registered in the cycle after the length result and
+       queued for its trailer.
+     - ``test=single_stream``. Cycle model
+   * - R3, state macro port
+     - A row read for stream t and the write-back of stream s met on a
+       single-port state macro whenever ingress paused for the read lead,
+       for example two cycles after a trailer.
+     - serious
+     - The read goes first. The write-back waits in a one-entry buffer that
+       forwards A and B to a read of the same stream.
+     - ``test=gaps``. Cycle model
+   * - R4, replay from positions 0 to 2
+     - Replaying a flit at position 0, 1 or 2 stopped ingress for good,
+       because its tag-written bit is set only by a closing flit's
+       finalization.
+     - serious
+     - A replayed trailer is zero unless the logged position is 3, and only
+       then is the tag-written bit checked.
+     - ``test=replay``. Message model
+   * - R5, tag log port
+     - The tag write of the last closing flit and the tag read of a replayed
+       closing trailer met on the single-port tag log, with no gap at all at
+       a depth of 13.
+     - serious
+     - The write goes first and the replayed read stops ingress for one
+       cycle.
+     - ``test=replay`` at the built ``HOLD_DEPTH``. Cycle model
+   * - R6, stamp order
+     - The allocator incremented before stamping, so after a reset or a
+       rekey the first flit sat at position 1, and the first aggregate of
+       every key had three flits under a length block of 7,680 bits.
+     - serious
+     - The allocator stamps the value read and writes back that value plus
+       one. The position is the stamped counter mod 4, for new and replayed
+       flits.
+     - ``test=single_stream``, ``test=rekey``, ``test=resets``
+   * - R7, retry port
+     - A retry outside the window held ``rty_ready`` low for good and
+       blocked every acknowledgement behind it. A ready that depended on
+       ``rty_seq`` would also have only 1,000 - 400 - 400 - 30 = 170 ps.
+     - serious
+     - ``rty_ready`` depends only on internal state. A retry outside the
+       window, or an acknowledgement of a number that is not outstanding, is
+       taken, dropped and counted.
+     - ``test=replay``. Message model. Port timing of ``rty_ready`` in the
+       first placement run
+   * - R8, stray mask after a reset
+     - A mask requested just before a core reset was answered after it and
+       taken as the first mask after the reset, so every later tag was
+       shifted by one.
+     - serious
+     - ``msk_rsp_ready`` is high from the end of the core reset, and a
+       response that arrives with no request outstanding is discarded and
+       counted.
+     - ``test=masks``
+   * - R9, rekey under traffic
+     - A rekey of a stream with back-to-back traffic was never accepted,
+       because a flit spans about 18 cycles from the allocator to the
+       write-back against a 16-cycle period. Once accepted, it raced a flit
+       already in the ingress register, whose write-back overwrote the
+       zeroed A and B.
+     - serious
+     - While a rekey of s is pending, the framer holds the next beat 0 of s.
+       The rekey is taken once no flit of s is between the ingress register
+       and the write-back, and the held flit proceeds after the writes.
+     - ``test=rekey``. Message model and cycle model
+   * - R10, centre density
+     - The centre region of 5,396 um2 held the multiplier array (about
+       3,600 um2) and the loop registers at 71 to 77% density before
+       fan-out buffers and ECO room, against 46% for a wire-bound unit.
+     - serious
+     - The GHASH region is about 9,900 um2 (near 40%), the hold line moves
+       to a south strip, and every region is sized from the first
+       synthesis's unit areas.
+     - First placement run: region density, congestion map and placed WNS
+       at the slow corner
+   * - R11, state macro band
+     - The band did not fit as drawn (43.2 um of rows in 43 um), and its east
+       end stood 0.8 um from the notch edge, which left the 265 rekey pins
+       no access.
+     - minor
+     - The band spans x 34 to 117 with a channel of at least 7 um to the
+       notch edge for the rekey registers and their pins on M4 and M6. The
+       two rows abut along their pinless edges from y 119.0 to 162.2.
+     - First placement run: floorplan check of pin sides, keep-outs and
+       macro orientation, and the global-route overflow
+   * - R12, SRAM simulation models
+     - The kit's Verilog models of the 256-entry RAMs and of the register
+       file OR each write into the old word, and the register-file model has
+       one address port, so a rewritten counter reads back wrong and the
+       reset walk clears nothing.
+     - minor
+     - Each SRAM wrapper has a simulation model of its own.
+     - ``test=resets`` (the walk, then counter reads), also on the
+       synthesized and final netlists
+   * - R13, full window
+     - Flit 0 is lost and 255 flits are unacknowledged. The protocol layer
+       already holds beat 0 of a new flit on ingress, which the AXI4-Stream
+       rule does not let it withdraw, and the framer will not take it while
+       the window is full. The retry of flit 0 is forwarded, but the
+       replayed flit queues behind the held beat, so the window never
+       empties.
+     - serious
+     - A registered output ``ing_new_ready`` permits new flits and is low
+       when 254 are allocated and unacknowledged. The protocol layer
+       presents new flits only while it is high, and replayed flits are
+       accepted whatever the window's state.
+     - ``test=replay`` (full window, then a retry from the oldest). Message
+       model
+   * - R14, rekey and mask keys
+     - A closing flit of s requests its mask, and a rekey of s is taken
+       before the mask arrives. The AES engine answers with a mask made under
+       the new key while Y was made under the old H, so the receiver rejects
+       the aggregate.
+     - serious
+     - ``rky_ready`` rises only when no flit of s is in the pipeline and
+       every mask requested for s has arrived. The AES engine uses the old
+       key until the rekey handshake.
+     - ``test=rekey``, ``test=masks``. Message model
+   * - R15, core reset in mid-flit
+     - ``rst_n`` is asserted while the protocol layer is in the middle of a
+       flit, and it carries on after the reset. The framer takes the next
+       payload beat as beat 0 and stamps a counter into it, and every later
+       flit is framed wrongly. The adapter receives an unfinished flit
+       followed by a new one.
+     - serious
+     - TUSER [16] marks beat 0 on ingress and egress. After ``rst_n`` the
+       framer discards beats until one has the bit set and counts them, and
+       the adapter drops an unfinished flit when it sees the bit.
+     - ``test=resets``, ``test=errors``
+   * - R16, replay across a core reset
+     - The protocol layer is replaying flits N onward when ``rst_n`` is
+       asserted, and it carries on after the reset. The reset cleared every
+       tag-written bit, so the first replayed closing trailer waits for a
+       tag that is never written, and ingress stops for good.
+     - serious
+     - At beat 0 a replayed flit's sequence number is checked against the
+       window, which the reset empties. A flit whose number is not allocated
+       is discarded and counted.
+     - ``test=resets``, ``test=replay``. Message model
+   * - R17, unkeyed stream
+     - After a core reset a flit of a stream that has not been rekeyed is
+       hashed with whatever H its row holds. With H = 0 the tag equals the
+       mask and protects nothing.
+     - serious
+     - A flit of an unkeyed stream is held at beat 0 before allocation until
+       a rekey of its stream is taken, and a core reset clears every keyed
+       bit. The hold blocks ingress, which is accepted because such a flit
+       can never be sent correctly.
+     - ``test=rekey``, ``test=resets``
+   * - R18, reset on scan flops
+     - The scan flops have no reset pin, so reset reaches them through their
+       D logic. A reset asserted asynchronously arrives at any point of the
+       cycle, so its capture is untimed and a flop can go metastable or miss
+       it.
+     - serious
+     - Both the assertion and the release of each reset pass through the
+       domain's two-stage synchronizer in functional mode. The minimum reset
+       length of four cycles of the domain's clock covers the synchronizer.
+     - ``test=resets``: minimum length, alone and together, from a random
+       start and in each cycle of a register-port transfer
