@@ -1,0 +1,48 @@
+# ide_tx
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+CONFIG := signoff/ide_tx.toml
+FLOW := $(MAKE) --no-print-directory -f flow/Makefile
+SIGNOFF_CORES ?= 6
+PYTHON ?= python3
+
+.PHONY: test ci ci-function ci-layout refmodel bench model synth floorplan place cts route final \
+	early check-floorplan signoff signoff-full own-checks views clean
+
+# Continuous integration: what README names as the test command
+test ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@echo "ci: every step passed"
+
+# Sources alone: lock, design, bench, mutants, coverage and the reference model
+ci-function: refmodel
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Layout through global placement, then the early checks and the floorplan check
+ci-layout:
+	$(FLOW) ci-place
+	$(MAKE) --no-print-directory early
+
+refmodel:
+	$(PYTHON) -m pytest -q tests/test_ref_model.py
+
+bench:
+	bash tb/run.sh
+
+model:
+	bash model/murphi/run.sh
+
+synth floorplan place cts route final check-floorplan:
+	$(FLOW) $@
+
+early:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/ide_tx/results/3_3_place_gp.odb --out build/signoff/early
+
+# Full rebuild from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: final own-checks
+	signoff run $(CONFIG) -j 12 --out build/signoff/ide_tx
+
+clean:
+	rm -rf build/flow build/signoff build/bench
