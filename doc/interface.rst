@@ -253,7 +253,9 @@ closing flit's trailer reaches the exit of the hold line, egress stops until it
 does, and the event is counted in ``MASK_LATE``. Replayed flits make no request.
 
 ``msk_rsp_ready`` is high from the cycle after the core reset ends (the reset
-synchronizer's release). A response that arrives while no request is
+synchronizer's release). The clear walk lasts 128 cycles, so a mask requested
+before a core reset and answered within 20 cycles arrives while no request is
+outstanding. A response that arrives while no request is
 outstanding is taken and discarded, and counted in ``MASK_STRAY``. The engine
 keeps no limit on outstanding requests beyond its own pipeline, which holds at
 most four.
@@ -271,8 +273,9 @@ H^2 = H * H in GF(2^128), because the hash uses both. The engine raises
   of the stream's hash state, and
 * every mask requested for that stream has arrived.
 
-While ``rky_valid`` is high, the engine holds the next beat 0 of that stream
-at the head of ingress, so the condition is reached. The AES engine must use
+While ``rky_valid`` is high, the engine holds the next beat 0 of a new flit of
+that stream at the head of ingress, so the condition is reached. Replayed
+flits are never held for a rekey or for a missing key. The AES engine must use
 the old key for every mask request that it accepted before the rekey transfer,
 and the new key afterwards. When the rekey is taken, the stream's H and H^2
 are loaded, its partial aggregate is cleared, its counter is rounded up to the
@@ -324,6 +327,9 @@ number in ``tdata[55:0]`` of beat 0. Its trailer is zero unless the logged
 counter's position is 3, and then it is the logged tag. A replayed flit does
 not change any counter, hash state or pointer, and makes no mask request.
 
+Each log entry has a tag-written bit. Allocating the entry's number to a new
+flit clears it, logging the tag sets it, and a core reset clears every bit. An
+acknowledgement leaves it unchanged. Replayed trailers do not move ``sent``.
 The tag of a closing flit is logged before its original trailer leaves egress.
 A replayed closing trailer whose tag is not yet logged holds ingress until it
 is. When the tag is written in the same cycle that a replayed trailer needs it,
