@@ -46,3 +46,18 @@ reason = "scan flops are swapped in and stitched by location after placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Resets are asynchronous inputs into synchronizers, bounded by set_max_delay
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Test ports and every port in the scan modes, at the tester's 200 MHz
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
