@@ -269,12 +269,15 @@ H^2 = H * H in GF(2^128), because the hash uses both. The engine raises
 ``rky_ready`` for exactly one cycle, and only when
 
 * the core is out of reset and the clear walk has finished,
-* no flit of that stream is between the ingress register and the write-back
-  of the stream's hash state, and
+* no new flit of that stream is between the ingress port and the write-back
+  of the stream's hash state, counting a flit from the cycle in which its
+  beat 0 is taken, and
 * every mask requested for that stream has arrived.
 
-While ``rky_valid`` is high, the engine holds the next beat 0 of a new flit of
-that stream at the head of ingress, so the condition is reached. Replayed
+A beat 0 of that stream that ingress takes while ``rky_valid`` is high for
+it is held inside the engine until the rekey's writes are done, and that flit
+uses the new key. A flit whose beat 0 was taken before uses the old key, and
+the rekey waits for its write-back. Replayed
 flits are never held for a rekey or for a missing key. The AES engine must use
 the old key for every mask request that it accepted before the rekey transfer,
 and the new key afterwards. When the rekey is taken, the stream's H and H^2
@@ -359,7 +362,9 @@ a beat that egress cannot take. Egress has a two-entry output buffer, so
 With egress always ready, masks within 20 cycles and keyed streams, ingress
 accepts any 64 consecutive beats of new flits within 66 cycles, and the first
 beat of a flit leaves egress at most ``HOLD_DEPTH`` + 6 cycles after ingress
-took it. ``HOLD_DEPTH`` is a parameter of the RTL between 12 and 20, and the
+took it. The latency bound leaves out flits taken while ingress is stopped for
+one of the reasons above (a held beat 0, a full window, a replayed trailer
+waiting for its tag). ``HOLD_DEPTH`` is a parameter of the RTL between 12 and 20, and the
 value built is read in register ``CONFIG``.
 
 The framer counts beats itself. A beat whose ``ing_tlast`` or first-beat bit

@@ -7,7 +7,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 DESIGN := ide_tx
 BUILD ?= $(ROOT)/build/flow/$(DESIGN)
 NUM_CORES ?= 8
-HOLD_DEPTH ?= 16
+HOLD_DEPTH ?= 12
 RTL_DIR ?= $(ROOT)/rtl
 IDE_TX_RTL ?= $(wildcard $(RTL_DIR)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 OPENROAD ?= openroad
@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) HOLD_DEPTH=$(HOLD_DEPTH) IDE_TX_RTL="$(IDE_TX_RTL)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds ci-place check-floorplan pictures bumps area-split regions clean
+.PHONY: synth floorplan place cts route final gds ci-place check-floorplan pictures map bumps area-split regions clean
 .PHONY: redo-floorplan redo-place redo-cts redo-route redo-final
 
 synth: $(RESULTS)/1_synth.v
@@ -83,6 +83,11 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 pictures:
 	ODB=$(PICTURE_ODB) PICTURE_DIR=$(BUILD)/pictures $(OPENROAD) -no_init -exit $(ROOT)/flow/lib/pictures.tcl
 	$(PYTHON_EXE) $(ROOT)/flow/lib/pictures.py $(BUILD)/pictures $(basename $(notdir $(PICTURE_ODB))) $(PICTURE_LEFS)
+
+# Cell density, macros, pins and global-route use of the newest database, or of ODB=
+map:
+	ODB=$(PICTURE_ODB) PICTURE_DIR=$(BUILD)/pictures $(OPENROAD) -no_init -exit $(ROOT)/flow/lib/layout_map.tcl
+	$(PYTHON_EXE) $(ROOT)/flow/lib/layout_map.py $(BUILD)/pictures $(basename $(notdir $(PICTURE_ODB)))
 
 # Micro-bump source points for the [power] table of the sign-off configuration
 bumps:

@@ -6,7 +6,9 @@ module ide_framer (
   input  logic         scan_en,
   input  logic         head_valid,
   input  logic [145:0] head,
+  input  logic         head_mark,
   output logic         head_pop,
+  output logic         first_load,
   input  logic         a_free,
   output logic         a_load,
   output logic [127:0] beat_data,
@@ -20,7 +22,8 @@ module ide_framer (
   output logic         taglog_read,
   output logic         tag_fresh,
   input  logic [127:0] keyed,
-  input  logic         rekey_pending,
+  input  logic         rekey_running,
+  input  logic         rekey_taken,
   input  logic [6:0]   rekey_stream,
   input  logic         window_full,
   input  logic         counter_busy,
@@ -49,6 +52,7 @@ module ide_framer (
   logic [6:0]   f_stream_q;
   logic [7:0]   f_seq_q;
   logic         f_replay_q;
+  logic         f_mark_q;
   logic [6:0]   flit_stream_q;
   logic [7:0]   flit_seq_q;
   logic         flit_replay_q;
@@ -74,8 +78,9 @@ module ide_framer (
   assign f_trailer = f_index_q == 4'd15;
   assign f_drop    = f_replay_q && (f_first ? !allocated_q : flit_drop_q);
 
+  // Hold a first beat taken while a rekey of its stream waited, and a stream without a key until its rekey ends
   assign hold_new = f_first && !f_replay_q &&
-                    (!keyed[f_stream_q] || (rekey_pending && rekey_stream == f_stream_q) ||
+                    (!keyed[f_stream_q] || f_mark_q || (rekey_running && rekey_stream == f_stream_q) ||
                      window_full || counter_busy);
 
   // Hold a replayed closing trailer until its tag is logged, and for the cycle of a tag write
@@ -86,6 +91,12 @@ module ide_framer (
   assign a_load   = f_leave && !f_drop;
   assign load     = head_valid && !resync_drop && (!f_valid_q || f_leave);
   assign head_pop = head_valid && (resync_drop || !f_valid_q || f_leave);
+
+  // Tell the rekey port that a new first beat enters, so that its counter read avoids the next cycle.
+  // The ingress register then holds a trailer, so only a_free decides. A replayed trailer is left out
+  // to keep the tag-written lookup off this path, which can cost one cycle while a replay runs.
+  assign first_load = head_valid && count_q == 4'd0 && !head_user[15] && !resync_drop &&
+                      (!f_valid_q || (!f_replay_q && a_free));
 
   // Count beats and check them against the count
   always_ff @(posedge clk) begin
@@ -125,6 +136,14 @@ module ide_framer (
       f_valid_q <= 1'b0;
     end else if (load || f_leave) begin
       f_valid_q <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rekey_taken) begin
+      f_mark_q <= 1'b0;
+    end else if (load) begin
+      f_mark_q <= count_q == 4'd0 && head_mark;
     end
   end
 

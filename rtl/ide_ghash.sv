@@ -545,7 +545,7 @@ module ide_ghash (
 
   // Checks
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       // The trailer slot keeps the cycle after beat 14 free
       assert (!(last_seen_q && in_valid));

@@ -10,7 +10,9 @@ module ide_rekey_port (
   input  logic [6:0]   rky_stream,
   input  logic [255:0] rky_data,
   input  logic         stream_in_flight,
+  input  logic         first_load,
   output logic         pending,
+  output logic         running,
   output logic [6:0]   stream,
   output logic         counter_read,
   input  logic         counter_written,
@@ -67,9 +69,11 @@ module ide_rekey_port (
     data_q <= rky_data;
   end
 
-  // Skip the cycle after a transfer, whose registered valid is the old request
+  // Skip the cycle after a transfer, whose registered valid is the old request. Start the counter
+  // read in no cycle that follows the entry of a new first beat, which would need the read port then.
   assign pending = (state_q == IDLE && valid_q && !stale_q) || state_q != IDLE;
-  assign start   = state_q == IDLE && valid_q && !stale_q && walk_done && !stream_in_flight;
+  assign running = state_q != IDLE;
+  assign start   = state_q == IDLE && valid_q && !stale_q && walk_done && !stream_in_flight && !first_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin

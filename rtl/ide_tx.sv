@@ -1,7 +1,7 @@
 // Transmit integrity and replay engine
 
 module ide_tx #(
-  parameter int HOLD_DEPTH = 16
+  parameter int HOLD_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         clk_csr,
@@ -57,7 +57,10 @@ module ide_tx #(
   // Ingress and framer
   logic         head_valid;
   logic [145:0] head;
+  logic         head_mark;
   logic         head_pop;
+  logic         first_load;
+  logic         ingress_busy;
   logic         a_load;
   logic [127:0] beat_data;
   logic [3:0]   beat_index;
@@ -101,10 +104,12 @@ module ide_tx #(
 
   // Rekey
   logic         rekey_pending;
+  logic         rekey_running;
   logic [6:0]   rekey_stream;
   logic         rekey_read;
   logic         rekey_written;
   logic         rekey_stream_busy;
+  logic         stream_in_flight;
   logic         rk_valid;
   logic [127:0] rk_h;
   logic [127:0] rk_h2;
@@ -173,16 +178,22 @@ module ide_tx #(
   ide_ing_skid #(
     .WIDTH (146)
   ) u_ing_skid (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .open_in   (walk_done),
-    .in_valid  (ing_tvalid),
-    .in_data   ({ing_tuser, ing_tlast, ing_tdata}),
-    .in_ready  (ing_tready),
-    .out_valid (head_valid),
-    .out_data  (head),
-    .out_pop   (head_pop)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .open_in           (walk_done),
+    .in_valid          (ing_tvalid),
+    .in_data           ({ing_tuser, ing_tlast, ing_tdata}),
+    .in_ready          (ing_tready),
+    .out_valid         (head_valid),
+    .out_data          (head),
+    .out_mark          (head_mark),
+    .out_pop           (head_pop),
+    .rekey_valid       (rky_valid),
+    .rekey_port_stream (rky_stream),
+    .rekey_taken       (rky_ready),
+    .watch_stream      (rekey_stream),
+    .watch_busy        (ingress_busy)
   );
 
   ide_framer u_framer (
@@ -191,7 +202,9 @@ module ide_tx #(
     .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head              (head),
+    .head_mark         (head_mark),
     .head_pop          (head_pop),
+    .first_load        (first_load),
     .a_free            (a_free),
     .a_load            (a_load),
     .beat_data         (beat_data),
@@ -205,7 +218,8 @@ module ide_tx #(
     .taglog_read       (taglog_read),
     .tag_fresh         (tag_fresh),
     .keyed             (keyed),
-    .rekey_pending     (rekey_pending),
+    .rekey_running     (rekey_running),
+    .rekey_taken       (rky_ready),
     .rekey_stream      (rekey_stream),
     .window_full       (window_full),
     .counter_busy      (rekey_read),
@@ -347,7 +361,11 @@ module ide_tx #(
     .event_stray     (events[4])
   );
 
-  // Rekey link
+  // Rekey link. A flit of a stream without a key waits in the framer and takes the new key, so it
+  // does not count while it arrives.
+  assign stream_in_flight = rekey_stream_busy || hash_busy || mask_stream_busy ||
+                            (ingress_busy && keyed[rekey_stream]);
+
   ide_rekey_port u_rekey_port (
     .clk              (clk),
     .rst              (rst),
@@ -357,8 +375,10 @@ module ide_tx #(
     .rky_ready        (rky_ready),
     .rky_stream       (rky_stream),
     .rky_data         (rky_data),
-    .stream_in_flight (rekey_stream_busy || hash_busy || mask_stream_busy),
+    .stream_in_flight (stream_in_flight),
+    .first_load       (first_load),
     .pending          (rekey_pending),
+    .running          (rekey_running),
     .stream           (rekey_stream),
     .counter_read     (rekey_read),
     .counter_written  (rekey_written),

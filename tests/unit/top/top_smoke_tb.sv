@@ -143,8 +143,8 @@ module top_smoke_tb;
       if (!dut.u_framer.tag_written[dut.u_framer.f_seq_q]) tag_wait_cycles++;
       else if (dut.u_framer.tag_write_busy) tag_collisions++;
     end
-    if (dut.u_framer.f_valid_q && dut.u_framer.f_first && !dut.u_framer.f_replay_q && dut.rekey_pending &&
-        dut.rekey_stream == dut.u_framer.f_stream_q) rekey_hold_cycles++;
+    if (dut.u_framer.f_valid_q && dut.u_framer.f_first && !dut.u_framer.f_replay_q && dut.u_framer.f_mark_q)
+      rekey_hold_cycles++;
     if (int'(dut.u_mask_port.pending_q) > owed_max) owed_max = int'(dut.u_mask_port.pending_q);
   end
 
@@ -189,7 +189,7 @@ module top_smoke_tb;
       out_beat = current_flit[i];
       out_beat.user = {i == 0, current_flit[0].user[15:0]};
       out_beat.last = i == 15;
-      if (i == 0) out_beat.data[55:0] = counter;
+      if (i == 0) out_beat.data[72:0] = {counter[1:0], seq, stream, counter};
       if (i < 15) acc_ref[stream] = gf_mult(acc_ref[stream] ^ out_beat.data, alloc_key[seq]);
       if (i == 15) begin
         out_beat.data = '0;
