@@ -8,8 +8,10 @@ a case showed, with its severity and the fix that the design now carries. Rows
 R13 to R18 come from a second reading of the fixed plan.
 
 The last column names the bench run (``test=...``), the protocol model or the
-flow run that is assigned to cover the case. This page does not record their
-results, which are kept with the bench logs and the run records.
+flow run that covers the case, with its result. Every one of the twelve bench
+runs passes on the RTL as committed with the hold line 12 deep, and both
+protocol models give the results listed in *Protocol models of ide_tx*. Flow
+checks that no run has reached yet are marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +30,14 @@ results, which are kept with the bench logs and the run records.
        1,000 - 400 - 550 - 30 = 20 ps to cross the die.
      - serious
      - The line advances unless its exit holds a beat that egress does not
-       take. A skid buffer of about five beats sits in front of it,
-       ``ing_tready`` comes from a flop on its fill level, and egress has a
-       two-entry output buffer.
-     - ``test=backpressure``. Port timing of ``ing_tready`` and
-       ``egr_tready`` in ``func`` in the first placement run
+       take. A skid buffer of two entries sits at the port, ``ing_tready``
+       comes from a flop on its fill level, and egress has a two-entry
+       output buffer. The plan's buffer of about five beats behind the
+       stamp was not built, because a buffer at the port keeps the ready
+       registered with the rekey holds behind it.
+     - ``test=backpressure``, passes in the bench as committed. Port timing
+       of ``ing_tready`` and ``egr_tready`` in ``func``: not yet reported
+       by a placement run
    * - R2, start of an aggregate
      - A closing flit followed by a flit of the same stream. The bypass fed
        the old aggregate's A and B into the new one, and A still held block
@@ -43,15 +48,21 @@ results, which are kept with the bench logs and the run records.
      - A flit at position 0 starts A and B at zero and ignores the row and
        the bypass. Y is registered in the cycle after the length result and
        queued for its trailer.
-     - ``test=single_stream``. Cycle model
+     - ``test=single_stream``, passes in the bench as committed. Pipeline
+       model case 1 fails as expected
    * - R3, state macro port
      - A row read for stream t and the write-back of stream s met on a
        single-port state macro whenever ingress paused for the read lead,
        for example two cycles after a trailer.
      - serious
-     - The read goes first. The write-back waits in a one-entry buffer that
-       forwards A and B to a read of the same stream.
-     - ``test=gaps``. Cycle model
+     - The read goes first and the write-back waits one cycle in a
+       one-entry buffer. The forward to a read of the same stream is not
+       built. Row reads come at least 16 cycles apart, so a waiting
+       write-back is gone before any read could need it, and an assertion
+       in the RTL checks that a row read never finds its stream's state in
+       flight.
+     - ``test=gaps``, passes in the bench as committed, with the assertion
+       active. Pipeline model case 2 (no forward) passes
    * - R4, replay from positions 0 to 2
      - Replaying a flit at position 0, 1 or 2 stopped ingress for good,
        because its tag-written bit is set only by a closing flit's
@@ -59,7 +70,8 @@ results, which are kept with the bench logs and the run records.
      - serious
      - A replayed trailer is zero unless the logged position is 3, and only
        then is the tag-written bit checked.
-     - ``test=replay``. Message model
+     - ``test=replay``, passes in the bench as committed. Message model
+       case 3 fails as expected
    * - R5, tag log port
      - The tag write of the last closing flit and the tag read of a replayed
        closing trailer met on the single-port tag log, with no gap at all at
@@ -67,7 +79,9 @@ results, which are kept with the bench logs and the run records.
      - serious
      - The write goes first and the replayed read stops ingress for one
        cycle.
-     - ``test=replay`` at the built ``HOLD_DEPTH``. Cycle model
+     - ``test=replay`` at the built ``HOLD_DEPTH`` of 12, passes in the
+       bench as committed. The pipeline model writes the tag before the exit
+       and does not reach this case with masks on time
    * - R6, stamp order
      - The allocator incremented before stamping, so after a reset or a
        rekey the first flit sat at position 1, and the first aggregate of
@@ -76,7 +90,8 @@ results, which are kept with the bench logs and the run records.
      - The allocator stamps the value read and writes back that value plus
        one. The position is the stamped counter mod 4, for new and replayed
        flits.
-     - ``test=single_stream``, ``test=rekey``, ``test=resets``
+     - ``test=single_stream``, ``test=rekey``, ``test=resets``, all pass
+       in the bench as committed
    * - R7, retry port
      - A retry outside the window held ``rty_ready`` low for good and
        blocked every acknowledgement behind it. A ready that depended on
@@ -85,8 +100,9 @@ results, which are kept with the bench logs and the run records.
      - ``rty_ready`` depends only on internal state. A retry outside the
        window, or an acknowledgement of a number that is not outstanding, is
        taken, dropped and counted.
-     - ``test=replay``. Message model. Port timing of ``rty_ready`` in the
-       first placement run
+     - ``test=replay``, passes in the bench as committed. Message model
+       case 12 fails as expected. Port timing of ``rty_ready``: not yet
+       reported by a placement run
    * - R8, stray mask after a reset
      - A mask requested just before a core reset was answered after it and
        taken as the first mask after the reset, so every later tag was
@@ -95,7 +111,7 @@ results, which are kept with the bench logs and the run records.
      - ``msk_rsp_ready`` is high from the end of the core reset, and a
        response that arrives with no request outstanding is discarded and
        counted.
-     - ``test=masks``
+     - ``test=masks``, passes in the bench as committed
    * - R9, rekey under traffic
      - A rekey of a stream with back-to-back traffic was never accepted,
        because a flit spans about 18 cycles from the allocator to the
@@ -106,7 +122,8 @@ results, which are kept with the bench logs and the run records.
      - While a rekey of s is pending, the framer holds the next beat 0 of s.
        The rekey is taken once no flit of s is between the ingress register
        and the write-back, and the held flit proceeds after the writes.
-     - ``test=rekey``. Message model and cycle model
+     - ``test=rekey``, passes in the bench as committed. Pipeline model
+       cases 4 and 7 fail as expected
    * - R10, centre density
      - The centre region of 5,396 um2 held the multiplier array (about
        3,600 um2) and the loop registers at 71 to 77% density before
@@ -115,8 +132,9 @@ results, which are kept with the bench logs and the run records.
      - The GHASH region is about 9,900 um2 (near 40%), the hold line moves
        to a south strip, and every region is sized from the first
        synthesis's unit areas.
-     - First placement run: region density, congestion map and placed WNS
-       at the slow corner
+     - First placement runs r1 and r2: the multiplier loop met timing at the
+       slow corner and every failing path was control logic. Region density
+       and the congestion map: not yet reported
    * - R11, state macro band
      - The band did not fit as drawn (43.2 um of rows in 43 um), and its east
        end stood 0.8 um from the notch edge, which left the 265 rekey pins
@@ -125,8 +143,10 @@ results, which are kept with the bench logs and the run records.
      - The band spans x 34 to 117 with a channel of at least 7 um to the
        notch edge for the rekey registers and their pins on M4 and M6. The
        two rows abut along their pinless edges from y 119.0 to 162.2.
-     - First placement run: floorplan check of pin sides, keep-outs and
-       macro orientation, and the global-route overflow
+     - First placement runs r1 and r2: the floorplan check of pin sides,
+       keep-outs and macro orientation passes. The band spans x 37.8 to
+       127.3 um in the built outline, 9.2 um from the notch edge.
+       Global-route overflow: not yet run
    * - R12, SRAM simulation models
      - The kit's Verilog models of the 256-entry RAMs and of the register
        file OR each write into the old word, and the register-file model has
@@ -134,8 +154,9 @@ results, which are kept with the bench logs and the run records.
        reset walk clears nothing.
      - minor
      - Each SRAM wrapper has a simulation model of its own.
-     - ``test=resets`` (the walk, then counter reads), also on the
-       synthesized and final netlists
+     - ``test=resets`` (the walk, then counter reads), passes in the bench
+       as committed on the RTL. The runs on the synthesized and final
+       netlists have not been made
    * - R13, full window
      - Flit 0 is lost and 255 flits are unacknowledged. The protocol layer
        already holds beat 0 of a new flit on ingress, which the AXI4-Stream
@@ -148,8 +169,8 @@ results, which are kept with the bench logs and the run records.
        when 254 are allocated and unacknowledged. The protocol layer
        presents new flits only while it is high, and replayed flits are
        accepted whatever the window's state.
-     - ``test=replay`` (full window, then a retry from the oldest). Message
-       model
+     - ``test=replay`` (full window, then a retry from the oldest), passes
+       in the bench as committed. Message model case 1 fails as expected
    * - R14, rekey and mask keys
      - A closing flit of s requests its mask, and a rekey of s is taken
        before the mask arrives. The AES engine answers with a mask made under
@@ -159,7 +180,8 @@ results, which are kept with the bench logs and the run records.
      - ``rky_ready`` rises only when no flit of s is in the pipeline and
        every mask requested for s has arrived. The AES engine uses the old
        key until the rekey handshake.
-     - ``test=rekey``, ``test=masks``. Message model
+     - ``test=rekey``, ``test=masks``, both pass in the bench as
+       committed. Message model case 5 fails as expected
    * - R15, core reset in mid-flit
      - ``rst_n`` is asserted while the protocol layer is in the middle of a
        flit, and it carries on after the reset. The framer takes the next
@@ -170,7 +192,8 @@ results, which are kept with the bench logs and the run records.
      - TUSER [16] marks beat 0 on ingress and egress. After ``rst_n`` the
        framer discards beats until one has the bit set and counts them, and
        the adapter drops an unfinished flit when it sees the bit.
-     - ``test=resets``, ``test=errors``
+     - ``test=resets``, ``test=errors``, both pass in the bench as
+       committed
    * - R16, replay across a core reset
      - The protocol layer is replaying flits N onward when ``rst_n`` is
        asserted, and it carries on after the reset. The reset cleared every
@@ -180,7 +203,8 @@ results, which are kept with the bench logs and the run records.
      - At beat 0 a replayed flit's sequence number is checked against the
        window, which the reset empties. A flit whose number is not allocated
        is discarded and counted.
-     - ``test=resets``, ``test=replay``. Message model
+     - ``test=resets``, ``test=replay``, both pass in the bench as
+       committed. Message model case 11 fails as expected
    * - R17, unkeyed stream
      - After a core reset a flit of a stream that has not been rekeyed is
        hashed with whatever H its row holds. With H = 0 the tag equals the
@@ -190,7 +214,8 @@ results, which are kept with the bench logs and the run records.
        a rekey of its stream is taken, and a core reset clears every keyed
        bit. The hold blocks ingress, which is accepted because such a flit
        can never be sent correctly.
-     - ``test=rekey``, ``test=resets``
+     - ``test=rekey``, ``test=resets``, both pass in the bench as
+       committed
    * - R18, reset on scan flops
      - The scan flops have no reset pin, so reset reaches them through their
        D logic. A reset asserted asynchronously arrives at any point of the
@@ -201,4 +226,5 @@ results, which are kept with the bench logs and the run records.
        domain's two-stage synchronizer in functional mode. The minimum reset
        length of four cycles of the domain's clock covers the synchronizer.
      - ``test=resets``: minimum length, alone and together, from a random
-       start and in each cycle of a register-port transfer
+       start and in each cycle of a register-port transfer. Passes in the
+       bench as committed

@@ -34,8 +34,9 @@ Clocks and resets
 
 Hold each reset low for at least the minimum length in the Resets section of
 *Interface of ide_tx*. Both the assertion and the release pass through a
-two-stage synchronizer, so the block enters reset on the third or fourth
-rising edge of the domain's clock after the pin falls. Until then it runs
+two-stage synchronizer. The synchronized reset is asserted after the second
+rising edge of the domain's clock after the pin falls (the third if the fall
+is sampled late), and the registered outputs fall on the next edge. Until then it runs
 normally and may still complete transfers. After ``rst_n`` the block clears
 its counters in a walk of 128 cycles and keeps every ready low until the walk
 ends, except ``msk_rsp_ready``. Bit 0 of ``STATUS`` shows when the walk is
@@ -74,7 +75,9 @@ The AES engine must
   high, because ``rky_ready`` waits for every mask that was requested for
   the stream,
 * keep ``rky_valid``, ``rky_stream`` and ``rky_data`` stable until
-  ``rky_ready``, and supply H^2 = H * H with H,
+  ``rky_ready``, and supply H^2 = H * H with H. A rekey of an idle stream
+  takes 6 cycles, and a rekey of a stream that sends back to back stopped
+  ingress for at most 14 cycles in the bench (bound 64),
 * make every mask for a request accepted before the rekey handshake under the
   old key, and every mask after it under the new key, and
 * rekey every stream after each core reset before the stream sends, with a
@@ -100,7 +103,9 @@ The adapter must
   ``rty_ready``, and
 * set its replay timer from the latency of the first beat, which is at most
   ``HOLD_DEPTH`` + 6 cycles from acceptance at ingress while egress is ready.
-  ``HOLD_DEPTH`` is in bits [7:0] of ``CONFIG``.
+  ``HOLD_DEPTH`` is in bits [7:0] of ``CONFIG`` and is 12. The block as built
+  takes ``HOLD_DEPTH`` + 4 cycles (16), measured by the bench run
+  ``test=workload``, so the bound leaves 2 cycles.
 
 A retry or an acknowledgement outside the window is taken, dropped and
 counted in ``RTY_DROP``. It never blocks the port.
@@ -132,8 +137,9 @@ Power and bumps
 ---------------
 
 The block has one ``VDD`` and one ``VSS`` net. Its grid ends in an M8 and M9
-mesh that is fed at micro-bumps on a 40 um pitch for each rail, about 16 for
-each rail over the notched core. You must feed the mesh at those points, from
+mesh on a 20 um pitch, joined to the M6 straps through M7 straps, and is fed
+at micro-bumps on a 40 um pitch for each rail, about 16 for each rail over the
+notched core. You must feed the mesh at those points, from
 the chip's bumps or from its own grid on the layers above.
 
 The static IR drop inside the block is held to 3% of the supply on each rail,
@@ -144,10 +150,13 @@ to it and must fit in the chip's budget.
 Note: the block's power is an estimate until the workload run on the final
 netlist measures it. The SRAMs alone account for 55 mW.
 
-The AES engine sits in the notch. With the polygon outline the notch is not
-part of the block. If the rectangle fallback of the floorplan is used instead,
-the LEF view covers the notch with obstructions on every layer, and the AES
-engine cannot be placed there without a chip-level change.
+The AES engine sits in the notch. The flow builds the rectangle fallback of
+the floorplan. The die is the 203.9 x 178.2 um bounding rectangle, and a hard
+blockage on every layer covers the 67.4 x 70.2 um notch at the north-east
+corner. The mask and rekey pins lie on the notch's edges inside the block.
+Unless the block's views are cut to the notched outline, the AES engine
+cannot be placed in the notch without a chip-level change. This is an open
+point for chip integration.
 
 Scan
 ----
@@ -166,8 +175,11 @@ The block is full scan with eight chains on ``scan_in[7:0]`` and
    so each stage inverts.
 
 The SRAMs are not scanned, so the pattern generator sees them as black boxes.
-Clock gates pass the clock whenever ``scan_en`` is 1.
+The clock-crossing synchronizers (``u_sync_*``) and the reset synchronizers
+(``u_rst_sync_*``) are not scanned either. Clock gates pass the clock whenever
+``scan_en`` is 1.
 
-Note: the chain lengths are estimates until scan insertion. About 7,000 flops
-give chains 0 to 6 about 1,000 flops each, or 5 us for one load at 200 MHz,
-and chain 7 a few hundred.
+In the first placement runs (hold depth 16) chains 0 to 6 held 1,259 or 1,260
+flops each and chain 7 held 76, so one load takes about 6.3 us at 200 MHz. At
+the built depth of 12 chains 0 to 6 should hold about 1,170 flops each
+(estimate).

@@ -290,8 +290,9 @@ given.
   case 14, pipeline case 1).
 * The write-back buffer holds an entry for one cycle at most. A row read of the
   same stream in that cycle always belongs to a flit that takes the bypass,
-  so the forward from the buffer is never used (pipeline case 2). It stays in
-  the plan because it costs little.
+  so the forward from the buffer is never used (pipeline case 2). The RTL
+  leaves the forward out and checks with an assertion that a row read never
+  finds its stream's state in flight.
 * The rekey writes always complete in the cycle after the transfer, because
   the held beat 0 itself keeps ingress empty. Releasing the beat at the
   transfer would also work (pipeline case 3).
@@ -302,7 +303,9 @@ given.
   trailer can ask for it. The tag-written wait and the write-first rule on the
   tag log therefore act only on late masks. This holds when the tag is
   written as soon as it is formed. A tag written at the hold-line exit would
-  meet replayed reads.
+  meet replayed reads. The RTL writes the tag at the hold-line exit, so the
+  write-first rule also acts with masks on time. The model has not been
+  changed to that timing.
 * A rekey of an idle stream is taken within 8 cycles only if idle also means
   no mask outstanding for the stream.
 * With masks within 20 cycles, the smallest hold depth at which every tag is

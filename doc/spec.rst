@@ -10,8 +10,9 @@ the flits on to the die-to-die adapter. The chiplet carries eight copies, two
 for each x16 module at 16 GT/s, so one copy serves a 128 Gb/s slice, which is
 one 128-bit beat per cycle at 1.0 GHz.
 
-The block is one flat partition in the ASAP7 kit. It is planned at about
-48,000 standard cells and 11 SRAM macros. This page describes how the block
+The block is one flat partition in the ASAP7 kit with 11 SRAM macros. It was
+planned at about 48,000 standard cells, and the first synthesis gave 63,988 at
+the hold depth that is built (see Budgets). This page describes how the block
 works inside and how it is placed and clocked. What can be seen at the ports
 and registers is specified in *Interface of ide_tx*, which you should read
 first. Revision A0 is described first and revision B0 at the end.
@@ -19,20 +20,61 @@ first. Revision A0 is described first and revision B0 at the end.
 Data flow
 ---------
 
-A beat goes through the ingress register, the framer and the counter read, and
-the counter stamp. It then goes down two branches at once. The hashed branch
-feeds the GF(2^128) multiplier, which takes one block per cycle and has no
-stall of its own. The data branch enters a skid buffer and the hold line,
-which delays every beat by ``HOLD_DEPTH`` cycles so that a closing flit's tag
-is ready when its trailer reaches the exit. The trailer is then replaced by
-the tag or by zero, and the beat goes to the egress output buffer.
+A beat taken at the port enters a skid buffer of two entries. From there it
+moves into the ingress register, where the framer checks it and holds it if
+it may not go on yet, and then into the allocation register, where beat 0 of a
+new flit is stamped with the counter read from the counter file in the cycle
+before. A replayed beat 0 reads the counter log instead. From the allocation
+register every beat enters the hold line, and beats 0 to 14 of a new flit
+also go to the GHASH unit, which takes one block per cycle and has no stall of
+its own. The hold line delays every beat by ``HOLD_DEPTH`` cycles so that a
+closing flit's tag is ready when its trailer reaches the exit. There the
+trailer is replaced by the tag or by zero, and the beat moves into the
+two-entry egress buffer.
+
+.. list-table:: Pipeline of one beat
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Work
+   * - Skid buffer
+     - Two entries at the port. ``ing_tready`` is a flop set from the fill
+       level
+   * - Ingress register
+     - Beat count, ``tlast`` and first-beat checks, holds of beat 0 (rekey,
+       unkeyed stream, full window) and of a replayed closing trailer.
+       Counter file or counter log read for beat 0, tag log read for a
+       replayed trailer
+   * - Allocation register
+     - Header fields written into beat 0, counter stamped, replayed tag
+       placed in the trailer, mask request of a closing flit
+   * - Hold line
+     - ``HOLD_DEPTH`` stages behind clock gates
+   * - Finalization
+     - Tag formed and logged at the hold-line exit
+   * - Egress buffer
+     - Output register and one spare entry
+
+The first beat of a flit leaves egress ``HOLD_DEPTH`` + 4 cycles after the
+port took it, which is 16 cycles at the built depth of 12, and 64 beats pass
+in 64 cycles. Both figures are measured by the bench run ``test=workload``
+with egress always ready.
 
 The hold line advances in every cycle unless its exit holds a valid beat that
 egress does not take. ``ing_tready`` is driven from a flop on the skid
-buffer's fill level, and egress has a two-entry output buffer, so back-pressure
-never needs a path across the die within one cycle. The skid buffer holds
-about five beats, enough for the beats that are already in the framer stages
-when ``ing_tready`` falls.
+buffer's fill level, and egress decides its space from a register of its own,
+so back-pressure never needs a path across the die within one cycle.
+
+The plan put a skid buffer of about five beats behind the counter stamp. The
+buffer is built at the port instead, with two entries, which is the least that
+keeps full rate with a registered ready. Two reasons decided this. A stall of
+one cycle ahead of the framer leaves no backlog, because the buffer refills
+only as fast as the port delivers, whereas a deeper buffer would keep the
+backlog of every stall while the source sends back to back and every later
+first beat would leave late. The holds for a rekey and for an unkeyed stream
+also act in the ingress register behind the buffer, so the port's ready stays
+a registered fill-level flag and never waits on the stream lookup.
 
 Every unit runs on ``clk`` except the register-port front end, which runs on
 ``clk_csr``.
@@ -44,14 +86,15 @@ Every unit runs on ``clk`` except the register-port front end, which runs on
    * - Unit
      - Function
      - Storage
-   * - Ingress framer
-     - AXI4-Stream slave. Counts beats, checks ``tlast`` and the first-beat
-       bit against its count, writes the header fields of beat 0, holds a
-       beat 0 whose stream is unkeyed or has a rekey pending
+   * - Ingress skid buffer and framer
+     - AXI4-Stream slave with a two-entry skid buffer. Counts beats, checks
+       ``tlast`` and the first-beat bit against its count, holds a beat 0
+       whose stream is unkeyed or has a rekey pending
      - registers
    * - Counter allocator
-     - Stamps the counter as read and writes back that value plus one.
-       The position is the stamped counter mod 4
+     - Writes the header fields of beat 0, stamps the counter as read and
+       writes back that value plus one. The position is the stamped counter
+       mod 4
      - ``fakeregfile_128x64``, one entry per stream: counter [55:0],
        keyed [56], spare [63:57]
    * - Replay logs
@@ -65,10 +108,11 @@ Every unit runs on ``clk`` except the register-port front end, which runs on
        stages, two interleaved accumulators A and B
      - eight ``fakeram7_128x64``
    * - Finalization
-     - Y = A xor B, tag = Y xor mask, tags queued in flit order
+     - Y queued in flit order, tag = Y xor mask formed and logged at the
+       hold-line exit
      - registers
    * - Hold line
-     - ``HOLD_DEPTH`` beats behind the skid buffer
+     - ``HOLD_DEPTH`` beats behind the allocation register
      - flops behind clock gates
    * - Egress
      - AXI4-Stream master with a two-entry output buffer, trailer
@@ -103,9 +147,12 @@ unfinished.
 Counter allocation
 ------------------
 
-The counter file is a two-port register file with one entry per stream. The
-framer reads the entry when beat 0 of a new flit arrives, and the stamp stage
-writes back the counter plus one. The stamped value goes into the header, so
+The counter file is a two-port register file with one entry per stream. It
+is read while beat 0 of a new flit waits in the ingress register, and the
+data arrives one cycle later, when the beat is in the allocation register and
+is stamped. The write-back of the counter plus one follows three cycles after
+the read (capture, add, write), with the carry of the 56-bit increment split
+by nibble across the first two. The stamped value goes into the header, so
 the first flit after a reset or a rekey is stamped with a multiple of 4 and
 sits at position 0 of its aggregate. Two flits of one stream are at least 16
 cycles apart, so the write-back always lands before the next read of the same
@@ -113,7 +160,7 @@ entry and no bypass is needed.
 
 At allocation the counter log entry of the flit's sequence number is written
 with the stamped counter and the stream, and its tag-written bit is cleared.
-A closing flit (position 3) also sends its mask request at this point.
+A closing flit (position 3) also queues its mask request at this point.
 
 A flit of a stream whose keyed bit is clear is held at beat 0 before
 allocation until a rekey of that stream is taken. The hold blocks ingress. A
@@ -140,27 +187,38 @@ so Y = A xor B is the GHASH of the 61 blocks, and no merge multiply is needed.
 The flit at position p starts at block 15p, so beat 0 of a flit at position 0 or 2 goes
 to A and beat 0 of a flit at position 1 or 3 goes to B.
 
-The multiplier's two pipeline stages make the accumulate loop two cycles long.
-A block that enters in cycle c gives a result that can be used in cycle c + 2,
-exactly when the next block of the same accumulator arrives, so one block per
-cycle is sustained with no stall. The loop is never retimed beyond two cycles,
-because each stream stores only H and H^2. The key operand (H^2, or H for the
-length block) comes from registers loaded one cycle ahead, outside the loop.
-The block operand, acc xor X, is formed inside the loop. Both are held in four
-register copies, so each copy bit drives 32 partial products instead of 128.
-For the block operand the copies are loop registers that all load the same
-value, which moves part of the fan-out onto the return path.
+The multiplier has two pipeline stages. The first sums the 128 x 128 partial
+products in four groups of 32 rows into a group-sum register of 636 flops
+(four groups of 159 bits). The second adds the groups and folds the upper
+half of the 255-bit product back with x^128 = x^7 + x^2 + x + 1. The
+accumulate loop is therefore two cycles long. A block that is issued in cycle
+c gives a result that can be used in cycle c + 2, exactly when the next block
+of the same accumulator is issued, and the product is forwarded to that issue
+before it reaches the accumulator register. One block per cycle is sustained
+with no stall. The loop is never retimed beyond two cycles, because each
+stream stores only H and H^2.
 
-The trailer's cycle is not hashed. It carries the length block of a closing
-flit and is idle otherwise, so a flit always occupies 16 cycles of the
-multiplier.
+Both operands are held in four register copies, each behind its own clock
+gate, so each copy bit drives 32 AND gates instead of 128. The separate gates
+also keep synthesis from merging the copies. The key copies (H^2, or H for the
+length block) load only at beat 0 and at the length block. The block operand,
+acc xor X, is formed inside the loop from a start value (zero, the row, the
+forwarded product or the accumulator) and loads every copy with the same
+value.
 
-.. list-table:: Closing flit whose beat 0 enters the multiplier in cycle m
+Beats enter the GHASH unit from the allocation register and wait three cycles
+in a delay line inside the unit while the state row is read and captured. The
+trailer's cycle is not hashed. It carries the length block of a closing flit
+and is idle otherwise, so a flit always occupies 16 cycles of the multiplier.
+
+.. list-table:: Closing flit whose beat 0 is issued to the multiplier in cycle m
    :header-rows: 1
    :widths: 25 75
 
    * - Cycle
      - Event
+   * - m - 3
+     - Beat 0 enters the unit, row read issued
    * - m to m + 14
      - Blocks 45 to 59, alternating B and A, each multiplied by H^2
    * - m + 15
@@ -168,12 +226,13 @@ multiplier.
    * - m + 16
      - Final B available
    * - m + 17
-     - Final A available. A and B are written back as zeros
-   * - m + 18
-     - Y = A xor B registered and queued for its mask
+     - Final A available
+   * - m + 19
+     - Y = A xor B valid, exactly 8 cycles after beat 14 entered the unit
 
-A flit at positions 0 to 2 ends with block 14 at m + 14, and its A and B are
-written back at m + 16.
+A closing flit writes nothing back, because the stream's next flit is at
+position 0 and ignores the A and B of the row. A flit at positions 0 to 2 ends
+with block 14 at m + 14, and its A and B are set up for write-back at m + 17.
 
 Hash state rows
 ~~~~~~~~~~~~~~~
@@ -190,35 +249,54 @@ Macros   Content
 6 and 7  B
 ======== ========
 
-A flit's row is read ahead of its beat 0 reaching the multiplier. A flit at
-position 0 starts A and B at zero and ignores both the row and the bypass,
-because it opens a new aggregate. At positions 1 to 3, when the previous flit
-in the multiplier belonged to the same stream, the live accumulators bypass
-the row, which is stale until the write-back.
+A flit's row is read when its beat 0 enters the GHASH unit and is captured two
+cycles later, in time for the issue of beat 0. The H and H^2 macros are read
+for every flit. The A and B macros are read only when the flit uses them, that
+is at positions 1 to 3 when the previous flit in the unit belonged to another
+stream. A flit at position 0 starts A and B at zero. At positions 1 to 3, when
+the previous flit in the unit belonged to the same stream, the live
+accumulators are used, because the row is stale until the write-back.
 
-The macros have one port each. When a row read meets a write-back, the read
-goes first and the write-back waits in a one-entry buffer. The buffer forwards
-its A and B to a row read of the same stream. A rekey writes H and H^2 and
-zeros A and B in a free cycle of each macro. Row reads come at most once per
-16 cycles and write-backs likewise, so the buffer never needs a second entry.
+Each macro has one port. The operation of each cycle is decided a cycle ahead,
+so every macro input comes straight from a register. The row read goes first,
+then the write-back, then the rekey. A write-back that meets a row read waits
+one cycle in a one-entry buffer. Row reads come at least 16 cycles apart, so a
+waiting write-back is gone before any later read could need it, and the buffer
+never needs a second entry. The plan had the buffer forward A and B to a row
+read of the same stream. That forward is not built, because no read can find
+its stream's state still in flight. An assertion in the RTL checks that a row
+read of A and B never meets a pending write-back, an accumulator or a product
+of its own stream.
+
+A rekey writes H and H^2 and zeros A and B in one free cycle of the macros.
 
 Finalization, tags and masks
 ----------------------------
 
-For each closing flit the engine requests a mask with the flit's stream and
-counter at allocation. The AES engine answers in request order. The tag
-T = Y xor mask is formed when both Y and the mask are present, written into
-the tag log entry of the flit's sequence number (which sets its tag-written
-bit), and queued in flit order. At the hold-line exit the closing flit's
-trailer is replaced by the head of the queue. Trailers of flits at positions 0
-to 2 are replaced by zero.
+For each closing flit the engine queues a mask request with the flit's stream
+and counter at allocation. The AES engine answers in request order, and the
+answers wait in a four-entry queue. Y of each closing flit waits in a queue of
+its own in flit order. When a closing trailer reaches the hold-line exit, the
+tag T = Y xor mask is formed from the heads of both queues and put into the
+trailer, and it is written into the tag log entry of the flit's sequence
+number in the same edge in which the trailer moves into egress. The log write
+and the tag-written bit take effect on the next edge, which is no later than
+the edge in which the trailer can first leave egress. Trailers of flits at
+positions 0 to 2 are replaced by zero.
 
-``HOLD_DEPTH`` must cover the time from the trailer's acceptance to the tag
-write, with the mask answered within the time that *Interface of ide_tx*
-allows. It is a parameter of the RTL between 12 and 20 and is planned at 16.
-The depth moves the cell count more than anything else, so it is fixed from
-the first synthesis. A mask that is late at the exit stops egress until it
-arrives.
+A closing trailer that reaches the exit before its mask stops the hold line,
+and with it ingress, until the mask arrives. ``MASK_LATE`` counts such a
+trailer once, however long it waits.
+
+``HOLD_DEPTH`` must cover the time from the trailer's acceptance to the point
+where both Y and the mask are present, with the mask answered within the time
+that *Interface of ide_tx* allows. It is a parameter of the RTL between 12 and
+20. The plan set it at 16, and it was fixed at 12 after the first synthesis,
+because the depth moves the cell count more than anything else. Synthesis at
+12, 16 and 20 gave 63,988, 65,157 and 66,313 cells (*First synthesis and the
+hold-line depth*). At 12 the tag is ready 4 cycles before the trailer reaches
+the exit when masks arrive within 20 cycles. The pipeline model puts the
+smallest depth that meets this at 8.
 
 Replay and acknowledgement
 --------------------------
@@ -240,14 +318,21 @@ whole flit is discarded and counted. This is what happens to a replay that the
 protocol layer continues across a core reset, because the reset empties the
 window. Otherwise the counter log is read at beat 0 and the logged counter and
 stream are written into the header. The trailer is zero unless the logged
-position is 3. Then it is the logged tag, read from the tag log when the
-trailer arrives.
+position is 3. Then it is the logged tag, read from the tag log while the
+trailer waits in the ingress register.
 
 A replayed closing trailer whose tag-written bit is still clear holds ingress
-until the tag is written. The tag of a closing flit is always written before
-its own trailer leaves egress, so this wait ends. When the tag write and a
+until the tag is written. The tag of a closing flit is logged no later than
+its own trailer can leave egress, so this wait ends. When the tag write and a
 replayed tag read meet on the single-port tag log, the write goes first and
-ingress stops for one cycle.
+ingress stops for one cycle. Because the tag is written at the hold-line exit
+and not as soon as it could be formed, this collision can also happen with
+masks on time.
+
+A new flit whose sequence number is not the next one expected is sent and
+counted in ``SEQ_ERR``, and ``next`` becomes its number plus one. ``sent``
+moves only on trailers of new flits, but ``FLITS`` counts every trailer that
+leaves egress, replayed ones included.
 
 New flits need a free log entry. ``ing_new_ready`` comes from a register and
 permits new flits only while the window has room, and the protocol layer
@@ -261,27 +346,40 @@ does not let it withdraw, when a retry arrives.
 Rekey
 -----
 
-While ``rky_valid`` is high for stream s, the framer holds the next beat 0 of
-s at the head of ingress. The engine raises ``rky_ready`` once the clear walk
-has finished, no flit of s remains between the ingress register and the
-write-back of its hash state, and every mask requested for s has arrived. The
-last condition keeps the old hash key from ever being paired with a mask made
-under the new AES key, because the AES engine switches keys at the rekey
-handshake.
+The rekey port registers ``rky_valid``, ``rky_stream`` and ``rky_data`` at the
+notch edge. The engine then carries out the rekey of stream s once
 
-When the rekey is taken the engine
+* the clear walk has finished,
+* no new flit of s is between the port and the write-back of its hash state
+  or its Y, and
+* every mask requested for s has arrived.
 
-* writes H and H^2 into the stream's row and zeros A and B, each in a free
-  cycle of its macro,
-* rounds the stream's counter up to the next multiple of 4 and sets its
-  keyed bit, and
+A new flit counts for the second condition from the cycle in which the port
+takes its beat 0. The exception is a beat 0 that the port takes while
+``rky_valid`` is high for its stream. Such a beat is marked in the skid
+buffer, held in the ingress register until the rekey's writes are done, and
+hashed under the new key. A flit of an unkeyed stream does not count either,
+because it is held in the same way. The mask condition keeps the old hash key
+from ever being paired with a mask made under the new AES key, because the AES
+engine switches keys at the rekey handshake.
+
+The rekey then
+
+* reads the stream's counter, in a cycle that does not follow the entry of a
+  new beat 0 into the ingress register, because that beat needs the read port,
+* writes H and H^2 into the stream's row and zeros A and B in one free cycle
+  of the state macros,
+* writes the counter back rounded up to the next multiple of 4 and sets the
+  keyed bit, three cycles after the read, and
 * counts an open aggregate in ``ABANDON`` when the stream was keyed and its
   counter was not a multiple of 4.
 
-The held beat 0 proceeds after those writes and is at position 0. How soon
-a rekey of an idle stream is taken, and how long a rekey of a stream with
-traffic may stop ingress, are given in the Rekey link section of *Interface of
-ide_tx*. The throughput figure is measured with rekeys of idle streams only.
+``rky_ready`` is raised for one cycle after both writes are done, and the held
+beat 0 proceeds at position 0. A rekey of an idle stream gives ``rky_ready`` 6
+cycles after ``rky_valid`` rises, against the 8 that *Interface of ide_tx*
+allows. The longest ingress stall measured for a rekey of a stream that sends
+back to back is 14 cycles (bench run ``test=rekey``), against a bound of 64.
+The throughput figure is measured with rekeys of idle streams only.
 
 Resets
 ------
@@ -301,10 +399,11 @@ The minimum length of four cycles of the domain's clock follows from the
 synchronizer. A reset that is low for four rising edges reaches the logic on
 four edges, or on three if the synchronizer samples the fall one edge late.
 That is two more than the logic needs. The synchronizer delays the assertion
-as well, so the flops take their reset values on the third rising edge after
-the pin falls, or on the fourth if the fall is sampled late. Until then the
-block runs normally and may complete transfers. The registered ready and valid
-outputs fall on that edge and stay low until the clear walk has ended.
+as well. Its output is asserted after the second rising edge after the pin
+falls, or after the third if the fall is sampled late, and the flops take
+their reset values on the next edge. Until then the block runs normally and
+may complete transfers. The registered ready and valid outputs fall on that
+edge and stay low until the clear walk has ended.
 
 After ``rst_n`` the engine walks all 128 counter-file entries in 128 cycles,
 writing counter 0 and clearing the keyed bit. The hash state rows and the logs
@@ -358,11 +457,31 @@ Scan
 ----
 
 Every flop except the two stages of each synchronizer is a scan flop
-(``SDFHx1``). The cell has only a QN output, so every stage of a chain
-inverts. The scan flops are swapped in and stitched by location after
-placement. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Chain 7 holds the ``clk_csr`` flops and chains 0 to 6 the ``clk`` flops, so no
-chain crosses clocks.
+(``SDFHx1``). The clock-crossing synchronizers (``u_sync_*``) and the reset
+synchronizers (``u_rst_sync_*``) are left out of the chains. The cell has only
+a QN output, so every stage of a chain inverts. The scan flops are swapped in
+after the floorplan and stitched by location after placement. There are eight
+chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain 7 holds the
+``clk_csr`` flops and chains 0 to 6 the ``clk`` flops, so no chain crosses
+clocks.
+
+.. list-table:: Chains in the first placement runs (r1 and r2, hold depth 16)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``clk``
+     - 1,259 or 1,260
+   * - 7
+     - ``clk_csr``
+     - 76
+
+The built depth of 12 has about 600 fewer ``clk`` flops than depth 16 (*First
+synthesis and the hold-line depth*), which should bring chains 0 to 6 to about
+1,170 flops each. This figure is an estimate until scan is stitched at that
+depth.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable
 driven by ``scan_en`` so that every gated flop shifts. The SRAMs are not
@@ -376,17 +495,24 @@ width by 40% of the height, to leave room for the AES key and keystream
 engine. Ingress is on the west edge, egress and retry on the east edge below
 the notch, the mask link on the notch's south-facing edge, the rekey link on
 its west-facing edge, and the register port, test and clock pins on the north
-edge. The die is drawn as a polygon. If a later step cannot handle the
-polygon, the fallback is a rectangle with a hard blockage on every layer over
-the notch and the pins made on the notch's edges.
+edge.
 
-Note: the figures in this section are estimates until the first synthesis.
+The plan drew the die as a polygon, with a rectangle as the fallback if a
+later step could not handle it. The flow builds the fallback. The rows cover
+the whole bounding rectangle, a hard blockage on every layer from M1 to M9
+covers the notch, and the mask and rekey pins are made on the notch's edges.
+Coordinates below are in um from the die's south-west corner, with the core
+1.08 um inside the die.
 
 Outline
 ~~~~~~~
 
-Starting utilization is standard cells and macros over the notched core area.
-The outline is recomputed from the synthesized netlist once it exists.
+The flow sizes the outline from each synthesized netlist. The notched core
+area is the standard-cell and macro area over the 46% starting utilization.
+The bounding box keeps the aspect of the first estimate (187 x 163 um) and is
+snapped to the placement grid (0.432 um across, four rows of 0.27 um up). The
+figures below are those of placement run r2 (hold depth 16). Run r1 had
+8,851.0 um2 of cells, the same outline and 45.9%.
 
 .. list-table::
    :header-rows: 1
@@ -396,34 +522,41 @@ The outline is recomputed from the synthesized netlist once it exists.
      - Value
      - Derivation
    * - Standard-cell area
-     - 6,700 um2
-     - 48,000 cells at about 0.14 um2 each
+     - 8,891.5 um2
+     - synthesized netlist of run r2
    * - Macro area
-     - 5,277 um2
+     - 5,276.8 um2
      - the macro table below
-   * - Notched core area
-     - at least 26,040 um2
-     - (6,700 + 5,277) / 0.46
-   * - Width W
-     - 187.0 um
-     - 2W/3 = 124.7 um must hold the west band (34.0 um), the state macro
-       band (82.9 um) and the rekey channel (7.8 um)
-   * - Height H
-     - 163.0 um
-     - W H (1 - 0.4/3) must reach 26,040 um2, so H is at least 160.7 um,
-       rounded up
-   * - Notched core area at 187 x 163
-     - 26,417 um2
-     - 30,481 um2 less the notch
+   * - Notched core area needed
+     - 30,801 um2
+     - (8,891.5 + 5,276.8) / 0.46
+   * - Bounding box needed
+     - 35,540 um2
+     - 30,801 / (1 - 0.4/3)
+   * - Core W x H
+     - 201.744 x 176.040 um
+     - W/H = 187/163, snapped
    * - Notch
-     - 62.3 x 65.2 um
-     - W/3 by 0.4 H
-   * - Re-entrant corner
-     - (124.7, 97.8)
-     - (2W/3, 0.6 H)
+     - 67.392 x 70.200 um
+     - W/3 by 0.4 H, snapped
+   * - Notched core area
+     - 30,784.1 um2
+     - 35,515.0 um2 less the notch
    * - Starting utilization
-     - 45.3%
-     - 11,977 / 26,417, under the 46% target
+     - 46.0%
+     - 14,168.3 / 30,784.1
+   * - Die
+     - 203.904 x 178.200 um
+     - core plus 1.08 um on each side
+   * - Re-entrant corner of the die
+     - (136.512, 108.000)
+     -
+
+The first estimate was a core of 187 x 163 um for 48,000 cells of about
+0.14 um2 each (6,700 um2). The synthesized cells are a third larger in area,
+so the core grew by about 8% in each direction. The outline for the built
+depth of 12 (8,494 um2 of cells in synthesis) has not been made. By the same
+rule it comes out about 1.4% smaller in each direction (estimate).
 
 Macros
 ~~~~~~
@@ -475,16 +608,45 @@ edge.
 
 The eight state macros form four facing pairs, two pairs in each of two rows.
 In a pair the west macro is placed MY and the east macro R0, so both pin edges
-face the channel between them. A pair is 16.72 + 8.0 + 16.72 = 41.44 um wide
-and two pairs abut back to back along their pinless edges, so the band spans
-x 34.0 to 116.9. The two rows abut along their pinless north and south edges
-and the band is 43.2 um tall, from y 119.0 to 162.2, which leaves 0.8 um below
-the north edge.
+face the channel between them. The flow widens the pair channels from the
+planned 8 um to fill the band, up to 12 um, and keeps 2.16 um between the two
+pairs of a row. The band ends 8 um or more west of the notch, which leaves the
+channel for the rekey registers.
 
-The tag log sits flush with the west and south edges (x 0 to 16.7, y 0 to 84),
-placed MY so that its pins face east. The counter log (y 0 to 42) and the
-counter file above it (y 42 to 75.6) stand at x 24.7, placed R0 with their
-pins facing west, so the three share one channel.
+.. list-table:: Macro positions in run r2
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - State, west macro of each pair
+     - MY
+     - 37.8 and 83.6
+     - 132.8 and 155.5
+   * - State, east macro of each pair
+     - R0
+     - 64.7 and 110.6
+     - 132.8 and 155.5
+   * - Tag log
+     - MY
+     - 1.1
+     - 1.1
+   * - Counter log
+     - R0
+     - 27.8
+     - 1.1
+   * - Counter file
+     - R0
+     - 27.8
+     - 44.3
+
+The state band therefore spans x 37.8 to 127.3 with pair channels of 10.25 um,
+and its two rows, 1.08 um apart, reach the core's north edge at y 177.1. The
+H and H^2 macros form the north row and the A and B macros the south row. The
+tag log sits flush with the west and south edges of the core with its pins
+facing east. The counter log and the counter file stand 10 um east of it with
+their pins facing west, so the three share one channel.
 
 Channels
 ~~~~~~~~
@@ -495,31 +657,39 @@ macros' hold constraint is 50 ps on a typical-only view, which becomes 55 ps
 with its 10% derate. Adding 10 ps of uncertainty and subtracting a launching
 flop's 35 ps clock-to-output at the fast corner leaves about 30 ps, which two
 ``BUFx2`` cells cover. The other three cover clock skew between a flop and the
-macro's clock pin.
+macro's clock pin. A soft blockage over each macro channel, 1.08 um in from
+the macro edges, keeps unrelated logic out and leaves the room to the repair
+buffers.
 
 =================== ====== =========== ============ ======== ============
 Channel             Width  Input pins  Buffer area  Channel  Buffer share
                     (um)   beside it   (um2)        (um2)
 =================== ====== =========== ============ ======== ============
-State pair, one row 8.0    146         53           173      31%
-Logs and counters   8.0    356         130          672      19%
-Rekey channel       7.8    264 ports   96 (flops)   508      19%
+State pair, one row 10.25  146         53           221      24%
+Logs and counters   10.0   356         130          840      15%
+Rekey channel       9.2    264 ports   96 (flops)   646      15%
 =================== ====== =========== ============ ======== ============
 
 The buffer area takes five ``BUFx2`` cells of 0.073 um2 for each input pin.
 A state macro has 73 input pins (64 data, 7 address, chip enable and write
-enable). The rekey channel runs from the state band to the notch along the
-whole west-facing notch edge (65.2 um) and holds the 264 rekey input registers
-(``SDFHx1``, 0.36 um2 each) next to their pins, which arrive on M4 and M6.
+enable). The rekey channel runs between the state band and the notch along
+the whole west-facing notch edge (70.2 um) and holds the 264 rekey input
+registers (``SDFHx1``, 0.36 um2 each) next to their pins, which arrive on M4
+and M6. The buffer figures are estimates until hold is repaired.
 
 Regions
 ~~~~~~~
+
+The regions below are the intended arrangement, in the coordinates of the
+first estimate's 187 x 163 um core. The flow scales them by 1.079 x 1.080 to
+the built core. No region is fenced, so the placer finds the arrangement from
+the pins and macros, and the region densities are not yet reported by a run.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 45 20
 
-   * - Region (um)
+   * - Region (um, first estimate)
      - Content
      - Area (um2)
    * - West band, x < 47 below y 118 and x < 34 above
@@ -535,7 +705,7 @@ Regions
        near 40% density
      - 9,940
    * - South strip, y < 15, x 47 to 187
-     - Skid buffer and hold line running west to east
+     - Hold line running west to east
      - 2,100
    * - East, x 150 to 187 from y 15 to the notch
      - Finalization beside the mask pins, hold-line exit, egress buffer,
@@ -545,40 +715,47 @@ Regions
      - Register-port front end, test and clock pins
      - in the west band
 
-The multiplier array alone is about 3,600 um2 of ``AND2`` and ``XOR2`` cells. With the
-loop registers, the key operand copies and their fan-out buffers it fills the
-centre region near 40%, which suits a wire-bound unit.
-The notch pulls this region toward the re-entrant corner, where tracks are
-scarcest, while its buses must also reach the state band to the north. The
-hold line at 16 beats of 147 bits (data, TUSER, ``tlast`` and valid) with its five-beat skid buffer is about
-3,100 scan flops, or 1,130 um2, which fills the south strip to about 54%.
+The multiplier array alone is about 3,600 um2 of ``AND2`` and ``XOR2`` cells
+(about 36,700 cells in synthesis). With the group-sum register, the operand
+copies and their fan-out buffers it fills the centre region near 40%, which
+suits a wire-bound unit. The notch pulls this region toward the re-entrant
+corner, where tracks are scarcest, while its buses must also reach the state
+band to the north. The hold line at 12 beats of 147 bits (data, TUSER,
+``tlast``, valid and the finalization flags) is about 1,760 scan flops, or
+640 um2, which fills the south strip to about 30% (estimate).
 
 Pins
 ~~~~
 
-A vertical edge takes its pins on M4 and M6 and a horizontal edge on M5 and
-M7.
+The west and east edges take their pins on M4, the rekey edge of the notch on
+M4 and M6 in turn, and the horizontal edges on M5. The pins are spread evenly
+along each span on the layer's tracks.
 
-=================================== ============================= ===== ======== ==========
-Interface                           Edge                          Pins  Span     Pitch
-                                                                        (um)     (um)
-=================================== ============================= ===== ======== ==========
-Ingress, ``ing_new_ready``, replay  west, y 90 to 160             159   70       0.44
-Egress and retry                    east, below the notch         159   97.8     0.62
-Mask link                           notch, south-facing           195   62.3     0.32
-Rekey link                          notch, west-facing            265   65.2     0.25
-Register port, test, clocks, resets north, x 0 to 34              97    34       0.35
-=================================== ============================= ===== ======== ==========
+=================================== ============================= ===== ================== ==========
+Interface                           Edge                          Pins  Span (um)          Pitch (um)
+=================================== ============================= ===== ================== ==========
+Ingress, ``ing_new_ready``, replay  west                          159   y 98.3 to 173.9    0.475
+Egress and retry                    east, below the notch         159   y 9.7 to 104.0     0.593
+Mask link                           notch, south-facing           195   x 139.5 to 200.9   0.315
+Rekey link                          notch, west-facing            265   y 111.0 to 175.2   0.242
+Register port, test, clocks, resets north, west of the state band 97    x 3.0 to 34.8      0.327
+=================================== ============================= ===== ================== ==========
 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh fed at
-modeled micro-bumps on a 40 um pitch for each rail, which is about 16 bumps
-per rail over the notched core. Macro grids join the macros' M4 supply pins to
-the straps. The static IR drop must stay within 3% of the supply on each rail
-with 5 mW for each SRAM. The eleven SRAMs draw 55 mW, about 79 mA on each rail
-at 0.7 V, and the eight state macros put 57 mA of it into the north band.
+The grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, M7 straps on
+a 20 um pitch, and an M8 and M9 mesh on a 20 um pitch fed at modeled
+micro-bumps on a 40 um pitch for each rail, which is about 16 bumps per rail
+over the notched core. Macro grids join the macros' M4 supply pins to the M5
+straps. The M7 straps are not in the plan. They were added because pdngen
+leaves the M6 straps unconnected when it is asked to join M6 to M8 directly.
+The vias from M6 to M7 and from M8 to M9 use a wider cut pitch, because the
+default via arrays break the cut spacing rules.
+
+The static IR drop must stay within 3% of the supply on each rail with 5 mW
+for each SRAM. The eleven SRAMs draw 55 mW, about 79 mA on each rail at 0.7 V,
+and the eight state macros put 57 mA of it into the north band.
 
 Clocking
 --------
@@ -586,12 +763,19 @@ Clocking
 ``clk`` enters on the north edge west of the state macros and drives every
 flop on ``clk`` and all eleven macros. Clock gates sit at the roots of the
 hold-line stages and of wide registers that load only with valid data, such
-as the multiplier's group sums. The tree is built to
-a 90 ps transition at the slow corner in revision A0, because revision B0 cuts
+as the multiplier's group sums and operand copies. The tree is built to a
+90 ps transition at the slow corner in revision A0, because revision B0 cuts
 the limit to 90 ps and may only resize clock buffers. ``clk_csr`` has a small
 tree of its own for the front end in the north-west corner.
 
-Note: the figures in this section are estimates until the first synthesis.
+In placement run r1 the first tree left clock latencies from 254 to 824 ps,
+because the branches behind clock gates came out much later than the free
+ones. The tree is therefore built with the gated branches balanced against
+the free ones (*First placement runs*).
+
+The loop and port budgets below are estimates from cell data. In placement
+runs r1 and r2 the multiplier loop met timing at the slow corner and every
+failing path was control logic.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -640,7 +824,7 @@ detours around the state band and the re-entrant corner and for placement.
 The position of the cut also sets the width of the group-sum register. After
 the whole tree it would hold the 255 product bits, and every level earlier
 roughly doubles that. Four groups of 159 bits take 636 flops, and the four
-operand copies another 512.
+copies of each operand another 1,024.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -674,38 +858,56 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 42 40
 
    * - Item
      - Budget in revision A0
+     - Result so far
    * - Cells
      - 48,000 planned. ``HOLD_DEPTH`` is set between 12 and 20 after the
        first synthesis to bring the count nearest to 48,000
+     - 63,988 at depth 12 in synthesis. Open item, see below
    * - Setup
      - Slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty, 10%
        derate on the typical-only SRAM views
+     - -182 ps after global placement in run r2, on control paths
    * - Hold
      - Slow and fast corners, 5 ps uncertainty. Hold buffers under 8% of the
        standard-cell area
+     - Not yet measured after routing
    * - Transition
      - 120 ps on every net. The clock tree is built to 90 ps
+     - Not yet measured after routing
    * - Threshold voltage
      - SLVT at most 35% of cells, LVT unrestricted
+     - 0% SLVT, RVT and LVT only
    * - Utilization
      - 46% at the start
+     - 45.9% (run r1) and 46.0% (run r2)
    * - Routing
      - Signal nets on M1 to M7
+     - Set in the flow, not yet routed
    * - IR drop
      - 3% of the supply on each rail, with 5 mW for each SRAM
+     - Not yet measured
    * - Throughput
      - 64 beats accepted in at most 66 cycles
+     - 64 in 64 cycles, bench run ``test=workload``
    * - Latency
      - First beat of a flit leaves at most ``HOLD_DEPTH`` + 6 cycles after
        ingress took it
+     - ``HOLD_DEPTH`` + 4, 16 cycles at depth 12, bench run
+       ``test=workload``
 
 The throughput and latency figures hold with egress always ready, masks
 within the interface's response time, keyed streams and rekeys of idle
 streams only.
+
+The cell count is an open item and not a target met. It exceeds the plan by
+about a third, because the 128 x 128 multiplier array alone is about 36,700
+cells, against about 290 cells for each hold-line stage. No depth from 12 to 20
+comes near 48,000, so depth 12, the one nearest, is built. The count has not
+been cut further, because every unit serves the function.
 
 Revision B0
 -----------
@@ -726,7 +928,38 @@ Protocol models
 ---------------
 
 Two Murphi models check the replay, counter and rekey rules. The message
-model covers the protocol layer, the engine and the adapter at the smallest
-size where requests collide. The cycle model covers the pipeline that reads the counter file, the hash state
-rows and the logs, and writes them later. *Protocol models of ide_tx*
-describes what each model contains and leaves out, and what it found.
+model covers the protocol layer, the engine, the adapter and the AES engine
+at the smallest size where requests collide. The pipeline model covers, cycle
+by cycle, the pipeline that reads the counter file, the hash state rows and
+the logs and writes them later. Both pass with the design as specified, and
+every inserted fault that should fail does fail. *Protocol models of ide_tx*
+gives the cases, what each model leaves out and the traces that became bench
+cases.
+
+The models found the following, and the design takes the decision given.
+
+* The tag-written bit of a log entry is cleared only when its number is
+  allocated again and by a core reset, never by an acknowledgement. A
+  replayed closing flit acknowledged between its beat 0 and its trailer
+  would otherwise stop ingress for good.
+* The tag of a closing flit is logged before its trailer can leave egress, so
+  a replayed closing trailer never waits for a tag that is not coming.
+* The write-back buffer of the state macros never needs a second entry, and
+  its forward to a row read of the same stream is never used. The forward is
+  not built.
+* With masks within 20 cycles, the smallest hold depth at which every tag is
+  ready when its trailer reaches the exit is 8. The built depth of 12 leaves
+  4 cycles.
+* The AES engine must answer every mask request made before a core reset
+  within the clear walk, and the adapter must drop acknowledgements and
+  retries that it holds across a core reset. A replayed flit whose number is
+  not allocated is discarded.
+* A rekey of an idle stream is taken within 8 cycles only if idle also means
+  no mask outstanding for the stream.
+
+The pipeline model writes the tag as soon as Y and the mask are both present.
+The RTL writes it at the hold-line exit, which is the later of the two, so a
+tag write can meet a replayed tag read on the tag log with masks on time.
+The write-first rule covers this, and the bench run ``test=replay`` sends
+replayed closing flits right behind new closing flits to reach it. The
+pipeline model has not been changed to write the tag at the exit.
