@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 DESIGN := ide_tx
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build/flow/$(DESIGN)
 NUM_CORES ?= 8
 HOLD_DEPTH ?= 12

@@ -1,0 +1,61 @@
+Runs of ide_tx
+==============
+
+Each row is one run of the flow on the full design at 1.0 GHz. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and 30 ps
+setup uncertainty in, as the flow's own timer reports it at that stage. A dash
+means the stage was not reached or the figure was not measured. The records
+below the table give cause and fix for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r1
+     - 18:56, depth 16
+     - clock tree
+     - -242
+     - -70.0
+     - +9.9
+     - -
+     - -
+     - 70,440 synthesized
+     - 8,851
+   * - r2
+     - 20:16, depth 16
+     - global placement
+     - -182
+     - -22.5
+     - -
+     - -
+     - -
+     - 66,376 synthesized
+     - 8,891
+   * - depth sweep
+     - 20:50, depth 12, 16, 20
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 63,988 / 65,157 / 66,313
+     - 8,494 / 8,696 / 8,901
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   first_synthesis
+   first_placement

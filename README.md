@@ -1,0 +1,76 @@
+# ide_tx
+
+`ide_tx` is the transmit side of the die-to-die integrity and replay-protection
+engine of a confidential-compute chiplet. It takes 256-byte flits from the
+protocol layer on a 128-bit AXI4-Stream, stamps each new flit with its stream's
+56-bit counter, hashes it into the stream's GHASH accumulators, closes a tag
+over every four flits of a stream in the fourth flit's trailer, logs counter
+and tag per sequence number so that replayed flits keep them, and passes the
+flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
+1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
+copies.
+
+![Placed layout of run a0_r3](runs/pictures/a0_r3_placed.png)
+
+Placed design of run a0_r3: SRAM macros in orange, cell density in blue, the
+notch for the AES engine hatched, pins in red.
+
+**Status: not signed off.** Revision A0 has reached placement and clock tree
+synthesis on the full design; routing and the whole sign-off run are in
+progress. Revision B0 (the hold and transition ECO) has not started. The table
+below names the run behind each figure.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, slow corner | 1.0 GHz | WNS -182 ps at global placement | r2 (runs/index.rst) |
+| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | bench test=workload |
+| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | bench test=workload |
+| Cells | about 48,000 | 63,988 synthesized at HOLD_DEPTH 12 | depth sweep (runs/first_synthesis.rst) |
+| Starting utilization | 46% | 46.0% | r2 |
+| SLVT share | at most 35% | 0% (RVT and LVT only) | r2 synthesis |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass | signoff --only bench, coverage, mutants |
+| Setup and hold in every mode | no negative slack | not yet measured after routing | |
+| Max transition | 120 ps | not yet measured after routing | |
+| Static IR drop | 3% per rail | not yet measured | |
+| Hold buffers | under 8% of cell area | not yet measured | |
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's tests, `signoff run signoff/ide_tx.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its checks, `signoff run --early` on the placed database and the floorplan
+check. Other targets:
+
+| Target | What it does |
+| --- | --- |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, into `build/flow/ide_tx` |
+| `make signoff` | rebuilds the design to GDS and runs the whole sign-off |
+
+The project needs the installed `signoff` command (the project's sign-off:
+only SIGNOFF PASS is signed off), OpenROAD with the OpenROAD flow scripts in
+`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
+pytest. `build/` is a scratch folder and is never committed.
+
+## Layout
+
+| Folder | Content |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `sim/` | simulation models of the SRAM macros |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the reference model and the Murphi protocol models |
+| `tests/` | the reference model's tests, unit benches, `cases/` (inputs the project writes) |
+| `constraints/` | SDC for the functional and scan modes |
+| `flow/` | the flow: settings, per-block floorplan, grid, scan, clock scripts |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the open items |
+| `doc/` | specification, interface, integration notes, models, design review |
+| `runs/` | the table of runs and the record of each run that decided something |
