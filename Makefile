@@ -9,7 +9,9 @@ SIGNOFF_CORES ?= 6
 PYTHON ?= python3
 
 .PHONY: test ci ci-function ci-layout refmodel bench model synth floorplan place cts route final \
-	early check-floorplan signoff signoff-full own-checks views clean
+	early check-floorplan signoff clean
+
+include scripts/own/own.mk
 
 # Continuous integration: what README names as the test command
 test ci:
