@@ -12,6 +12,7 @@ PYTHON ?= python3
 	early check-floorplan signoff clean
 
 include scripts/own/own.mk
+.DEFAULT_GOAL := ci
 
 # Continuous integration: what README names as the test command
 test ci:
