@@ -76,6 +76,7 @@ module ide_counter_alloc (
   logic         a_valid_q;
   logic [127:0] a_data_q;
   logic         a_data_clk;
+  logic         keep_patched;
   logic [3:0]   a_index_q;
   logic [6:0]   a_stream_q;
   logic [7:0]   a_seq_q;
@@ -237,7 +238,8 @@ module ide_counter_alloc (
     end
   end
 
-  // Keep the patched beat if it cannot move on in that cycle
+  // Keep the patched beat if it cannot move on in that cycle. No beat loads then, because a_free is
+  // low, so the data select uses advance and keeps a_load off the 128 data inputs.
   ide_clock_gate u_gate_data (
     .clk       (clk),
     .enable    (a_load || (a_fresh_q && !advance)),
@@ -245,11 +247,13 @@ module ide_counter_alloc (
     .gated_clk (a_data_clk)
   );
 
+  assign keep_patched = a_fresh_q && !advance;
+
   always_ff @(posedge a_data_clk) begin
-    if (a_load) begin
-      a_data_q <= beat_index == 4'd15 ? 128'd0 : beat_data;
-    end else begin
+    if (keep_patched) begin
       a_data_q <= a_out;
+    end else begin
+      a_data_q <= beat_index == 4'd15 ? 128'd0 : beat_data;
     end
   end
 
@@ -301,6 +305,7 @@ module ide_counter_alloc (
     if (!rst) begin
       assert (!(allocate && rekey_read_q));
       assert (!(alloc_add_q && rekey_add_q));
+      assert (!(a_load && keep_patched));
     end
   end
 

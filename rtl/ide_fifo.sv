@@ -16,6 +16,8 @@ module ide_fifo #(
   logic [1:0]       wr_ptr_q;
   logic [1:0]       rd_ptr_q;
   logic [2:0]       count_q;
+  logic [2:0]       count_next;
+  logic             nonempty_q;
   logic             full;
 
   // Store
@@ -25,12 +27,15 @@ module ide_fifo #(
     end
   end
 
-  // Track pointers and fill level
+  // Track pointers and fill level, with the nonempty flag in a register of its own
+  assign count_next = count_q + {2'd0, push} - {2'd0, pop};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr_q <= 2'd0;
-      rd_ptr_q <= 2'd0;
-      count_q  <= 3'd0;
+      wr_ptr_q   <= 2'd0;
+      rd_ptr_q   <= 2'd0;
+      count_q    <= 3'd0;
+      nonempty_q <= 1'b0;
     end else begin
       if (push) begin
         wr_ptr_q <= wr_ptr_q + 2'd1;
@@ -38,11 +43,12 @@ module ide_fifo #(
       if (pop) begin
         rd_ptr_q <= rd_ptr_q + 2'd1;
       end
-      count_q <= count_q + {2'd0, push} - {2'd0, pop};
+      count_q    <= count_next;
+      nonempty_q <= count_next != 3'd0;
     end
   end
 
-  assign nonempty = count_q != 3'd0;
+  assign nonempty = nonempty_q;
   assign full     = count_q[2];
   assign head     = entry_q[rd_ptr_q];
 
@@ -51,6 +57,7 @@ module ide_fifo #(
     if (!rst) begin
       assert (!(push && full && !pop));
       assert (!(pop && !nonempty));
+      assert (nonempty_q == (count_q != 3'd0));
     end
   end
 

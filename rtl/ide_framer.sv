@@ -25,14 +25,19 @@ module ide_framer (
   input  logic         rekey_running,
   input  logic         rekey_taken,
   input  logic [6:0]   rekey_stream,
+  input  logic [6:0]   rekey_stream_next,
+  input  logic         rekey_written,
   input  logic         window_full,
   input  logic         counter_busy,
   input  logic         ctrlog_busy,
   input  logic [7:0]   oldest,
-  input  logic [7:0]   next,
+  input  logic [7:0]   allocated_count,
   input  logic         replay_closing,
   input  logic [255:0] tag_written,
   input  logic         tag_write_busy,
+  input  logic [7:0]   tag_write_seq,
+  input  logic         alloc_valid,
+  input  logic [7:0]   alloc_seq,
   output logic         event_frame_err,
   output logic         event_resync_drop,
   output logic         event_rpl_drop
@@ -57,8 +62,14 @@ module ide_framer (
   logic [7:0]   flit_seq_q;
   logic         flit_replay_q;
   logic         flit_drop_q;
+  logic         f_first_q;
+  logic         f_trailer_q;
+  logic         f_keyed_q;
+  logic         f_rekey_match_q;
+  logic         tag_hit_q;
   logic         f_first;
   logic         f_trailer;
+  logic [6:0]   in_stream;
   logic         allocated_q;
   logic         f_drop;
   logic         hold_new;
@@ -74,18 +85,18 @@ module ide_framer (
   assign resync_drop = resync_q && !head_first;
 
   // Judge the beat in the ingress register
-  assign f_first   = f_index_q == 4'd0;
-  assign f_trailer = f_index_q == 4'd15;
+  assign f_first   = f_first_q;
+  assign f_trailer = f_trailer_q;
   assign f_drop    = f_replay_q && (f_first ? !allocated_q : flit_drop_q);
 
   // Hold a first beat taken while a rekey of its stream waited, and a stream without a key until its rekey ends
   assign hold_new = f_first && !f_replay_q &&
-                    (!keyed[f_stream_q] || f_mark_q || (rekey_running && rekey_stream == f_stream_q) ||
+                    (!f_keyed_q || f_mark_q || (rekey_running && f_rekey_match_q) ||
                      window_full || counter_busy);
 
   // Hold a replayed closing trailer until its tag is logged, and for the cycle of a tag write
   assign replay_tag  = f_trailer && f_replay_q && !flit_drop_q && replay_closing;
-  assign hold_replay = replay_tag && (!tag_written[f_seq_q] || tag_write_busy);
+  assign hold_replay = replay_tag && (!tag_hit_q || tag_write_busy);
 
   assign f_leave  = f_valid_q && !hold_new && !hold_replay && (f_drop || a_free);
   assign a_load   = f_leave && !f_drop;
@@ -150,11 +161,47 @@ module ide_framer (
   // Check a replayed number against the window as its first beat enters
   always_ff @(posedge clk) begin
     if (load) begin
-      allocated_q <= (head_user[14:7] - oldest) < (next - oldest);
+      allocated_q <= (head_user[14:7] - oldest) < allocated_count;
       f_index_q   <= count_q;
+      f_first_q   <= count_q == 4'd0;
+      f_trailer_q <= count_q == 4'd15;
       f_stream_q  <= count_q == 4'd0 ? head_user[6:0] : flit_stream_q;
       f_seq_q     <= count_q == 4'd0 ? head_user[14:7] : flit_seq_q;
       f_replay_q  <= count_q == 4'd0 ? head_user[15] : flit_replay_q;
+    end
+  end
+
+  // Track the keyed bit of the beat's stream in a register, so that the hold decision needs no
+  // 128-way lookup. A key written in the cycle the beat loads is included.
+  assign in_stream = count_q == 4'd0 ? head_user[6:0] : flit_stream_q;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      f_keyed_q <= keyed[in_stream] || (rekey_written && rekey_stream == in_stream);
+    end else if (rekey_written && rekey_stream == f_stream_q) begin
+      f_keyed_q <= 1'b1;
+    end
+  end
+
+  // Compare the stream with the rekey port's stream of the next cycle
+  always_ff @(posedge clk) begin
+    if (load) begin
+      f_rekey_match_q <= rekey_stream_next == in_stream;
+    end else begin
+      f_rekey_match_q <= rekey_stream_next == f_stream_q;
+    end
+  end
+
+  // Look up the tag-written bit of the flit's number a cycle ahead, applying the write and the
+  // allocation of that cycle. A trailer leaves its first beat's number in flit_seq_q for at least
+  // one cycle before it enters, so the lookup is ready whenever the trailer is judged.
+  always_ff @(posedge clk) begin
+    if (alloc_valid && alloc_seq == flit_seq_q) begin
+      tag_hit_q <= 1'b0;
+    end else if (tag_write_busy && tag_write_seq == flit_seq_q) begin
+      tag_hit_q <= 1'b1;
+    end else begin
+      tag_hit_q <= tag_written[flit_seq_q];
     end
   end
 
@@ -186,6 +233,10 @@ module ide_framer (
   always @(posedge clk) begin
     if (!rst) begin
       assert (!(a_load && ctrlog_read && ctrlog_busy));
+      assert (!(f_valid_q && f_first && f_keyed_q != keyed[f_stream_q]));
+      assert (!(f_valid_q && f_rekey_match_q != (rekey_stream == f_stream_q)));
+      assert (!(f_valid_q && replay_tag && tag_hit_q != tag_written[f_seq_q]));
+      assert (!(f_valid_q && (f_first != (f_index_q == 4'd0) || f_trailer != (f_index_q == 4'd15))));
     end
   end
 

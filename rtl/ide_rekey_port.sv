@@ -14,6 +14,7 @@ module ide_rekey_port (
   output logic         pending,
   output logic         running,
   output logic [6:0]   stream,
+  output logic [6:0]   stream_next,
   output logic         counter_read,
   input  logic         counter_written,
   output logic         rk_valid,
@@ -118,6 +119,7 @@ module ide_rekey_port (
 
   assign rky_ready    = ready_q;
   assign stream       = stream_q;
+  assign stream_next  = capture ? rky_stream : stream_q;
   assign counter_read = read_q;
   assign rk_valid     = state_q == LOAD && !key_done_q;
   assign rk_h         = data_q[127:0];

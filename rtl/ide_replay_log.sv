@@ -16,6 +16,7 @@ module ide_replay_log (
   input  logic [7:0]   tag_seq,
   input  logic [127:0] tag_value,
   output logic         tag_write_busy,
+  output logic [7:0]   tag_write_seq,
   input  logic         alloc_new,
   input  logic [7:0]   alloc_seq,
   output logic [255:0] tag_written
@@ -82,6 +83,7 @@ module ide_replay_log (
   end
 
   assign tag_write_busy = write_q;
+  assign tag_write_seq  = write_seq_q;
   assign tag_written    = written_q;
 
   // Check that the framer keeps reads off a busy port

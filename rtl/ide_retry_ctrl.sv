@@ -44,7 +44,15 @@ module ide_retry_ctrl (
   logic [7:0] oldest_next;
   logic [7:0] next_next;
   logic [7:0] count_next;
+  logic [7:0] count_ack;
+  logic [7:0] count_stay;
+  logic       ready_ack;
+  logic       ready_stay;
+  logic       full_ack;
+  logic       full_stay;
   logic       new_ready_q;
+  logic [7:0] count_q;
+  logic       full_q;
 
   assign take = rty_valid && ready_q;
 
@@ -102,18 +110,31 @@ module ide_retry_ctrl (
   // Move the window pointers
   assign oldest_next = acknowledge ? cap_seq_q + 8'd1 : oldest_q;
   assign next_next   = alloc_valid ? alloc_seq + 8'd1 : next_q;
-  assign count_next  = next_next - oldest_next;
+
+  // Work out the next fill level and its flags both with and without an acknowledge, so that the
+  // late acknowledge only picks one of them
+  assign count_ack  = alloc_valid ? alloc_seq - cap_seq_q : next_q + ~cap_seq_q;
+  assign count_stay = alloc_valid ? alloc_seq + 8'd1 - oldest_q : count_q;
+  assign ready_ack  = count_ack < NEW_READY_LIMIT;
+  assign ready_stay = count_stay < NEW_READY_LIMIT;
+  assign full_ack   = count_ack == 8'd255;
+  assign full_stay  = count_stay == 8'd255;
+  assign count_next = acknowledge ? count_ack : count_stay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest_q    <= 8'd0;
       sent_q      <= 8'd0;
       next_q      <= 8'd0;
+      count_q     <= 8'd0;
+      full_q      <= 1'b0;
       new_ready_q <= 1'b0;
     end else begin
       oldest_q    <= oldest_next;
       next_q      <= next_next;
-      new_ready_q <= walk_done && count_next < NEW_READY_LIMIT;
+      count_q     <= count_next;
+      full_q      <= acknowledge ? full_ack : full_stay;
+      new_ready_q <= walk_done && (acknowledge ? ready_ack : ready_stay);
       if (sent_valid) begin
         sent_q <= sent_seq + 8'd1;
       end
@@ -126,7 +147,15 @@ module ide_retry_ctrl (
   assign ing_new_ready   = new_ready_q;
   assign oldest          = oldest_q;
   assign next            = next_q;
-  assign allocated_count = next_q - oldest_q;
-  assign window_full     = allocated_count == 8'd255;
+  assign allocated_count = count_q;
+  assign window_full     = full_q;
+
+  // Check the fill level against the pointers
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (count_q == next_q - oldest_q);
+      assert (full_q == (count_q == 8'd255));
+    end
+  end
 
 endmodule

@@ -106,6 +106,7 @@ module ide_tx #(
   logic         rekey_pending;
   logic         rekey_running;
   logic [6:0]   rekey_stream;
+  logic [6:0]   rekey_stream_next;
   logic         rekey_read;
   logic         rekey_written;
   logic         rekey_stream_busy;
@@ -142,6 +143,7 @@ module ide_tx #(
   logic [7:0]   tag_seq;
   logic [127:0] tag_value;
   logic         tag_write_busy;
+  logic [7:0]   tag_write_seq;
   logic [255:0] tag_written;
   logic         sent_valid;
 
@@ -221,14 +223,19 @@ module ide_tx #(
     .rekey_running     (rekey_running),
     .rekey_taken       (rky_ready),
     .rekey_stream      (rekey_stream),
+    .rekey_stream_next (rekey_stream_next),
+    .rekey_written     (rekey_written),
     .window_full       (window_full),
     .counter_busy      (rekey_read),
     .ctrlog_busy       (ctrlog_busy),
     .oldest            (oldest),
-    .next              (next),
+    .allocated_count   (allocated_count),
     .replay_closing    (replay_closing),
     .tag_written       (tag_written),
     .tag_write_busy    (tag_write_busy),
+    .tag_write_seq     (tag_write_seq),
+    .alloc_valid       (alloc_new_q),
+    .alloc_seq         (alloc_seq_q),
     .event_frame_err   (events[5]),
     .event_resync_drop (events[6]),
     .event_rpl_drop    (events[1])
@@ -243,10 +250,9 @@ module ide_tx #(
     end
   end
 
+  // Load the number in every cycle, because it only counts with alloc_new_q
   always_ff @(posedge clk) begin
-    if (alloc_new) begin
-      alloc_seq_q <= beat_seq;
-    end
+    alloc_seq_q <= beat_seq;
   end
 
   // Counter allocation
@@ -308,6 +314,7 @@ module ide_tx #(
     .tag_seq        (tag_seq),
     .tag_value      (tag_value),
     .tag_write_busy (tag_write_busy),
+    .tag_write_seq  (tag_write_seq),
     .alloc_new      (alloc_new_q),
     .alloc_seq      (alloc_seq_q),
     .tag_written    (tag_written)
@@ -380,6 +387,7 @@ module ide_tx #(
     .pending          (rekey_pending),
     .running          (rekey_running),
     .stream           (rekey_stream),
+    .stream_next      (rekey_stream_next),
     .counter_read     (rekey_read),
     .counter_written  (rekey_written),
     .rk_valid         (rk_valid),
