@@ -50,6 +50,36 @@ below the table give cause and fix for each run that decided something.
      - -
      - 63,988 / 65,157 / 66,313
      - 8,494 / 8,696 / 8,901
+   * - a0_r3
+     - 20:44, depth 16
+     - clock tree (routing under way)
+     - -104
+     - -1.2
+     - -6.9
+     - -
+     - -
+     - 1,535 hold buffers added
+     - -
+   * - ci-place, before
+     - 21:10 (commit b0b8cee), depth 12
+     - global placement
+     - -89.2
+     - -7.5
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a0_r4
+     - 21:56 (commit 9b920e2), depth 12
+     - global placement
+     - +9.9
+     - 0.0
+     - -
+     - -
+     - -
+     - 63,882 synthesized
+     - 8,508
 
 Records
 -------
@@ -59,3 +89,4 @@ Records
 
    first_synthesis
    first_placement
+   control_paths

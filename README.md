@@ -10,9 +10,9 @@ flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
 copies.
 
-![Placed layout of run a0_r3](runs/pictures/a0_r3_placed.png)
+![Placed layout of run a0_r4](runs/pictures/a0_r4_placed.png)
 
-Placed design of run a0_r3: SRAM macros in orange, cell density in blue, the
+Placed design of run a0_r4 (HOLD_DEPTH 12): SRAM macros in orange, cell density in blue, the
 notch for the AES engine hatched, pins in red.
 
 **Status: not signed off.** Revision A0 has reached placement and clock tree
@@ -24,12 +24,12 @@ below names the run behind each figure.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 1.0 GHz | WNS -182 ps at global placement | r2 (runs/index.rst) |
+| Core clock, slow corner | 1.0 GHz | WNS +9.9 ps, TNS 0 at global placement | a0_r4 (runs/index.rst) |
 | Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | bench test=workload |
 | First-beat latency | HOLD_DEPTH + 6 (18) | 16 | bench test=workload |
-| Cells | about 48,000 | 63,988 synthesized at HOLD_DEPTH 12 | depth sweep (runs/first_synthesis.rst) |
-| Starting utilization | 46% | 46.0% | r2 |
-| SLVT share | at most 35% | 0% (RVT and LVT only) | r2 synthesis |
+| Cells | about 48,000 | 63,882 synthesized at HOLD_DEPTH 12 (open: a third over) | a0_r4 |
+| Starting utilization | 46% | 45.9% | a0_r4 |
+| SLVT share | at most 35% | 0% (RVT and LVT only) | a0_r4 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass | signoff --only bench, coverage, mutants |
 | Setup and hold in every mode | no negative slack | not yet measured after routing | |
 | Max transition | 120 ps | not yet measured after routing | |
