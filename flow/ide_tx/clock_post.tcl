@@ -31,8 +31,15 @@ foreach entry $::macro_clock_pins {
   set original [$block findNet $net_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
 
-  # Only leaf buffers of the pin's own clock, gated or not, qualify
-  set leaves [lsearch -all -inline -glob [lmap inst [tree_buffers $original] {$inst getName}] clkbuf_leaf_*]
+  # Only leaf buffers of the pin's own clock that drive registers qualify
+  # The leaves of the clock gates' own tree arrive a gate and a subtree early.
+  set leaves {}
+  foreach inst [tree_buffers $original] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {[[$load getInst] getMaster] getName}]
+    if {[llength [lsearch -all -glob $loads ICG*]]} continue
+    lappend leaves [$inst getName]
+  }
   if {![llength $leaves]} {
     $iterm connect $original
     puts "clock: [$macro getName]/[[$iterm getMTerm] getName] back on $net_name, which has no tree"
@@ -75,6 +82,12 @@ foreach entry $::macro_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Balance the clock gates against the ungated registers
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run clk
 global_connect
 estimate_parasitics -placement
 

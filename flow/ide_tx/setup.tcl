@@ -19,3 +19,8 @@ set_wire_rc -clock -layer M5
 # core cycles here instead of one.
 set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
 set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
+
+# The one-cycle bound on clk to clk_csr crossings overrides a multicycle path,
+# and the port's delay counts from the core registers' clock arrival, so paths
+# from the test inputs into the clk_csr registers get their five cycles here.
+set_max_delay 5000 -from [get_ports {scan_en test_mode}] -to [get_clocks clk_csr]

@@ -1,0 +1,125 @@
+# ide_tx clock gate balancing
+
+# The tree builder gives the clock gates a tree of their own and balances it
+# against the register tree on unbuffered wire estimates. Once the long clock
+# wires are buffered, the registers behind some gates arrive up to 100 ps away
+# from the ungated ones. Each gate is therefore moved by its measured mean
+# arrival: early gates get buffers in front of their clock pin, late gates are
+# hung one level higher up the tree.
+
+namespace eval clock_balance {
+  variable block [ord::get_db_block]
+  variable buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  variable count 0
+}
+
+# Return the clock gate above a register clock pin, or an empty string
+proc clock_balance::gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean slow-corner arrival of the ungated registers and of each gate's registers
+proc clock_balance::measure {clock_name} {
+  estimate_parasitics -placement
+  set free {}
+  set gated [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock_name] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set gate [gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+      lappend free $arrival
+    } else {
+      dict lappend gated [$gate getName] $arrival
+    }
+  }
+  set result [dict create free [mean $free] free_min [tcl::mathfunc::min {*}$free] free_max [tcl::mathfunc::max {*}$free]]
+  dict for {name arrivals} $gated {
+    dict set result gates $name [mean $arrivals]
+  }
+  return $result
+}
+
+proc clock_balance::mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Put one buffer in front of a gate's clock pin
+proc clock_balance::delay_gate {gate} {
+  variable block
+  variable buffer_master
+  variable count
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_gate_$count"]
+  set new_net [odb::dbNet_create $block "clknet_gate_$count"]
+  $new_net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $clock_pin connect $new_net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+
+# Hang a gate's clock pin on the input of the buffer that drives it
+proc clock_balance::raise_gate {gate} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  set upper [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+proc clock_balance::report {tag figures} {
+  puts [format "clock balance %s: ungated mean %.1f ps (%.1f to %.1f)" $tag \
+    [dict get $figures free] [dict get $figures free_min] [dict get $figures free_max]]
+  dict for {name arrival} [dict get $figures gates] {
+    puts [format "  %-45s %7.1f ps  %+6.1f" $name $arrival [expr {$arrival - [dict get $figures free]}]]
+  }
+}
+
+# Measure, move each gate, measure again
+proc clock_balance::run {clock_name {rounds 4} {step 18.0} {tolerance 10.0}} {
+  set figures [measure $clock_name]
+  report start $figures
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set moved 0
+    set target [dict get $figures free]
+    dict for {name arrival} [dict get $figures gates] {
+      set gate [[ord::get_db_block] findInst $name]
+      set error [expr {$arrival - $target}]
+      if {$error < -$tolerance} {
+        set buffers [expr {max(1, min(6, int(round(-$error / $step))))}]
+        for {set index 0} {$index < $buffers} {incr index} { delay_gate $gate }
+        incr moved $buffers
+      } elseif {$error > 2 * $tolerance} {
+        incr moved [raise_gate $gate]
+      }
+    }
+    if {!$moved} break
+    set figures [measure $clock_name]
+    report "round $round ($moved changes)" $figures
+  }
+  detailed_placement
+}
