@@ -17,6 +17,10 @@ works inside and how it is placed and clocked. What can be seen at the ports
 and registers is specified in *Interface of ide_tx*, which you should read
 first. Revision A0 is described first and revision B0 at the end.
 
+The RTL is frozen at commit 9b920e2. At that commit all twelve bench runs,
+coverage and the mutant bars pass. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with the runs.
+
 Data flow
 ---------
 

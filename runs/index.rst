@@ -52,13 +52,13 @@ below the table give cause and fix for each run that decided something.
      - 8,494 / 8,696 / 8,901
    * - a0_r3
      - 20:44, depth 16
-     - clock tree (routing under way)
+     - detailed routing, stopped after pass 0
      - -104
      - -1.2
-     - -6.9
-     - -
-     - -
-     - 1,535 hold buffers added
+     - +4.0
+     - 0
+     - 13,320 router violations after pass 0
+     - 85,376 placed, 1,841 hold buffers
      - -
    * - ci-place, before
      - 21:10 (commit b0b8cee), depth 12
@@ -90,3 +90,7 @@ Records
    first_synthesis
    first_placement
    control_paths
+   a0_r4
+
+Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
+7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

@@ -4,7 +4,7 @@ patience = 4
 
 # The flow's build folder under build/flow; make signoff builds into ide_tx
 [vars]
-run = "a0_r3"
+run = "ide_tx"
 
 [files]
 synth = "build/flow/$run/results/1_synth.v"

@@ -15,10 +15,15 @@ copies.
 Placed design of run a0_r4 (HOLD_DEPTH 12): SRAM macros in orange, cell density in blue, the
 notch for the AES engine hatched, pins in red.
 
-**Status: not signed off.** Revision A0 has reached placement and clock tree
-synthesis on the full design; routing and the whole sign-off run are in
-progress. Revision B0 (the hold and transition ECO) has not started. The table
-below names the run behind each figure.
+**Status: not signed off.** Revision A0 of the full design has been taken
+through placement, clock tree synthesis and global routing (run a0_r4); no
+routed database, GDS or whole sign-off run exists yet, and revision B0 (the
+hold and transition ECO) has not started. The open items stand in
+`signoff/pending`. The table below names the run behind each figure.
+
+RTL freeze is declared at commit 9b920e2, the RTL of run a0_r4: all twelve
+bench runs, coverage and mutants pass their bars there. A later RTL change
+needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
@@ -30,11 +35,14 @@ below names the run behind each figure.
 | Cells | about 48,000 | 63,882 synthesized at HOLD_DEPTH 12 (open: a third over) | a0_r4 |
 | Starting utilization | 46% | 45.9% | a0_r4 |
 | SLVT share | at most 35% | 0% (RVT and LVT only) | a0_r4 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass | signoff --only bench, coverage, mutants |
-| Setup and hold in every mode | no negative slack | not yet measured after routing | |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass (survivors listed below) | signoff --only bench, coverage, mutants |
+| Setup after the clock tree, slow corner | no negative slack | WNS -23.3 ps, TNS -34.4 ps (placement RC) | a0_r4 |
+| Hold after the clock tree | no negative slack | +9.3 ps with 7,996 hold buffers | a0_r4 |
+| Global-route overflow, M2 to M7 | 0 | 0 | a0_r4 |
+| Setup and hold in every mode, extracted | no negative slack | not measured (no routed database) | |
 | Max transition | 120 ps | not yet measured after routing | |
 | Static IR drop | 3% per rail | not yet measured | |
-| Hold buffers | under 8% of cell area | not yet measured | |
+| Hold buffers | under 8% of cell area | not measured after routing | |
 
 ## Using the repository
 
@@ -74,3 +82,18 @@ pytest. `build/` is a scratch folder and is never committed.
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `doc/` | specification, interface, integration notes, models, design review |
 | `runs/` | the table of runs and the record of each run that decided something |
+
+## Known weaknesses
+
+- Three mutants survive the bench within the bars: a counter-log write bit 18
+  (only a counter above 2^18 would show it), the rekey port's reset state
+  (it cannot be sampled at the ports), and the framer's registered rekey-stream
+  match.
+- The bench's expected `MASK_LATE` count is one too high on 3 of 118 extra
+  random seeds (5, 6 and 39), where a closing trailer behind a late one never
+  waits at the exit. The design does what the interface states there; the
+  committed runs are not affected.
+- The outline is the rectangle fallback with a hard blockage over the notch,
+  so the views block the notch on every layer.
+- `signoff run` takes the flow's build folder from `[vars] run`: `make signoff`
+  builds `build/flow/ide_tx`, and `-D run=a0_r4` names another run.
