@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 CONFIG := signoff/ide_tx.toml
-FLOW := $(MAKE) --no-print-directory -f flow/Makefile
+# The flow scripts' own Makefile is not safe under -j, so the flow always runs serially
+FLOW := $(MAKE) --no-print-directory -j1 -f flow/Makefile
 SIGNOFF_CORES ?= 6
 PYTHON ?= python3
 
