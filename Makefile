@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 6
 PYTHON ?= python3
 
 .PHONY: test ci ci-function ci-layout refmodel bench model synth floorplan place cts route final \
-	early check-floorplan signoff clean
+	early check-floorplan views signoff clean
 
 include scripts/own/own.mk
 .DEFAULT_GOAL := ci
@@ -40,6 +40,10 @@ model:
 
 synth floorplan place cts route final check-floorplan:
 	$(FLOW) $@
+
+# Hand-off views of the routed block: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
+views: final
+	$(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx
 
 early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/ide_tx/results/3_3_place_gp.odb --out build/signoff/early
