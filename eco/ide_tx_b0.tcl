@@ -1,0 +1,455 @@
+# ide_tx revision B0 ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(ECO_THREADS)
+set out_dir $::env(ECO_OUT)
+set report_dir $::env(ECO_REPORTS)
+file mkdir $out_dir $report_dir
+
+# Read the platform and the revision A0 database
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+puts "eco: start $::env(ECO_START)"
+
+# Read the A0 constraints, then the B0 limits
+read_sdc $::env(ECO_START_SDC)
+read_sdc $::env(ECO_OVERLAY)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Check that the start matches the mode asked for
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed != $::env(ECO_ROUTED)} {
+  error "eco: ECO_ROUTED is $::env(ECO_ROUTED), but the start database has routed=$routed"
+}
+if {!$routed && ![grt::have_routes]} {
+  error "eco: the start database has neither detailed nor global routing"
+}
+puts "eco: detailed routing in the start: $routed"
+
+# Parasitics of the current layout
+# A routed start is extracted once, and each corner reads the same SPEF, so that
+# fast-corner hold is not taken from the slow corner's annotation. Cells that
+# the ECO adds are estimated from global routing until they are routed.
+proc eco_parasitics {stage} {
+  global routed out_dir
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $out_dir eco_$stage.spef]
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
+
+# Collect the endpoints that fail setup
+proc failing_setup_endpoints {} {
+  set text [sta::redirect_string_begin]
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0 -format end
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) .*\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend names $pin
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Summarize slew, hold and setup
+proc timing_summary {label} {
+  global report_dir
+  set slew_count [sta::max_slew_violation_count]
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set failing [failing_setup_endpoints]
+  set hold_count [sta::endpoint_violation_count min]
+  puts [format "eco: %-6s slew violations %d, hold WNS %.1f ps (%d failing), setup WNS %.1f ps (%d failing)" \
+    $label $slew_count $hold_wns $hold_count $setup_wns [llength $failing]]
+  report_check_types -max_slew -violators -scenes slow > $report_dir/b0_${label}_slew.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $report_dir/b0_${label}_hold.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $report_dir/b0_${label}_setup.rpt
+  return [dict create slew $slew_count hold $hold_wns hold_count $hold_count setup $setup_wns failing $failing]
+}
+
+# Record the start
+set physical_only [concat [find_physical_only_masters] $::env(FILL_CELLS)]
+set start_cells [dict create]
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $physical_only} continue
+  dict set start_cells [$inst getName] $master
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set start_count [dict size $start_cells]
+puts "eco: $start_count cells in the start, fill and taps aside"
+
+# Record each routed net's pins
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} continue
+  dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+eco_parasitics start
+set before [timing_summary before]
+
+# Remove the fill and open the router
+# A routed database that holds no guides is routed globally first, so that the
+# incremental router has a start.
+remove_fillers
+if {![grt::have_routes]} {
+  puts "eco: no global routes in the start, routing globally"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+global_route -start_incremental
+
+# Keep registers at their size and the clock network unbuffered
+# Every size of each register's family is barred, so that setup repair cannot
+# swap a flop. The clock nets are held, so their buffers change only by the
+# swaps below. Holding the cells themselves would also stop buffering ahead of
+# their data pins.
+set register_families {}
+foreach cell [all_registers -cells] {
+  if {[regexp {^([A-Z]+)x} [get_property $cell ref_name] -> family]} {
+    lappend register_families $family
+  }
+}
+set register_families [lsort -unique $register_families]
+foreach family $register_families {
+  set_dont_use [get_lib_cells */${family}x*]
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  lappend frozen_nets $net
+  $net setDoNotTouch 1
+}
+puts "eco: register families $register_families barred from sizing, [llength $frozen_nets] clock nets held"
+
+# Size up drivers whose loads see too slow an edge
+# Buffers and inverters are swapped to the next drive of the same function and
+# threshold voltage.
+proc next_drive {master_name} {
+  if {![regexp {^(BUF|INV)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> function drive - flavor]} {
+    return ""
+  }
+  set current [string map {p .} $drive]
+  set best ""
+  set best_drive inf
+  foreach lib_cell [get_lib_cells */${function}x*_$flavor] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${function}x(\[0-9p\]+)(f?)_$flavor\$" $name -> drive]} continue
+    if {[get_property $lib_cell dont_use]} continue
+    set value [string map {p .} $drive]
+    if {$value > $current && $value < $best_drive} {
+      set best $name
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+proc slew_drivers {kind} {
+  global block
+  set text [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm eq "NULL"} continue
+      set iterm $bterm
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+      dict set drivers $name $slew
+    }
+  }
+  return $drivers
+}
+
+# A swap that gains less than 1 ps at the worst load is taken back, since the
+# wire then sets the edge.
+proc size_up_drivers {kind} {
+  global block
+  set count 0
+  set done {}
+  set worst [slew_drivers $kind]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set swapped [dict create]
+    dict for {name slew} $worst {
+      if {$name in $done} continue
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      set new [next_drive $old]
+      if {$new eq ""} {
+        lappend done $name
+        continue
+      }
+      replace_cell $name $new
+      dict set swapped $name [list $old $new $slew]
+    }
+    if {![dict size $swapped]} break
+    set worst [slew_drivers $kind]
+    dict for {name swap} $swapped {
+      lassign $swap old new slew
+      set now [expr {[dict exists $worst $name] ? [dict get $worst $name] : 0}]
+      if {$now > $slew - 1.0} {
+        replace_cell $name $old
+        lappend done $name
+        continue
+      }
+      puts [format "eco: %s %s -> %s, worst load %.1f -> %.1f ps" $name $old $new $slew $now]
+      incr count
+    }
+  }
+  foreach name $done {
+    if {[dict exists $worst $name]} {
+      puts [format "eco: %s still drives a %.1f ps edge" $name [dict get $worst $name]]
+    }
+  }
+  return $count
+}
+
+# Clock buffers first, since B0 allows nothing else on the clock network
+set clock_resized [size_up_drivers CLOCK]
+puts "eco: $clock_resized clock buffer swaps"
+
+# Repair slew and capacitance at the B0 limit
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+
+# Split the wires to outputs that are still too slow
+# repair_design leaves the long nets from the last buffer to an output port, so
+# a buffer goes halfway along each, and the legalizer finds it a site.
+set dbu [$block getDbUnitsPerMicron]
+set text [sta::redirect_string_begin]
+report_check_types -max_slew -violators -scenes slow
+set text [sta::redirect_string_end]
+set port_buffers 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set box [[$driver getInst] getBBox]
+  set pin_box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax] + [$pin_box xMin] + [$pin_box xMax]) / (4.0 * $dbu)}]
+  set y [expr {([$box yMin] + [$box yMax] + [$pin_box yMin] + [$pin_box yMax]) / (4.0 * $dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports $pin_name] -location [list $x $y] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  incr port_buffers
+}
+puts "eco: $port_buffers output wires split"
+
+# Size up the drivers of signals that are still too slow
+set port_resized [size_up_drivers SIGNAL]
+puts "eco: $port_resized further driver swaps"
+
+# Repair hold at the fast corner
+# The margin is 5 ps and not the flow's 10, because the flow's margin alone
+# took two thirds of the cells that the ECO may add. Hold buffers stop where
+# the 3% allowance would run out, with 100 cells kept back for setup.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set added_so_far 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $physical_only} continue
+  if {![dict exists $start_cells [$inst getName]]} { incr added_so_far }
+}
+set hold_budget [expr {int(0.03 * $start_count) - $added_so_far - 100}]
+set hold_percent [expr {max(0.0, 100.0 * $hold_budget / [llength [$block getInsts]])}]
+puts [format "eco: hold margin %s ps, at most %d hold buffers" $hold_margin $hold_budget]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -max_buffer_percent $hold_percent -verbose
+
+# Repair setup, with no buffer removal or cloning
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -verbose
+
+# Legalize the new and resized cells around the unchanged ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  if {[dict get $start_cells $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Release the clock nets
+foreach net $frozen_nets { $net setDoNotTouch 0 }
+
+# Drop the wires of nets whose pins changed or whose cells moved or changed size
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $start_cells $name] ne [[$inst getMaster] getName] || [dict get $start_places $name] ne $place} {
+    lappend changed_cells $inst
+  }
+}
+set stale {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend stale $net }
+  }
+}
+dict for {name pins} $start_pins {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[lsort [lmap iterm [$net getITerms] {$iterm getName}]] ne $pins} { lappend stale $net }
+}
+set rewired 0
+foreach net [lsort -unique $stale] {
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
+}
+puts "eco: [llength $changed_cells] start cells changed, wires of $rewired nets removed"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $report_dir/b0_congestion.rpt
+
+# Route in detail, then repair antennas
+# A pin that the router finds no access to (DRT-1231) is on a net that the ECO
+# did not touch. Its wires are dropped and the route is run again.
+proc eco_detailed_route {} {
+  global block report_dir out_dir
+  set arguments [list -output_drc $report_dir/b0_route_drc.rpt -output_maze $out_dir/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} return
+    if {$attempt >= 3 || ![regexp {No access point for ([^ ]+)/([^ ]+)} $message -> inst_name -]} {
+      error $message
+    }
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+    if {$inst eq "NULL"} { error $message }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: no pin access at $inst_name, its nets are routed again"
+  }
+}
+
+if {$routed} {
+  eco_detailed_route
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    eco_detailed_route
+    incr antenna_rounds
+  }
+  check_antennas -report_file $report_dir/b0_antennas.log
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+
+  # Fill and connect supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+# Count added, resized, removed and moved cells
+set added 0
+set resized 0
+set moved 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master in $physical_only} continue
+  dict set present $name 1
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  if {[dict get $start_cells $name] ne $master} { incr resized }
+  if {[dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
+}
+set removed 0
+foreach name [dict keys $start_cells] {
+  if {![dict exists $present $name]} { incr removed }
+}
+set added_pct [expr {100.0 * $added / $start_count}]
+
+eco_parasitics final
+set after [timing_summary after]
+set new_failing {}
+foreach pin [dict get $after failing] {
+  if {$pin ni [dict get $before failing]} { lappend new_failing $pin }
+}
+
+# Write the counts and the comparison
+set counts [open $report_dir/b0_counts.txt w]
+puts $counts [format "start cells            %d" $start_count]
+puts $counts [format "cells added            %d (%.2f%%)" $added $added_pct]
+puts $counts [format "cells resized          %d (%d clock buffers)" $resized $clock_resized]
+puts $counts [format "cells removed          %d" $removed]
+puts $counts [format "start cells moved      %d" $moved]
+puts $counts [format "nets rewired           %d" $rewired]
+puts $counts ""
+puts $counts [format "%-22s %10s %10s" "" before after]
+foreach {key label} {slew "slew violations" hold_count "hold failing"} {
+  puts $counts [format "%-22s %10d %10d" $label [dict get $before $key] [dict get $after $key]]
+}
+foreach {key label} {hold "hold WNS (ps)" setup "setup WNS (ps)"} {
+  puts $counts [format "%-22s %10.1f %10.1f" $label [dict get $before $key] [dict get $after $key]]
+}
+puts $counts [format "%-22s %10d %10d" "setup failing" [llength [dict get $before failing]] [llength [dict get $after failing]]]
+puts $counts ""
+puts $counts "new failing setup endpoints: [llength $new_failing]"
+foreach pin $new_failing { puts $counts "  $pin" }
+close $counts
+puts [exec cat $report_dir/b0_counts.txt]
+
+if {$added_pct > 3.0} {
+  error [format "eco: %d cells added, %.2f%% of the start, over the 3%% allowed" $added $added_pct]
+}
+
+# Write the results
+if {$routed} {
+  write_db $out_dir/6_final.odb
+  write_sdc -no_timestamp $out_dir/6_final.sdc
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $out_dir/6_final.def
+  write_verilog $out_dir/6_final.v -remove_cells [find_physical_only_masters]
+} else {
+  write_db $out_dir/5_eco_grt.odb
+  write_sdc -no_timestamp $out_dir/5_eco_grt.sdc
+  write_verilog $out_dir/5_eco_grt.v -remove_cells [find_physical_only_masters]
+  puts "eco: no detailed routing in the start, so the ECO stops after global routing"
+}
