@@ -49,8 +49,19 @@ early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/ide_tx/results/3_3_place_gp.odb --out build/signoff/early
 
 # Full rebuild from a clean checkout to GDS, then the whole sign-off and the project's own checks
-signoff: final own-checks
-	signoff run $(CONFIG) -j 12 --out build/signoff/ide_tx
+# Revision A0 is the flow's routed database and revision B0 the ECO on it. Every
+# check runs even after one fails, and the target fails at the end.
+A0_ODB := $(CURDIR)/build/flow/ide_tx/results/6_final.odb
+B0_ODB := $(CURDIR)/build/eco/ide_tx/results/6_final.odb
+signoff: final
+	$(MAKE) --no-print-directory -j1 -f eco/eco.mk b0 RUN=ide_tx
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks ODB=$(A0_ODB) OWN_BUILD=$(CURDIR)/build/own/a0 || status=1; \
+	signoff run $(CONFIG) -j 12 --out build/signoff/ide_tx || status=1; \
+	$(MAKE) --no-print-directory own-checks ODB=$(B0_ODB) OWN_BUILD=$(CURDIR)/build/own/b0 \
+	  SDC="$(CURDIR)/constraints/ide_tx.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	signoff run signoff/ide_tx_b0.toml -j 12 --out build/signoff/ide_tx_b0 || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/bench
+	rm -rf build/flow build/eco build/own build/views build/signoff build/bench

@@ -3,6 +3,7 @@
 # Usage, from the project's root (include this file or run it with make -f):
 #   make -f scripts/own/own.mk own-checks NETLIST=stitched.v ODB=db.odb SDC=constraints/ide_tx.sdc
 # NETLIST is the scan-stitched netlist and ODB the database that it came from.
+# SDC may list several files, read in order.
 # Without NETLIST, the netlist is written from ODB into build/own/. Each check
 # ends with a PASS or FAIL line, and the target fails when any of them fails.
 # OWN_THREADS caps OpenROAD's threads.
@@ -23,7 +24,7 @@ own-checks:
 	@status=0; \
 	for check in own-scan-flush own-reset-xcheck own-targets; do \
 	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/scripts/own/own.mk $$check \
-	    NETLIST=$(OWN_NETLIST) ODB=$(ODB) SDC=$(SDC) || status=1; \
+	    NETLIST=$(OWN_NETLIST) ODB=$(ODB) SDC="$(SDC)" || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
 	exit $$status
@@ -43,6 +44,6 @@ own-reset-xcheck: $(OWN_NETLIST)
 
 own-targets:
 	mkdir -p $(OWN_BUILD)/targets
-	cd $(OWN_BUILD)/targets && ODB=$(abspath $(ODB)) SDC=$(abspath $(SDC)) \
+	cd $(OWN_BUILD)/targets && ODB=$(abspath $(ODB)) SDC="$(abspath $(SDC))" \
 	  openroad -no_init -exit -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/own/targets.tcl 2>&1 \
 	  | tee $(OWN_BUILD)/targets/targets.log | grep '^targets'

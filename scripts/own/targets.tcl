@@ -29,9 +29,11 @@ foreach name {ODB SDC FLOW_HOME} {
     exit 1
   }
 }
-if {![file exists $::env(ODB)] || ![file exists $::env(SDC)]} {
-  puts "targets: FAIL, missing $::env(ODB) or $::env(SDC)"
-  exit 1
+foreach path [concat $::env(ODB) $::env(SDC)] {
+  if {![file exists $path]} {
+    puts "targets: FAIL, missing $path"
+    exit 1
+  }
 }
 note "reading $::env(ODB)"
 read_db $::env(ODB)
@@ -145,7 +147,9 @@ proc set_max_transition {args} {
   }
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
