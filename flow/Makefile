@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) HOLD_DEPTH=$(HOLD_DEPTH) IDE_TX_RTL="$(IDE_TX_RTL)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds ci-place check-floorplan pictures map bumps area-split regions clean
+.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan pictures map bumps area-split regions clean
 .PHONY: redo-floorplan redo-place redo-cts redo-route redo-final
 
 synth: $(RESULTS)/1_synth.v
@@ -42,6 +42,9 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
 
 route: cts
 	$(ORFS) route

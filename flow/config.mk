@@ -73,3 +73,6 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export HOLD_SLACK_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 0
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+

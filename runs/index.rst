@@ -80,6 +80,16 @@ below the table give cause and fix for each run that decided something.
      - -
      - 63,882 synthesized
      - 8,508
+   * - a0_r5
+     - commit 9b920e2, depth 12, tree of a0_r4
+     - global routing
+     - -27.4
+     - -
+     - +10.0
+     - 0
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -91,6 +101,7 @@ Records
    first_placement
    control_paths
    a0_r4
+   a0_r5
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
