@@ -76,3 +76,6 @@ export SETUP_SLACK_MARGIN ?= 0
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+
