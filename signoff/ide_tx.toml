@@ -41,6 +41,51 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The register port addresses 32-bit words, so the byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "the register port decodes only csr_addr[7:2]; registers are 32-bit words (interface, register port)"
+
+# Register port handshake between clk_csr and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_front.core_req", "u_csr_regs.core_ack"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer (interface, register port)"
+
+# Register port words, held while the handshake is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.core_word", "u_csr_front.core_we", "u_csr_front.core_wdata"]
+reason = "address, write enable and write data are held from the request until the acknowledge, and clk samples them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_regs.core_rdata"]
+reason = "read data is held from the acknowledge until the request falls, and clk_csr samples it only on the synchronized acknowledge"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_core.stage_q"]
+modes = ["func"]
+reason = "the core reset is asserted and released through the clk domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_rst_sync_csr.stage_q"]
+modes = ["func"]
+reason = "the register-port reset is asserted and released through the clk_csr domain's two-stage synchronizer"
+
+# Resets in the scan modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_csr_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly and holds them static through shift and capture"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
