@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) HOLD_DEPTH=$(HOLD_DEPTH) IDE_TX_RTL="$(IDE_TX_RTL)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan pictures map bumps area-split regions clean
+.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan pictures gds-picture map bumps area-split regions clean
 .PHONY: redo-floorplan redo-place redo-cts redo-route redo-final
 
 synth: $(RESULTS)/1_synth.v
@@ -87,6 +87,11 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 pictures:
 	ODB=$(PICTURE_ODB) PICTURE_DIR=$(BUILD)/pictures $(OPENROAD) -no_init -exit $(ROOT)/flow/lib/pictures.tcl
 	$(PYTHON_EXE) $(ROOT)/flow/lib/pictures.py $(BUILD)/pictures $(basename $(notdir $(PICTURE_ODB))) $(PICTURE_LEFS)
+
+# Routing picture of the final GDS, or of GDS=
+gds-picture:
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) $(ROOT)/flow/lib/gds_picture.py $(or $(GDS),$(RESULTS)/6_final.gds) $(BUILD)/pictures/6_final_gds.png 1000
 
 # Cell density, macros, pins and global-route use of the newest database, or of ODB=
 map:

@@ -56,8 +56,66 @@ state macros' channels.
 
 .. image:: pictures/a0_r4_grt_congestion.png
 
-What was not run
+Detailed routing
 ----------------
 
-Detailed routing was started. Its result, the GDS and the whole sign-off run
-on this database are not part of this record.
+Detailed routing on M2 to M7 with 8 threads took 1 h 51 min (peak 26.7 GB)
+and converged in seven passes with no violation left, and antenna repair
+found nothing to do.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13622.
+   [INFO DRT-0199]   Number of violations = 1558.
+   [INFO DRT-0199]   Number of violations = 731.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 550709 um.
+
+The final report stopped once with ODB-1111: the notch of the outline is held
+by system-reserved obstructions, which the report's clean-up before writing
+the DEF cannot delete. ``flow/ide_tx/final.tcl`` now skips those, and fill,
+DEF, netlist, SPEF and GDS were written.
+
+Sign-off of the flow's database
+-------------------------------
+
+``signoff run signoff/ide_tx.toml -D run=a0_r4`` on the flow's own final
+database (before the a0 repair stage existed) was stopped after 25 minutes,
+with these checks reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, placement, grid, equiv, lvs, coverage, parasitics, corners, power, rtl, macros
+     - pass
+   * - structure
+     - fail: ``csr_addr[1:0]`` unread (the register port decodes only ``csr_addr[7:2]``), now listed under ``[[allow]]``
+   * - crossings
+     - fail: no ``[[crossing]]`` entries, now listed (passes on this database)
+   * - electrical
+     - fail: 189 pins over 120 ps at SS, worst ``egr_tuser[11]`` 204.3 ps
+   * - slack
+     - fail: setup -8.1 ps at SS, 2 of 18,448 endpoints, both ingress skid clock-gate enables from ``ing_tvalid``; hold met in every mode and corner
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 547 s
+           fail slew/func/SS: 189 pins over; worst egr_tuser[11] 0.2043 ns (at most 0.12), egr_tuser[12] 0.1896 ns (at most 0.12)
+   FAIL  slack        53 of 54 items passed, 552 s
+           fail setup/func/SS: -0.00812 ns (at least 0), ing_tvalid to u_ing_skid.g_entry[0].u_gate.u_icg/ENA; 2 of 18448 endpoints miss, by 0.009828 ns in all
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  lvs          7 of 7 items passed, 415 s
+
+The slew misses are left by the flow's setup repair after its last design
+repair, on long wires to the egress outputs and on high-fanout multiplier
+operands. The setup miss is an input-port enable into a clock gate whose
+clock pin arrives about 220 ps ahead of the registers. Both are closed by
+the a0 repair stage on the routed database (``eco/eco.mk``, ``STAGE=a0``),
+which repairs slew with A0's own limit and delays the two gates' clock pins.
+The DRC, IR drop, clock, SDC and simulation checks of this database were not
+reached before the run was stopped.
