@@ -41,20 +41,26 @@ model:
 synth floorplan place cts route final check-floorplan:
 	$(FLOW) $@
 
-# Hand-off views of the routed block: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
+# Hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 views: final
-	$(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx
+	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=b0 RUN=ide_tx
+	for revision in a0 b0; do \
+	  $(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx \
+	    VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx/$$revision/results VIEW_DIR=$(CURDIR)/build/views/$$revision || exit 1; \
+	done
 
 early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/ide_tx/results/3_3_place_gp.odb --out build/signoff/early
 
 # Full rebuild from a clean checkout to GDS, then the whole sign-off and the project's own checks
-# Revision A0 is the flow's routed database and revision B0 the ECO on it. Every
-# check runs even after one fails, and the target fails at the end.
-A0_ODB := $(CURDIR)/build/flow/ide_tx/results/6_final.odb
-B0_ODB := $(CURDIR)/build/eco/ide_tx/results/6_final.odb
+# Revision A0 is the flow's routed database closed by the a0 repair stage, and
+# revision B0 the ECO on that. Every check runs even after one fails, and the
+# target fails at the end.
+A0_ODB := $(CURDIR)/build/eco/ide_tx/a0/results/6_final.odb
+B0_ODB := $(CURDIR)/build/eco/ide_tx/b0/results/6_final.odb
 signoff: final
-	$(MAKE) --no-print-directory -j1 -f eco/eco.mk b0 RUN=ide_tx
+	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=a0 RUN=ide_tx
+	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=b0 RUN=ide_tx
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks ODB=$(A0_ODB) OWN_BUILD=$(CURDIR)/build/own/a0 || status=1; \
 	signoff run $(CONFIG) -j 12 --out build/signoff/ide_tx || status=1; \

@@ -1,25 +1,40 @@
-# ide_tx revision B0 ECO
+# ide_tx repairs on the routed database
+#
+# Stage a0 closes revision A0 on the flow's routed database, with A0's own
+# constraints, and may delay clock gates. Stage b0 is the revision B0 ECO on the closed A0 database, with
+# the B0 limits of eco/ide_tx_b0.sdc. Each writes build/eco/$(RUN)/$(STAGE)/results.
 
-# Start from a routed run of the frozen flow
 RUN ?= ide_tx
+STAGE ?= b0
 ECO_THREADS ?= 8
 NUM_CORES := $(ECO_THREADS)
-BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../build/eco/$(RUN))
-include $(dir $(lastword $(MAKEFILE_LIST)))../flow/Makefile
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD ?= $(ECO_ROOT)/build/eco/$(RUN)/$(STAGE)
+include $(ECO_ROOT)/flow/Makefile
 
+# Start and limits of each stage
+ifeq ($(STAGE),a0)
 START ?= $(ROOT)/build/flow/$(RUN)/results/6_final.odb
-START_SDC ?= $(basename $(START)).sdc
-ECO_TCL := $(ROOT)/eco/ide_tx_b0.tcl
+ECO_SDC :=
+ECO_CLOCK_SKEW := 1
+else ifeq ($(STAGE),b0)
+START ?= $(ROOT)/build/eco/$(RUN)/a0/results/6_final.odb
 ECO_SDC := $(ROOT)/eco/ide_tx_b0.sdc
-ECO_ENV = ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_OVERLAY=$(ECO_SDC) \
-	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS)
+ECO_CLOCK_SKEW := 0
+else
+$(error STAGE is $(STAGE), not a0 or b0)
+endif
+START_SDC ?= $(basename $(START)).sdc
+ECO_TCL := $(ROOT)/eco/repair.tcl
+ECO_ENV = ECO_NAME=$(STAGE) ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_OVERLAY=$(ECO_SDC) \
+	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW)
 
-.PHONY: b0 b0-grt b0-gds
-.DEFAULT_GOAL := b0
+.PHONY: eco eco-grt eco-gds
+.DEFAULT_GOAL := eco
 
-b0: $(RESULTS)/6_final.gds
-	@echo "b0: $(RESULTS)/6_final.{odb,def,v,sdc,gds}"
-	@cat $(BUILD)/reports/b0_counts.txt
+eco: $(RESULTS)/6_final.gds
+	@echo "$(STAGE): $(RESULTS)/6_final.{odb,def,v,sdc,gds}"
+	@cat $(BUILD)/reports/$(STAGE)_counts.txt
 
 $(RESULTS)/6_final.odb: $(START) $(START_SDC) $(ECO_TCL) $(ECO_SDC)
 	mkdir -p $(RESULTS) $(BUILD)/reports
@@ -28,20 +43,24 @@ $(RESULTS)/6_final.odb: $(START) $(START_SDC) $(ECO_TCL) $(ECO_SDC)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
 
-# Build the revision A0 run when its final database is missing
-A0_RESULTS := $(ROOT)/build/flow/$(RUN)/results
-$(A0_RESULTS)/6_final.odb:
+# Build the stage's start when it is missing
+ifeq ($(STAGE),a0)
+$(START):
 	$(MAKE) --no-print-directory -j1 -f $(ROOT)/flow/Makefile final BUILD=$(ROOT)/build/flow/$(RUN)
-$(A0_RESULTS)/6_final.sdc: $(A0_RESULTS)/6_final.odb
+else
+$(START):
+	$(MAKE) --no-print-directory -j1 -f $(ROOT)/eco/eco.mk eco STAGE=a0 RUN=$(RUN) ECO_THREADS=$(ECO_THREADS)
+endif
+$(START_SDC): $(START)
 
-# Stream the GDS with the flow's own KLayout step from the ECO's DEF
+# Stream the GDS with the flow's own KLayout step from the stage's DEF
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/logs $(BUILD)/objects
 	$(ORFS) do-gds
 
-b0-gds: $(RESULTS)/6_final.gds
+eco-gds: $(RESULTS)/6_final.gds
 
 # Repairs on a globally routed start, up to global routing only
-b0-grt:
+eco-grt:
 	mkdir -p $(RESULTS) $(BUILD)/reports
 	$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_eco_grt $(ECO_ENV) ECO_ROUTED=0

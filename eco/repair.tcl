@@ -1,9 +1,10 @@
-# ide_tx revision B0 ECO
+# ide_tx repair on a routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(ECO_THREADS)
 set out_dir $::env(ECO_OUT)
 set report_dir $::env(ECO_REPORTS)
+set prefix $::env(ECO_NAME)
 file mkdir $out_dir $report_dir
 
 # Read the platform and the revision A0 database
@@ -13,9 +14,12 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 puts "eco: start $::env(ECO_START)"
 
-# Read the A0 constraints, then the B0 limits
+# Read the start's constraints, then the revision's own limits if it has any
 read_sdc $::env(ECO_START_SDC)
-read_sdc $::env(ECO_OVERLAY)
+if {[info exists ::env(ECO_OVERLAY)] && $::env(ECO_OVERLAY) ne ""} {
+  read_sdc $::env(ECO_OVERLAY)
+}
+puts "eco: $prefix from $::env(ECO_START)"
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -56,14 +60,14 @@ proc eco_parasitics {stage} {
 }
 
 # Collect the endpoints that fail setup
-proc failing_setup_endpoints {} {
+proc failing_setup_endpoints {{slack_max 0}} {
   set text [sta::redirect_string_begin]
   report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0 -format end
+    -slack_max $slack_max -format end
   set text [sta::redirect_string_end]
   set names {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+) .*\(VIOLATED\)\s*$} $line -> pin]} {
+    if {[regexp {^(\S+) .*\((VIOLATED|MET)\)\s*$} $line -> pin]} {
       lappend names $pin
     }
   }
@@ -72,7 +76,7 @@ proc failing_setup_endpoints {} {
 
 # Summarize slew, hold and setup
 proc timing_summary {label} {
-  global report_dir
+  global report_dir prefix
   set slew_count [sta::max_slew_violation_count]
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -80,9 +84,9 @@ proc timing_summary {label} {
   set hold_count [sta::endpoint_violation_count min]
   puts [format "eco: %-6s slew violations %d, hold WNS %.1f ps (%d failing), setup WNS %.1f ps (%d failing)" \
     $label $slew_count $hold_wns $hold_count $setup_wns [llength $failing]]
-  report_check_types -max_slew -violators -scenes slow > $report_dir/b0_${label}_slew.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $report_dir/b0_${label}_hold.rpt
-  report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $report_dir/b0_${label}_setup.rpt
+  report_check_types -max_slew -violators -scenes slow > $report_dir/${prefix}_${label}_slew.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $report_dir/${prefix}_${label}_hold.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $report_dir/${prefix}_${label}_setup.rpt
   return [dict create slew $slew_count hold $hold_wns hold_count $hold_count setup $setup_wns failing $failing]
 }
 
@@ -234,11 +238,11 @@ proc size_up_drivers {kind} {
   return $count
 }
 
-# Clock buffers first, since B0 allows nothing else on the clock network
+# Clock buffers first, since the ECO changes nothing else on the clock network
 set clock_resized [size_up_drivers CLOCK]
 puts "eco: $clock_resized clock buffer swaps"
 
-# Repair slew and capacitance at the B0 limit
+# Repair slew and capacitance at the revision's limit
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 
 # Split the wires to outputs that are still too slow
@@ -268,6 +272,37 @@ puts "eco: $port_buffers output wires split"
 # Size up the drivers of signals that are still too slow
 set port_resized [size_up_drivers SIGNAL]
 puts "eco: $port_resized further driver swaps"
+
+# Delay the clock of gates whose enable misses setup
+# Only where the stage allows clock changes (revision A0). A clock gate's clock
+# pin arrives a gate and a subtree ahead of its registers, so an enable that
+# comes straight from an input port can miss by a few picoseconds. A buffer
+# ahead of the gate's clock pin moves the gate and its registers later by
+# about 30 ps, and hold repair below pays for their input paths. Gates within
+# 5 ps of failing are taken too, because sign-off's extraction read the second
+# ingress gate 1.7 ps short where this one read it as met.
+set gate_skews 0
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW)} {
+  foreach pin_name [failing_setup_endpoints 5] {
+    if {![regexp {^(.*)/ENA$} $pin_name -> gate]} continue
+    set escaped [string map {\[ \\\[ \] \\\]} $gate]
+    set clock_pin [get_pins -quiet $escaped/CLK]
+    if {$clock_pin eq ""} continue
+    set clock_iterm [sta::sta_to_db_pin $clock_pin]
+    set clock_net [$clock_iterm getNet]
+    $clock_net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
+      -buffer_name clkbuf_gate_skew -net_name clknet_gate_skew
+    $clock_net setDoNotTouch 1
+    set new_net [$clock_iterm getNet]
+    $new_net setSigType CLOCK
+    $new_net setDoNotTouch 1
+    lappend frozen_nets $new_net
+    puts "eco: $gate clocked through a buffer on [$new_net getName]"
+    incr gate_skews
+  }
+}
+puts "eco: $gate_skews clock gates delayed"
 
 # Repair hold at the fast corner
 # The margin is 5 ps and not the flow's 10, because the flow's margin alone
@@ -337,14 +372,14 @@ foreach net [lsort -unique $stale] {
 puts "eco: [llength $changed_cells] start cells changed, wires of $rewired nets removed"
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $report_dir/b0_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
 
 # Route in detail, then repair antennas
 # A pin that the router finds no access to (DRT-1231) is on a net that the ECO
 # did not touch. Its wires are dropped and the route is run again.
 proc eco_detailed_route {} {
-  global block report_dir out_dir
-  set arguments [list -output_drc $report_dir/b0_route_drc.rpt -output_maze $out_dir/maze.log \
+  global block report_dir out_dir prefix
+  set arguments [list -output_drc $report_dir/${prefix}_route_drc.rpt -output_maze $out_dir/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} return
@@ -363,7 +398,21 @@ proc eco_detailed_route {} {
   }
 }
 
+# Keep the detailed router to the rewired nets
+# The start holds the flow's guides for every net. A net that keeps its wires
+# loses its guides, since the router otherwise lays a second route over the
+# wires it has (a million shorts after a tenth of the first pass).
 if {$routed} {
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } else {
+      incr guided
+    }
+  }
+  puts "eco: $guided nets to route in detail"
   eco_detailed_route
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
@@ -371,7 +420,7 @@ if {$routed} {
     eco_detailed_route
     incr antenna_rounds
   }
-  check_antennas -report_file $report_dir/b0_antennas.log
+  check_antennas -report_file $report_dir/${prefix}_antennas.log
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
@@ -413,7 +462,7 @@ foreach pin [dict get $after failing] {
 }
 
 # Write the counts and the comparison
-set counts [open $report_dir/b0_counts.txt w]
+set counts [open $report_dir/${prefix}_counts.txt w]
 puts $counts [format "start cells            %d" $start_count]
 puts $counts [format "cells added            %d (%.2f%%)" $added $added_pct]
 puts $counts [format "cells resized          %d (%d clock buffers)" $resized $clock_resized]
@@ -433,7 +482,7 @@ puts $counts ""
 puts $counts "new failing setup endpoints: [llength $new_failing]"
 foreach pin $new_failing { puts $counts "  $pin" }
 close $counts
-puts [exec cat $report_dir/b0_counts.txt]
+puts [exec cat $report_dir/${prefix}_counts.txt]
 
 if {$added_pct > 3.0} {
   error [format "eco: %d cells added, %.2f%% of the start, over the 3%% allowed" $added $added_pct]

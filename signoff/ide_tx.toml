@@ -2,14 +2,15 @@ include = "signoff/ide_tx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's build folder under build/flow; make signoff builds into ide_tx
+# Revision A0 is the flow's run, closed by the a0 repair stage on its routed
+# database (eco/eco.mk). make signoff builds the run ide_tx.
 [vars]
 run = "ide_tx"
 
 [files]
 synth = "build/flow/$run/results/1_synth.v"
-odb = "build/flow/$run/results/6_final.odb"
-gds = "build/flow/$run/results/6_final.gds"
+odb = "build/eco/$run/a0/results/6_final.odb"
+gds = "build/eco/$run/a0/results/6_final.gds"
 
 # Functional mode first: it is the main mode
 [[mode]]

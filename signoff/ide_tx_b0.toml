@@ -2,14 +2,14 @@ include = "signoff/ide_tx_b0.limits.toml"
 design = "design.json"
 patience = 4
 
-# The revision A0 run whose routed database the ECO starts from; make signoff builds ide_tx
+# The flow run whose closed revision A0 database the ECO starts from; make signoff builds ide_tx
 [vars]
 run = "ide_tx"
 
 [files]
 synth = "build/flow/$run/results/1_synth.v"
-odb = "build/eco/$run/results/6_final.odb"
-gds = "build/eco/$run/results/6_final.gds"
+odb = "build/eco/$run/b0/results/6_final.odb"
+gds = "build/eco/$run/b0/results/6_final.gds"
 
 # Functional mode first: it is the main mode
 [[mode]]
@@ -30,7 +30,7 @@ sdc = ["constraints/ide_tx.sdc", "constraints/ide_tx_scan.sdc", "eco/ide_tx_b0.s
 # left out because legalizing a resized cell moves it. M8, M9 and the vias to
 # and between them carry only the power grid.
 [frozen]
-start = "build/flow/$run/results/6_final.odb"
+start = "build/eco/$run/a0/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 

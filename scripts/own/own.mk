@@ -29,10 +29,14 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
 	exit $$status
 
-# Write the netlist of a database that has none beside it
+# Write the netlist of a database that has none beside it, without fill, decap and taps
 $(OWN_BUILD)/%.v: $(ODB)
 	mkdir -p $(OWN_BUILD)
-	echo 'read_db $(ODB); write_verilog $@' > $(OWN_BUILD)/write_netlist.tcl
+	printf '%s\n' 'read_db $(ODB)' \
+	  'set physical {}' \
+	  'foreach lib [[ord::get_db] getLibs] { foreach master [$$lib getMasters] {' \
+	  '  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$$master getName]]} { lappend physical [$$master getName] } } }' \
+	  'write_verilog -remove_cells $$physical $@' > $(OWN_BUILD)/write_netlist.tcl
 	openroad -no_init -exit -threads $(OWN_THREADS) $(OWN_BUILD)/write_netlist.tcl > $(OWN_BUILD)/write_netlist.log 2>&1 \
 	  || { tail -5 $(OWN_BUILD)/write_netlist.log; exit 1; }
 
