@@ -183,3 +183,36 @@ In the first placement runs (hold depth 16) chains 0 to 6 held 1,259 or 1,260
 flops each and chain 7 held 76, so one load takes about 6.3 us at 200 MHz. At
 the built depth of 12 chains 0 to 6 should hold about 1,170 flops each
 (estimate).
+
+Revisions
+---------
+
+Two revisions of the block are delivered, and each has its own sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Limits
+     - Database
+     - Sign-off configuration
+   * - A0
+     - hold uncertainty 5 ps, max transition 120 ps
+     - the flow's routed database, closed by the a0 repair stage
+     - ``signoff/ide_tx.toml``
+   * - B0
+     - hold uncertainty 10 ps, max transition 90 ps (data and clock paths)
+     - the B0 ECO on the A0 database
+     - ``signoff/ide_tx_b0.toml``
+
+Both stages run ``eco/repair.tcl`` on a routed database (``make -f eco/eco.mk
+eco STAGE=a0`` or ``STAGE=b0``). The a0 stage repairs slew with A0's own
+limit and may put a clock buffer ahead of a clock gate whose enable misses
+setup. The B0 ECO reads ``eco/ide_tx_b0.sdc`` after the mode's own
+constraints. It leaves macros, pins, the power grid and every flop as they
+are, holds the clock nets (a clock buffer can only be resized), adds or
+resizes buffers and drivers only, and stops when it would add more than 3% of
+the instances. Its counts of added and resized cells are written to
+``build/eco/RUN/b0/reports/b0_counts.txt``, and sign-off's ``frozen`` and
+``equiv`` checks compare it with the A0 database and netlist.

@@ -25,8 +25,9 @@ else
 $(error STAGE is $(STAGE), not a0 or b0)
 endif
 START_SDC ?= $(basename $(START)).sdc
+START_SPEF ?= $(basename $(START)).spef
 ECO_TCL := $(ROOT)/eco/repair.tcl
-ECO_ENV = ECO_NAME=$(STAGE) ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_OVERLAY=$(ECO_SDC) \
+ECO_ENV = ECO_NAME=$(STAGE) ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_START_SPEF=$(START_SPEF) ECO_OVERLAY=$(ECO_SDC) \
 	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW)
 
 .PHONY: eco eco-grt eco-gds
@@ -36,12 +37,12 @@ eco: $(RESULTS)/6_final.gds
 	@echo "$(STAGE): $(RESULTS)/6_final.{odb,def,v,sdc,gds}"
 	@cat $(BUILD)/reports/$(STAGE)_counts.txt
 
-$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(ECO_TCL) $(ECO_SDC)
+$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ECO_SDC)
 	mkdir -p $(RESULTS) $(BUILD)/reports
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
 	$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco $(ECO_ENV) ECO_ROUTED=1
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 
 # Build the stage's start when it is missing
 ifeq ($(STAGE),a0)
@@ -51,7 +52,7 @@ else
 $(START):
 	$(MAKE) --no-print-directory -j1 -f $(ROOT)/eco/eco.mk eco STAGE=a0 RUN=$(RUN) ECO_THREADS=$(ECO_THREADS)
 endif
-$(START_SDC): $(START)
+$(START_SDC) $(START_SPEF): $(START)
 
 # Stream the GDS with the flow's own KLayout step from the stage's DEF
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

@@ -41,21 +41,28 @@ if {!$routed && ![grt::have_routes]} {
 puts "eco: detailed routing in the start: $routed"
 
 # Parasitics of the current layout
-# A routed start is extracted once, and each corner reads the same SPEF, so that
-# fast-corner hold is not taken from the slow corner's annotation. Cells that
-# the ECO adds are estimated from global routing until they are routed.
+# A routed start reads the SPEF written beside it, and each corner reads the
+# same file, so that fast-corner hold is not taken from the slow corner's
+# annotation. Extraction waits until the database is written, because
+# extract_parasitics in the session made the detailed router find a million
+# violations in a tenth of its first pass. Cells that the ECO adds are
+# estimated until they are routed.
 proc eco_parasitics {stage} {
   global routed out_dir
-  if {$routed} {
+  if {!$routed} {
+    estimate_parasitics -global_routing
+    return
+  }
+  if {$stage eq "start"} {
+    set spef $::env(ECO_START_SPEF)
+  } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $out_dir eco_$stage.spef]
+    set spef [file join $out_dir 6_final.spef]
     write_spef $spef
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
-    }
-  } else {
-    estimate_parasitics -global_routing
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
@@ -454,6 +461,28 @@ foreach name [dict keys $start_cells] {
 }
 set added_pct [expr {100.0 * $added / $start_count}]
 
+if {$added_pct > 3.0} {
+  error [format "eco: %d cells added, %.2f%% of the start, over the 3%% allowed" $added $added_pct]
+}
+
+# Write the results
+# The notch's obstructions are system reserved and stay in the DEF.
+if {$routed} {
+  write_db $out_dir/6_final.odb
+  write_sdc -no_timestamp $out_dir/6_final.sdc
+  foreach obstruction [$block getObstructions] {
+    if {![$obstruction isSystemReserved]} { odb::dbObstruction_destroy $obstruction }
+  }
+  write_def $out_dir/6_final.def
+  write_verilog $out_dir/6_final.v -remove_cells [find_physical_only_masters]
+} else {
+  write_db $out_dir/5_eco_grt.odb
+  write_sdc -no_timestamp $out_dir/5_eco_grt.sdc
+  write_verilog $out_dir/5_eco_grt.v -remove_cells [find_physical_only_masters]
+  puts "eco: no detailed routing in the start, so the ECO stops after global routing"
+}
+
+# Compare the timing before and after
 eco_parasitics final
 set after [timing_summary after]
 set new_failing {}
@@ -484,21 +513,3 @@ foreach pin $new_failing { puts $counts "  $pin" }
 close $counts
 puts [exec cat $report_dir/${prefix}_counts.txt]
 
-if {$added_pct > 3.0} {
-  error [format "eco: %d cells added, %.2f%% of the start, over the 3%% allowed" $added $added_pct]
-}
-
-# Write the results
-if {$routed} {
-  write_db $out_dir/6_final.odb
-  write_sdc -no_timestamp $out_dir/6_final.sdc
-  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-  deleteRoutingObstructions
-  write_def $out_dir/6_final.def
-  write_verilog $out_dir/6_final.v -remove_cells [find_physical_only_masters]
-} else {
-  write_db $out_dir/5_eco_grt.odb
-  write_sdc -no_timestamp $out_dir/5_eco_grt.sdc
-  write_verilog $out_dir/5_eco_grt.v -remove_cells [find_physical_only_masters]
-  puts "eco: no detailed routing in the start, so the ECO stops after global routing"
-}
