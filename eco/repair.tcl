@@ -390,36 +390,40 @@ proc eco_detailed_route {} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} return
-    if {$attempt >= 3 || ![regexp {No access point for ([^ ]+)/([^ ]+)} $message -> inst_name -]} {
+    if {$attempt >= 3} { error $message }
+
+    # The error's text names the pin only in the log
+    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
+    set log_name [file join $::env(LOG_DIR) $stem.log]
+    if {[file exists $log_name]} {
+      set log [open $log_name]
+      foreach line [split [read $log] "\n"] {
+        if {[string match {*DRT-1231*} $line]} { set message $line }
+      }
+      close $log
+    }
+    set nets {}
+    if {[regexp {No access point for ([^ ]+)/([^ ]+)} $message -> inst_name -]} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+      if {$inst eq "NULL"} { error $message }
+      foreach iterm [$inst getITerms] { lappend nets [$iterm getNet] }
+    } elseif {[regexp {Pin PIN/(\S+) does not have access point} $message -> port_name]} {
+      set bterm [$block findBTerm $port_name]
+      if {$bterm eq "NULL"} { error $message }
+      lappend nets [$bterm getNet]
+    } else {
       error $message
     }
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-    if {$inst eq "NULL"} { error $message }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
+    foreach net $nets {
       if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: no pin access at $inst_name, its nets are routed again"
+    puts "eco: no pin access on [llength $nets] nets, which are routed again"
   }
 }
 
-# Keep the detailed router to the rewired nets
-# The start holds the flow's guides for every net. A net that keeps its wires
-# loses its guides, since the router otherwise lays a second route over the
-# wires it has (a million shorts after a tenth of the first pass).
 if {$routed} {
-  set guided 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } else {
-      incr guided
-    }
-  }
-  puts "eco: $guided nets to route in detail"
   eco_detailed_route
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {

@@ -72,14 +72,14 @@ below the table give cause and fix for each run that decided something.
      - -
    * - a0_r4
      - 21:56 (commit 9b920e2), depth 12
-     - global placement
-     - +9.9
-     - 0.0
-     - -
-     - -
-     - -
-     - 63,882 synthesized
-     - 8,508
+     - GDS; sign-off of the flow's database (run a0_flow)
+     - -8.1 (sign-off, extracted)
+     - -0.010
+     - met (sign-off, every mode and corner)
+     - 0
+     - 0 router violations
+     - 80,057 placed, 8,163 hold buffers
+     - 10,796
    * - a0_r5
      - commit 9b920e2, depth 12, tree of a0_r4
      - global routing
@@ -101,6 +101,7 @@ Records
    first_placement
    control_paths
    a0_r4
+   a0_r4_repair
    a0_r5
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with

@@ -3,14 +3,16 @@ design = "design.json"
 patience = 4
 
 # Revision A0 is the flow's run, closed by the a0 repair stage on its routed
-# database (eco/eco.mk). make signoff builds the run ide_tx.
+# database (eco/eco.mk). make signoff builds the run ide_tx. layout names the
+# folder of the final database under build, e.g. flow/RUN for the flow's own.
 [vars]
 run = "ide_tx"
+layout = "eco/ide_tx/a0"
 
 [files]
 synth = "build/flow/$run/results/1_synth.v"
-odb = "build/eco/$run/a0/results/6_final.odb"
-gds = "build/eco/$run/a0/results/6_final.gds"
+odb = "build/$layout/results/6_final.odb"
+gds = "build/$layout/results/6_final.gds"
 
 # Functional mode first: it is the main mode
 [[mode]]
