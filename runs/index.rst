@@ -101,6 +101,7 @@ Records
    first_placement
    control_paths
    a0_r4
+   a0_flow
    a0_r4_repair
    a0_r5
 

@@ -20,8 +20,8 @@ the north-east corner, and the M8 and M9 supply mesh in grey.
 to GDS with no router violation (run a0_r4), and `signoff run` has judged the
 flow's database in every mode at the slow, typical and fast corners (run
 a0_flow, `-D run=a0_r4 -D layout=flow/a0_r4`). It fails on transition, setup
-by 8.1 ps, static IR drop and two gate-level simulations, listed with their
-figures in `signoff/pending`. The a0 repair stage, which mends the transition
+by 8.1 ps, port-register skew, static IR drop and two gate-level simulations,
+listed with their figures in `signoff/pending`. The a0 repair stage, which mends the transition
 and setup misses on the routed database, and the B0 ECO on its result are
 written (`eco/`) but have not yet finished detailed routing, so neither
 revision has a sign-off run of its own. The table below names the run behind
@@ -41,8 +41,11 @@ weaknesses).
 | Hold in every mode and corner, extracted | no negative slack | met | a0_flow |
 | Max transition | 120 ps | 189 pins over at SS, worst 204.3 ps (`egr_tuser[11]`) | a0_flow |
 | Static IR drop, 5 mW per SRAM | 3% per rail | VDD 10.7%, VSS 6.4%, at the GHASH state SRAMs | a0_flow |
-| Routing, LVS, equivalence, crossings | clean | pass | a0_flow |
+| Routing, LVS, equivalence, crossings, SDC, exceptions, constrained | clean | pass | a0_flow |
+| Port-register skew | 50 ps | 56.7 ps, 20 of 1,514 port registers (ingress skid entries) | a0_flow |
 | Detailed routing | no violation | 0 after 7 passes (1 h 51 min) | a0_r4 |
+| DRC, kit deck | no class beyond a stock block's | pass (76 of 378 windows) | a0_flow |
+| Power, func workload | (recorded) | 123.1 mW | a0_flow |
 | Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | bench test=workload |
 | First-beat latency | HOLD_DEPTH + 6 (18) | 16 | bench test=workload |
 | Cells | about 48,000 | 63,882 synthesized at HOLD_DEPTH 12 (open: a third over), 80,057 placed | a0_r4 |
