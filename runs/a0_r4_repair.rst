@@ -54,8 +54,12 @@ attempts, in order:
        port's net lost its access point. The guides are now kept, and a
        DRT-1231 drops that net's wires and routes again.
    * - 4
-     - running at the time of this record
-     -
+     - first pass ended at 884 violations; DRT-1231 on ``rky_data[81]`` again
+       in the second pass, with every guide kept
+     - the stage dropped the port net's wires and started the route again,
+       and was stopped there at the end of the session. The port's access
+       point is lost whatever the guides, so the next step is to find what
+       the stage placed or resized beside that rekey pin on the notch edge.
 
 The B0 ECO has been run on the flow's database up to detailed routing
 (1,495 cells added at the global-route estimate in the first trial, 1.87% of
