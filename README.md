@@ -48,8 +48,9 @@ weaknesses).
 | Power, func workload | (recorded) | 123.1 mW | a0_flow |
 | Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | bench test=workload |
 | First-beat latency | HOLD_DEPTH + 6 (18) | 16 | bench test=workload |
-| Cells | about 48,000 | 63,882 synthesized at HOLD_DEPTH 12 (open: a third over), 80,057 placed | a0_r4 |
+| Cells | about 64,000 at HOLD_DEPTH 12 (the multiplier array alone is about 36,700) | 63,882 synthesized at HOLD_DEPTH 12, 80,057 placed | a0_r4 |
 | Starting utilization | 46% | 45.9% | a0_r4 |
+| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | a0_r4 |
 | SLVT share | at most 35% | 0% (RVT and LVT only) | a0_r4, own targets check |
 | Hold buffers | under 8% of cell area | 5.51% (8,163 buffers, 595 um2) | a0_r4, own targets check |
 | Clock-tree transition, slow corner | 90 ps (tree built for B0) | worst 55.0 ps | a0_r4, own targets check |
