@@ -19,11 +19,18 @@ VIEW_FILES := ide_tx.gds ide_tx.lef ide_tx.v ide_tx_pg.v ide_tx.sdc \
 	$(foreach corner,$(VIEW_CORNERS),ide_tx_$(corner).lib ide_tx_$(corner).spef)
 
 # One OpenROAD session a corner, two threads each
-VIEW_ORFS = VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) \
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Each corner has a session of its own because write_timing_model with several
+# corners loaded gives every model the slow delays.
+VIEW_TIME = /usr/bin/time -f "views: $(1) took %e s, peak memory %M kB" env
+VIEW_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(VIEW_ROOT)/flow/config.mk WORK_HOME=$(VIEW_DIR)/work RESULTS_DIR=$(VIEW_DIR)/work \
-	LOG_DIR=$(VIEW_DIR)/logs REPORTS_DIR=$(VIEW_DIR)/work OBJECTS_DIR=$(VIEW_DIR)/work \
-	NUM_CORES=2 RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/views.tcl run
+	LOG_DIR=$(VIEW_DIR)/logs REPORTS_DIR=$(VIEW_DIR)/work OBJECTS_DIR=$(VIEW_DIR)/work NUM_CORES=2
+VIEW_ORFS = VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) \
+	$(VIEW_FLOW) RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/views.tcl run
+
+# Notch check of an abstract in an empty parent
+VIEW_NOTCH = VIEW_OUTLINE=$(VIEW_DIR)/work/ide_tx_outline.txt VIEW_CHECK_DIR=$(VIEW_DIR)/work/notch \
+	$(VIEW_FLOW) RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/views_notch_check.tcl run
 
 .PHONY: views
 views:
@@ -32,10 +39,35 @@ views:
 	mkdir -p $(VIEW_DIR)
 	cp $(VIEW_GDS) $(VIEW_DIR)/ide_tx.gds
 	@test "$$(head -c 4 $(VIEW_DIR)/ide_tx.gds | od -An -tx1 | tr -d ' \n')" = 00060002 || { echo "error: $(VIEW_GDS) is not a GDS stream"; exit 1; }
-	VIEW_CORNER=slow VIEW_WHAT="lib lef netlist sdc" $(VIEW_ORFS) RUN_LOG_NAME_STEM=views_slow
-	VIEW_CORNER=typical VIEW_WHAT=lib $(VIEW_ORFS) RUN_LOG_NAME_STEM=views_typical
-	VIEW_CORNER=fast VIEW_WHAT=lib $(VIEW_ORFS) RUN_LOG_NAME_STEM=views_fast
+	VIEW_CORNER=slow VIEW_WHAT="lib lef netlist sdc" $(call VIEW_TIME,slow) $(VIEW_ORFS) RUN_LOG_NAME_STEM=views_slow
+	VIEW_CORNER=typical VIEW_WHAT=lib $(call VIEW_TIME,typical) $(VIEW_ORFS) RUN_LOG_NAME_STEM=views_typical
+	VIEW_CORNER=fast VIEW_WHAT=lib $(call VIEW_TIME,fast) $(VIEW_ORFS) RUN_LOG_NAME_STEM=views_fast
+# Check the notch of both abstracts
+# The uncut abstract must be rejected at the end of the check, which shows that the check can fail.
+	@if VIEW_LEF=$(VIEW_DIR)/work/ide_tx_abstract.lef $(VIEW_NOTCH) RUN_LOG_NAME_STEM=views_notch_uncut > /dev/null; then \
+	  echo "error: the notch check accepts the uncut abstract, see $(VIEW_DIR)/logs/views_notch_uncut.log"; exit 1; fi
+	@grep -q "blocks the notch" $(VIEW_DIR)/logs/views_notch_uncut.log || \
+	  { echo "error: the notch check of the uncut abstract stopped early, see $(VIEW_DIR)/logs/views_notch_uncut.log"; exit 1; }
+	@echo "views: the notch check rejects the uncut abstract, as it must"
+	VIEW_LEF=$(VIEW_DIR)/ide_tx.lef $(VIEW_NOTCH) RUN_LOG_NAME_STEM=views_notch
 	@status=0; for view in $(VIEW_FILES); do \
 	  if test -s $(VIEW_DIR)/$$view; then echo "views: $$view $$(stat -c %s $(VIEW_DIR)/$$view) bytes"; \
 	  else echo "error: $(VIEW_DIR)/$$view is missing or empty"; status=1; fi; \
 	done; exit $$status
+
+# Outline and pin map of the integration notes, from one routed database
+.PHONY: views-doc
+views-doc:
+	@test -n "$(RUN)" || { echo "error: name the flow run, as in RUN=a0_r4"; exit 1; }
+	VIEW_ODB=$(VIEW_ODB) VIEW_DOC=$(VIEW_ROOT)/doc/integration.rst openroad -exit -no_splash -threads 1 \
+	  $(VIEW_ROOT)/flow/lib/views_pin_table.tcl
+
+# Clock insertion delay at the port registers, one session a corner
+.PHONY: views-latency
+views-latency:
+	@test -n "$(RUN)" || { echo "error: name the flow run, as in RUN=a0_r4"; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
+	  $(call VIEW_TIME,latency $$corner) $(VIEW_FLOW) NUM_CORES=1 RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/views_clock_latency.tcl \
+	    RUN_LOG_NAME_STEM=latency_$$corner run || exit 1; \
+	done

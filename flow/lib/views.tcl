@@ -157,11 +157,37 @@ if {"lib" in $views} {
 }
 
 # Write the abstract
-# Each layer the block uses is blocked over the whole outline.
+# Each layer the block uses is blocked over the whole bounding box, notch included.
+if {"lef" in $views} {
+  set abstract $work_dir/${design}_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  puts "views: wrote $abstract"
+}
+
+# Record the die outline
+if {"lef" in $views} {
+  set points [[$block getDieAreaPolygon] getPoints]
+  set outline {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend outline [ord::dbu_to_microns [$point x]] [ord::dbu_to_microns [$point y]]
+  }
+  # Drop the closing point, which repeats the first
+  if {[lrange $outline 0 1] eq [lrange $outline end-1 end]} {
+    set outline [lrange $outline 0 end-2]
+  }
+  set outline_out [open $work_dir/${design}_outline.txt w]
+  puts $outline_out $outline
+  close $outline_out
+  puts "views: die outline {$outline}"
+}
+
+# Cut the abstract to the notched outline
+# The notch is left free for the AES engine, and an OVERLAP polygon gives the parent the real shape.
 if {"lef" in $views} {
   set lef $view_dir/$design.lef
-  write_abstract_lef -bloat_occupied_layers $lef
-  puts "views: wrote $lef"
+  puts [exec python3 [file join [file dirname [info script]] views_lef_cut.py] \
+    --design $design --outline $outline $abstract $lef]
 }
 
 # Check the abstract against the database
@@ -187,6 +213,15 @@ if {"lef" in $views} {
   }
   set obstructed [regexp -all -inline {LAYER (\S+) ;} $obstructions]
   set obstructed [lmap {line layer} $obstructed {set layer}]
+  if {![regexp {LAYER OVERLAP ;\s+POLYGON ([^;]+);} $obstructions -> polygon]
+      || [llength $polygon] != [llength $outline]} {
+    error "$lef has no OVERLAP polygon of the outline {$outline}"
+  }
+  foreach lef_value $polygon die_value $outline {
+    if {abs($lef_value - $die_value) > 0.0005} {
+      error "$lef has the OVERLAP polygon {$polygon}, the die is {$outline}"
+    }
+  }
   set tech [ord::get_db_tech]
   set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   foreach layer [$tech getLayers] {
@@ -200,7 +235,7 @@ if {"lef" in $views} {
   if {![regexp "SIZE $die_size ;" $lef_text]} {
     error "$lef is not $die_size"
   }
-  puts "views: $lef has [llength $lef_pins] pins, size $die_size, obstructions on {$obstructed}"
+  puts "views: $lef has [llength $lef_pins] pins, size $die_size, outline {$polygon}, obstructions on {$obstructed}"
 }
 
 # Write the netlists
