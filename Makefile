@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 6
 PYTHON ?= python3
 
 .PHONY: test ci ci-function ci-layout refmodel bench model synth floorplan place cts route final \
-	early check-floorplan views signoff clean
+	early check-floorplan views signoff signoff-a0 eco-b0 signoff-b0 clean
 
 include scripts/own/own.mk
 .DEFAULT_GOAL := ci
@@ -20,9 +20,11 @@ test ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "ci: every step passed"
 
-# Sources alone: lock, design, bench, mutants, coverage and the reference model
+# Sources alone: lock, design, bench, mutants, coverage, the reference model and the bench from random starts
+# The sign-off's bench check already makes the zero-start runs, so only the random-start runs are added here.
 ci-function: refmodel
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	bash tb/run.sh --random-start
 
 # Layout through global placement, then the early checks and the floorplan check
 ci-layout:
@@ -54,19 +56,48 @@ early:
 
 # Full rebuild from a clean checkout to GDS, then the whole sign-off and the project's own checks
 # Revision A0 is the flow's routed database closed by the a0 repair stage, and
-# revision B0 the ECO on that. Every check runs even after one fails, and the
-# target fails at the end.
+# revision B0 the ECO on that. The A0 sign-off runs beside the B0 ECO. Every
+# check runs even after one fails, and the target fails at the end. Each step's
+# start and end go to build/signoff/times.txt. RECORD=--record renews
+# runs/signoff.csv from the A0 run.
 A0_ODB := $(CURDIR)/build/eco/ide_tx/a0/results/6_final.odb
 B0_ODB := $(CURDIR)/build/eco/ide_tx/b0/results/6_final.odb
-signoff: final
+TIMES := $(CURDIR)/build/signoff/times.txt
+RECORD ?=
+stamp = mkdir -p $(dir $(TIMES)) && echo "$(1) $$(date -u +%FT%TZ)" >>$(TIMES)
+
+signoff:
+	$(call stamp,flow start)
+	$(MAKE) --no-print-directory final
+	$(call stamp,flow end)
+	$(call stamp,eco-a0 start)
 	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=a0 RUN=ide_tx
-	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=b0 RUN=ide_tx
+	$(call stamp,eco-a0 end)
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-a0 eco-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0:
+	$(call stamp,signoff-a0 start)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks ODB=$(A0_ODB) OWN_BUILD=$(CURDIR)/build/own/a0 || status=1; \
-	signoff run $(CONFIG) -j 12 --out build/signoff/ide_tx || status=1; \
+	signoff run $(CONFIG) -j 6 $(RECORD) --out build/signoff/ide_tx || status=1; \
+	$(call stamp,signoff-a0 end); \
+	exit $$status
+
+eco-b0:
+	$(call stamp,eco-b0 start)
+	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=b0 RUN=ide_tx
+	$(call stamp,eco-b0 end)
+
+signoff-b0:
+	$(call stamp,signoff-b0 start)
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks ODB=$(B0_ODB) OWN_BUILD=$(CURDIR)/build/own/b0 \
 	  SDC="$(CURDIR)/constraints/ide_tx.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
 	signoff run signoff/ide_tx_b0.toml -j 12 --out build/signoff/ide_tx_b0 || status=1; \
+	$(call stamp,signoff-b0 end); \
 	exit $$status
 
 clean:

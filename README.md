@@ -65,13 +65,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/ide_tx.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
-its checks, `signoff run --early` on the placed database and the floorplan
-check. Other targets:
+lock,design,bench,coverage,mutants`, the bench on the RTL from random and
+all-ones register states (`tb/run.sh --random-start`), the flow through global
+placement with its checks, `signoff run --early` on the placed database and the
+floorplan check. The random starts are Verilator seeds 1 to 3 and all ones, as
+in the sign-off's gate-level simulation. You can start a single bench run from
+one of them by name, for example `tb/run.sh registers@seed2` or
+`tb/run.sh resets@ones`. Other targets:
 
 | Target | What it does |
 | --- | --- |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs from zeros, then from random seeds 1 to 3 and from all ones |
 | `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, into `build/flow/ide_tx` |
 | `make signoff` | rebuilds the design to GDS, runs the a0 repair stage and the B0 ECO, then the own checks and `signoff run` on both revisions |
