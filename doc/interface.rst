@@ -467,6 +467,11 @@ and a transfer can still complete in the cycles between. The sentences below
 that say "while the reset is low" mean the synchronized reset.
 In test mode (``test_mode`` = 1) the synchronizers are bypassed.
 
+At power-up the registers hold any value until the first core reset has
+acted, so the outputs, the valid signals included, are undefined until the
+third rising edge of ``clk`` with ``rst_n`` low. Neighbours must take no
+transfer before the first reset ends.
+
 .. list-table::
    :header-rows: 1
 

@@ -68,6 +68,11 @@ The hold line advances in every cycle unless its exit holds a valid beat that
 egress does not take. ``ing_tready`` is driven from a flop on the skid
 buffer's fill level, and egress decides its space from a register of its own,
 so back-pressure never needs a path across the die within one cycle.
+Each skid entry has its own clock gate, enabled by ``ing_tready`` and the
+write pointer, which are both registered. The free entry therefore takes the
+port's data in every ready cycle, and ``ing_tvalid`` only moves the pointer
+and the fill count that make the entry valid. No port input reaches a clock
+gate's enable, whose clock pin arrives well ahead of the registers.
 
 The plan put a skid buffer of about five beats behind the counter stamp. The
 buffer is built at the port instead, with two entries, which is the least that

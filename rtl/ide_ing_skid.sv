@@ -45,14 +45,16 @@ module ide_ing_skid #(
   assign push       = in_valid && ready_q;
   assign count_next = count_q + {1'b0, push} - {1'b0, out_pop};
 
-  // Store each beat behind its own clock gate
+  // Store each beat behind its own clock gate. The gate opens on registered state alone, because
+  // in_valid arrives too late for its enable. The free entry takes the port's data in every ready
+  // cycle, and only a push moves the pointer and the count that make it valid.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic [WIDTH-1:0] entry_q;
     logic             entry_clk;
 
     ide_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && wr_ptr_q == 1'(i)),
+      .enable    (ready_q && wr_ptr_q == 1'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
