@@ -749,21 +749,219 @@ Rekey link                          notch, west-facing            265   y 111.0 
 Register port, test, clocks, resets north, west of the state band 97    x 3.0 to 34.8      0.327
 =================================== ============================= ===== ================== ==========
 
+Clock tree
+~~~~~~~~~~
+
+The core clock reaches about 3,200 ungated registers, 32 clock gates with
+about 5,500 registers behind them, and the 11 SRAMs. Every register that a
+port touches is judged against the mean arrival of the port registers (50 ps
+at most), and each ps of spread between a launching and a capturing register
+must be paid for in hold buffers, so the tree is built for a small spread
+rather than for the least insertion delay.
+
+===================================== =============================================
+Setting                               Value and reason
+===================================== =============================================
+Buffers                               ``BUFx4``, ``BUFx8``, ``BUFx12`` in LVT. RVT
+                                      buffers gave about 590 ps of insertion at the
+                                      slow corner, LVT about 500 ps
+Buffer distance                       30 um, so that the tree needs no repair of
+                                      long wires afterwards. Buffers inserted on
+                                      long wires after the tree made the depth
+                                      differ by up to five cells between branches
+Wire estimate and layers              M5 (``set_wire_rc -clock``); clock nets are
+                                      routed on M5 to M7 only
+Transition                            90 ps at the slow corner, 30 ps under the
+                                      limit, because revision B0 lowers it to 90 ps
+                                      and may only resize clock buffers
+SRAM clock pins                       Taken off the clock before the tree is built,
+                                      then each given a buffer beside its pin, fed
+                                      from the nearest leaf of the register tree
+Registers on a buffer that also       Moved behind a buffer of their own, because
+drives the tree                       they arrive a whole level early
+Clock gates and SRAMs                 Balanced to the 90th percentile of the
+                                      ungated registers: early ones get buffers
+                                      ahead of their clock pin, late ones are hung
+                                      one level higher
+===================================== =============================================
+
+With these settings the ungated registers of run a0_r4's placement arrive
+within about 45 ps of each other at the slow corner, against 85 ps with the
+stock tree, and the clock gates and SRAMs within about 15 ps of the
+ungated registers (clock-tree trials on that placement, see *Clock tree of
+revision A0*). Hold repair runs with a 10 ps margin at both corners and may
+use at most 8% of the standard-cell area.
+
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, M7 straps on
-a 20 um pitch, and an M8 and M9 mesh on a 20 um pitch fed at modeled
-micro-bumps on a 40 um pitch for each rail, which is about 16 bumps per rail
-over the notched core. Macro grids join the macros' M4 supply pins to the M5
-straps. The M7 straps are not in the plan. They were added because pdngen
-leaves the M6 straps unconnected when it is asked to join M6 to M8 directly.
-The vias from M6 to M7 and from M8 to M9 use a wider cut pitch, because the
-default via arrays break the cut spacing rules.
+The block is fed from micro-bumps on a 40 um pitch for each rail. VDD bumps
+stand at x and y of 10 um plus a multiple of 40 um, and VSS bumps at 30 um plus
+a multiple of 40 um, so the two rails are offset by half a pitch in both
+directions. A bump is used only where its whole 16 um pad lies inside the
+block's outline, which leaves 18 VDD and 16 VSS bumps. No VDD bump lies in the
+north band above y 138, because the row at y 170 would reach past the north
+edge and the notch cuts off the bump at (130, 130). The grid is therefore sized
+for the north-east state macros, whose VDD current travels about 40 um from
+the nearest pad.
 
-The static IR drop must stay within 3% of the supply on each rail with 5 mW
-for each SRAM. The eleven SRAMs draw 55 mW, about 79 mA on each rail at 0.7 V,
-and the eight state macros put 57 mA of it into the north band.
+The static drop must stay within 3% of the supply on each rail, which is 21 mV
+at 0.7 V, from the bump pad to the farthest cell or macro pin. The sign-off
+analyzes the workload's power at the typical corner with 5 mW added to each
+SRAM's own power. In run a0_r4 this was 123.1 mW, of which the eleven SRAMs
+took 88.8 mW (7.8 mW for each state macro, 10.5 mW for the counter file), so
+each rail carries 176 mA. The eight state macros put 89 mA of it into the north
+band, about 0.022 mA/um2 over 90 x 45 um, against 0.005 mA/um2 on average.
+
+Layer resistance
+^^^^^^^^^^^^^^^^
+
+The sign-off uses its own sheet resistances for ASAP7, because the kit's
+technology LEF states none, and it ignores the flow's ``set_layer_rc``. It
+gives M8 and M9 the value of M7, so it reads them slightly more resistive than
+the kit's extraction rules do.
+
+===== ========= ================== ================== ==================
+Layer Preferred Sign-off (ohm/sq)  Extraction rules   Via below,
+      direction                    (ohm/sq)           sign-off (ohm/cut)
+===== ========= ================== ================== ==================
+M1    V         1.268
+M2    H         0.832                                 17.2
+M3    V         0.654                                 17.2
+M4    H         0.487                                 17.2
+M5    V         0.463                                 11.8
+M6    H         0.380                                 11.8
+M7    V         0.401              0.400              8.2
+M8    H         0.401              0.338              8.2
+M9    V         0.401              0.356              6.3
+===== ========= ================== ================== ==================
+
+The rails run east and west on M1 and M2 whatever the preferred direction.
+
+The kit's rules limit M8 and M9 to 2 um of width (M8.W.5, M9.W.5 and the LEF's
+MAXWIDTH), and wires of 1 um or more need 1 um of spacing. The densest top
+mesh is therefore 2 um straps on a 3 um pitch with the rails alternating, which
+gives each rail a third of the layer, or 1.2 ohm/sq. M5 to M7 take only the
+widths of their width tables, at most 0.984 um on M5 and 0.544 um on M6 and M7.
+
+Budget
+^^^^^^
+
+The 21 mV of each rail is shared out between three levels along the path of
+the current. Most of it goes to the lateral spread in the top mesh, which
+depends on the bump pitch and cannot be made local.
+
+============================== ========= ========= ========= =========
+Level                          Allotted  Estimate  Analysis  Analysis
+                               (mV)      VDD (mV)  VDD (mV)  VSS (mV)
+============================== ========= ========= ========= =========
+Bump pad to the M8 crossings,  14        11.3      11.3      2.8
+lateral spread in M9, M8, M7
+M8 crossings to M7 (V7, V8)    1         0.1       0.0       0.0
+M7 to cell or macro pins       6         1.4       2.8       3.9
+Total                          21        12.8      14.1      6.7
+============================== ========= ========= ========= =========
+
+The analysis splits the drop by holding every crossing of a rail's M8 and M9
+straps, and then every crossing of its M7 and M8 straps, at the supply.
+
+The lateral spread is set by the north band. Its current rises from the VDD
+pads, which end at y 138, to the north edge at y 175, so L = 37 um. A strip fed
+from one side that carries a uniform load q drops q Rs L\ :sup:`2`/2. With M9
+alone (1.2 ohm/sq) this is 18 mV, above the 14 mV allotted. M7 straps of
+0.544 um on a 2.7 um pitch add 2.0 ohm/sq in parallel, which brings the sheet
+to 0.75 ohm/sq and the drop to 11.3 mV. The straps take 40% of M7, which
+carries about 1.2% of the signal demand. M8 spreads the current east and west
+from the pads at the same 1.2 ohm/sq.
+
+The estimate below M7 is for a state macro (11.2 mA), since the macros carry
+three quarters of the current. The worst point below M7 in the analysis is a
+macro clock buffer in a macro channel (``clkbuf_macro_0``, 3.9 mV on VSS),
+where the core's M5 and M6 straps stop at the macros' halos.
+
+Straps
+^^^^^^
+
+===== ========== ========== ============ =============================
+Layer Width (um) Pitch for  Share of the Purpose
+                 each rail  layer for
+                 (um)       each rail
+===== ========== ========== ============ =============================
+M1    0.018      0.54       rails        Cell rails
+M2    0.018      0.54       rails        Cell rails, joined to M5
+M5    0.12       5.4        2%           Core straps
+M6    0.288      5.4        5%           Core straps
+M7    0.544      2.7        20%          North band spread, M6 feed
+M8    2.0        6.0        33%          Top mesh, east and west
+M9    2.0        6.0        33%          Top mesh, bump landing
+===== ========== ========== ============ =============================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because pdngen's default arrays break the cut
+spacing rules.
+
+At run a0_r4's power the hottest VDD bump, at (90, 130), carries 50 mA and the
+hottest VSS bump, at (70, 150), 35 mA. The average is 10 mA for a VDD bump and
+11 mA for a VSS bump. The largest current in one segment is 3.9 mA on an M9
+strap and 4.6 mA on an M8 strap. The kit states no current density limit, and
+the sign-off does not judge one.
+
+Macro straps
+^^^^^^^^^^^^
+
+The SRAM supply pins are M4 bars of 0.096 um across the whole macro, 29 on
+each rail in a state macro. Over each macro and its 1 um halo the macro grid
+replaces the core's M5 and M6 straps, and the core's M7 straps pass over it.
+
+===== ========== ========== ============= ==========
+Layer Width (um) Pitch for  Crossings on  Drop (mV)
+                 each rail  a state macro
+                 (um)       for each rail
+===== ========== ========== ============= ==========
+M4    0.096      0.77       bars          0.09
+V4                          203           0.33
+M5    0.216      2.4        7 straps      0.14
+V5                          56            0.40
+M6    0.288      2.7        8 straps      0.10
+V6                          48            0.07
+M7    0.544      2.7        6 straps      0.30
+===== ========== ========== ============= ==========
+
+The drops are estimates for 11.2 mA spread evenly over the macro. The signal
+pins lie within 0.024 um of the macro's west or east edge on M4, so the straps
+do not cover them.
+
+Bump model
+^^^^^^^^^^
+
+The sign-off holds each rail at its ``power.sources`` points. A pad lands on
+every strap of its rail under it, so ``make -f flow/Makefile bumps`` places one
+point at each crossing of the rail's M8 and M9 straps under the pad, which is
+four to nine points for each bump. The sign-off holds a square of the strap's
+width around each point, which covers the via array between the two straps.
+The points must lie on the straps, so the [power] table of the sign-off
+configuration is generated again whenever the grid changes.
+
+Analysis
+^^^^^^^^
+
+The grid was judged on run a0_r4's routed database with the power wiring
+removed and built again by this grid, which gives the same M5 to M9 shapes as
+the floorplan stage. The sign-off's ir check then ran alone on it, at run
+a0_r4's power and with the bump points of this grid.
+
+======== ============================ ============================
+Rail     Grid of run a0_r4            This grid
+======== ============================ ============================
+VDD      75.0 mV, 10.7%               14.1 mV, 2.0%
+VSS      44.7 mV, 6.4%                6.7 mV, 1.0%
+======== ============================ ============================
+
+Both worst points lie in the north band, at ``u_ghash.u_state_h_lo.u_ram`` for
+VDD and ``u_ghash.u_state_h_hi.u_ram`` for VSS. Note that run a0_r4's signal
+wires on M7 were kept, and some of them overlap the new M7 straps. The next
+routed run must confirm the figures, and its DRC must confirm the new via
+arrays between M5 and M6 over the macros.
 
 Clocking
 --------

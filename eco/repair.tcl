@@ -423,7 +423,14 @@ proc eco_detailed_route {} {
   }
 }
 
-if {$routed} {
+# Skip the detailed route when the repairs left every wire in place
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $physical_only} continue
+  if {![dict exists $start_cells [$inst getName]]} { incr new_cells }
+}
+puts "eco: $new_cells new cells"
+if {$routed && ($new_cells || $rewired)} {
   eco_detailed_route
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
@@ -435,8 +442,10 @@ if {$routed} {
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
+}
 
-  # Fill and connect supplies
+# Fill and connect supplies
+if {$routed} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect

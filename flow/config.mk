@@ -57,6 +57,12 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Design repair
+# Every repair_design leaves 20% of the transition and capacitance limits for
+# the step from estimated to extracted wires at the slow corner.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Placement
 export PLACE_DENSITY ?= 0.44
 export GPL_TIMING_DRIVEN = 1
@@ -68,13 +74,18 @@ export TNS_END_PERCENT ?= 100
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_DISTANCE ?= 60
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# LVT clock buffers take the insertion delay from about 590 ps to 500 ps at the
+# slow corner, and a buffer every 30 um needs no wire repair after the tree.
+export CTS_BUF_DISTANCE ?= 30
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 0
 
 # Routing
+# Clock wires go on M5 and up, as the tree's estimates assume.
+export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_post.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -98,9 +98,10 @@ reason = "scan flops are swapped in and stitched by location after placement"
 [power]
 mode = "func"
 workload = "test=workload"
-# Micro-bump points on the M9 straps, from 'make -f flow/Makefile bumps' (flow/lib/bump_sources.tcl)
-sources.VDD = [["M9", 16.080, 18.000], ["M9", 16.080, 42.000], ["M9", 16.080, 46.000], ["M9", 16.080, 50.000], ["M9", 16.080, 54.000], ["M9", 16.080, 58.000], ["M9", 16.080, 82.000], ["M9", 16.080, 86.000], ["M9", 16.080, 90.000], ["M9", 16.080, 94.000], ["M9", 16.080, 98.000], ["M9", 16.080, 122.000], ["M9", 16.080, 126.000], ["M9", 16.080, 130.000], ["M9", 16.080, 134.000], ["M9", 16.080, 138.000], ["M9", 56.080, 18.000], ["M9", 56.080, 42.000], ["M9", 56.080, 46.000], ["M9", 56.080, 50.000], ["M9", 56.080, 54.000], ["M9", 56.080, 58.000], ["M9", 56.080, 82.000], ["M9", 56.080, 86.000], ["M9", 56.080, 90.000], ["M9", 56.080, 94.000], ["M9", 56.080, 98.000], ["M9", 56.080, 122.000], ["M9", 56.080, 126.000], ["M9", 56.080, 130.000], ["M9", 56.080, 134.000], ["M9", 56.080, 138.000], ["M9", 96.080, 18.000], ["M9", 96.080, 42.000], ["M9", 96.080, 46.000], ["M9", 96.080, 50.000], ["M9", 96.080, 54.000], ["M9", 96.080, 58.000], ["M9", 96.080, 82.000], ["M9", 96.080, 86.000], ["M9", 96.080, 90.000], ["M9", 96.080, 94.000], ["M9", 96.080, 98.000], ["M9", 96.080, 122.000], ["M9", 96.080, 126.000], ["M9", 96.080, 130.000], ["M9", 96.080, 134.000], ["M9", 96.080, 138.000], ["M9", 136.080, 18.000], ["M9", 136.080, 42.000], ["M9", 136.080, 46.000], ["M9", 136.080, 50.000], ["M9", 136.080, 54.000], ["M9", 136.080, 58.000], ["M9", 136.080, 82.000], ["M9", 136.080, 86.000], ["M9", 136.080, 90.000], ["M9", 136.080, 94.000], ["M9", 176.080, 18.000], ["M9", 176.080, 42.000], ["M9", 176.080, 46.000], ["M9", 176.080, 50.000], ["M9", 176.080, 54.000], ["M9", 176.080, 58.000], ["M9", 176.080, 82.000], ["M9", 176.080, 86.000], ["M9", 176.080, 90.000], ["M9", 176.080, 94.000]]
-sources.VSS = [["M9", 26.080, 22.000], ["M9", 26.080, 26.000], ["M9", 26.080, 30.000], ["M9", 26.080, 34.000], ["M9", 26.080, 38.000], ["M9", 26.080, 62.000], ["M9", 26.080, 66.000], ["M9", 26.080, 70.000], ["M9", 26.080, 74.000], ["M9", 26.080, 78.000], ["M9", 26.080, 102.000], ["M9", 26.080, 106.000], ["M9", 26.080, 110.000], ["M9", 26.080, 114.000], ["M9", 26.080, 118.000], ["M9", 26.080, 142.000], ["M9", 26.080, 146.000], ["M9", 26.080, 150.000], ["M9", 26.080, 154.000], ["M9", 26.080, 158.000], ["M9", 66.080, 22.000], ["M9", 66.080, 26.000], ["M9", 66.080, 30.000], ["M9", 66.080, 34.000], ["M9", 66.080, 38.000], ["M9", 66.080, 62.000], ["M9", 66.080, 66.000], ["M9", 66.080, 70.000], ["M9", 66.080, 74.000], ["M9", 66.080, 78.000], ["M9", 66.080, 102.000], ["M9", 66.080, 106.000], ["M9", 66.080, 110.000], ["M9", 66.080, 114.000], ["M9", 66.080, 118.000], ["M9", 66.080, 142.000], ["M9", 66.080, 146.000], ["M9", 66.080, 150.000], ["M9", 66.080, 154.000], ["M9", 66.080, 158.000], ["M9", 106.080, 22.000], ["M9", 106.080, 26.000], ["M9", 106.080, 30.000], ["M9", 106.080, 34.000], ["M9", 106.080, 38.000], ["M9", 106.080, 62.000], ["M9", 106.080, 66.000], ["M9", 106.080, 70.000], ["M9", 106.080, 74.000], ["M9", 106.080, 78.000], ["M9", 106.080, 102.000], ["M9", 106.080, 106.000], ["M9", 106.080, 110.000], ["M9", 106.080, 114.000], ["M9", 106.080, 118.000], ["M9", 106.080, 142.000], ["M9", 106.080, 146.000], ["M9", 106.080, 150.000], ["M9", 106.080, 154.000], ["M9", 106.080, 158.000], ["M9", 146.080, 22.000], ["M9", 146.080, 26.000], ["M9", 146.080, 30.000], ["M9", 146.080, 34.000], ["M9", 146.080, 38.000], ["M9", 146.080, 62.000], ["M9", 146.080, 66.000], ["M9", 146.080, 70.000], ["M9", 146.080, 74.000], ["M9", 146.080, 78.000], ["M9", 186.080, 22.000], ["M9", 186.080, 26.000], ["M9", 186.080, 30.000], ["M9", 186.080, 34.000], ["M9", 186.080, 38.000], ["M9", 186.080, 62.000], ["M9", 186.080, 66.000], ["M9", 186.080, 70.000], ["M9", 186.080, 74.000], ["M9", 186.080, 78.000]]
+# Micro-bump points at the M8 and M9 strap crossings under each pad, from
+# 'make -f flow/Makefile bumps' (flow/lib/bump_sources.tcl)
+sources.VDD = [["M9", 17.580, 17.580], ["M9", 17.580, 11.580], ["M9", 17.580, 5.580], ["M9", 11.580, 17.580], ["M9", 11.580, 11.580], ["M9", 11.580, 5.580], ["M9", 5.580, 17.580], ["M9", 5.580, 11.580], ["M9", 5.580, 5.580], ["M9", 17.580, 53.580], ["M9", 17.580, 47.580], ["M9", 11.580, 53.580], ["M9", 11.580, 47.580], ["M9", 5.580, 53.580], ["M9", 5.580, 47.580], ["M9", 17.580, 95.580], ["M9", 17.580, 89.580], ["M9", 17.580, 83.580], ["M9", 11.580, 95.580], ["M9", 11.580, 89.580], ["M9", 11.580, 83.580], ["M9", 5.580, 95.580], ["M9", 5.580, 89.580], ["M9", 5.580, 83.580], ["M9", 17.580, 137.580], ["M9", 17.580, 131.580], ["M9", 17.580, 125.580], ["M9", 11.580, 137.580], ["M9", 11.580, 131.580], ["M9", 11.580, 125.580], ["M9", 5.580, 137.580], ["M9", 5.580, 131.580], ["M9", 5.580, 125.580], ["M9", 53.580, 17.580], ["M9", 53.580, 11.580], ["M9", 53.580, 5.580], ["M9", 47.580, 17.580], ["M9", 47.580, 11.580], ["M9", 47.580, 5.580], ["M9", 53.580, 53.580], ["M9", 53.580, 47.580], ["M9", 47.580, 53.580], ["M9", 47.580, 47.580], ["M9", 53.580, 95.580], ["M9", 53.580, 89.580], ["M9", 53.580, 83.580], ["M9", 47.580, 95.580], ["M9", 47.580, 89.580], ["M9", 47.580, 83.580], ["M9", 53.580, 137.580], ["M9", 53.580, 131.580], ["M9", 53.580, 125.580], ["M9", 47.580, 137.580], ["M9", 47.580, 131.580], ["M9", 47.580, 125.580], ["M9", 95.580, 17.580], ["M9", 95.580, 11.580], ["M9", 95.580, 5.580], ["M9", 89.580, 17.580], ["M9", 89.580, 11.580], ["M9", 89.580, 5.580], ["M9", 83.580, 17.580], ["M9", 83.580, 11.580], ["M9", 83.580, 5.580], ["M9", 95.580, 53.580], ["M9", 95.580, 47.580], ["M9", 89.580, 53.580], ["M9", 89.580, 47.580], ["M9", 83.580, 53.580], ["M9", 83.580, 47.580], ["M9", 95.580, 95.580], ["M9", 95.580, 89.580], ["M9", 95.580, 83.580], ["M9", 89.580, 95.580], ["M9", 89.580, 89.580], ["M9", 89.580, 83.580], ["M9", 83.580, 95.580], ["M9", 83.580, 89.580], ["M9", 83.580, 83.580], ["M9", 95.580, 137.580], ["M9", 95.580, 131.580], ["M9", 95.580, 125.580], ["M9", 89.580, 137.580], ["M9", 89.580, 131.580], ["M9", 89.580, 125.580], ["M9", 83.580, 137.580], ["M9", 83.580, 131.580], ["M9", 83.580, 125.580], ["M9", 137.580, 17.580], ["M9", 137.580, 11.580], ["M9", 137.580, 5.580], ["M9", 131.580, 17.580], ["M9", 131.580, 11.580], ["M9", 131.580, 5.580], ["M9", 125.580, 17.580], ["M9", 125.580, 11.580], ["M9", 125.580, 5.580], ["M9", 137.580, 53.580], ["M9", 137.580, 47.580], ["M9", 131.580, 53.580], ["M9", 131.580, 47.580], ["M9", 125.580, 53.580], ["M9", 125.580, 47.580], ["M9", 137.580, 95.580], ["M9", 137.580, 89.580], ["M9", 137.580, 83.580], ["M9", 131.580, 95.580], ["M9", 131.580, 89.580], ["M9", 131.580, 83.580], ["M9", 125.580, 95.580], ["M9", 125.580, 89.580], ["M9", 125.580, 83.580], ["M9", 173.580, 17.580], ["M9", 173.580, 11.580], ["M9", 173.580, 5.580], ["M9", 167.580, 17.580], ["M9", 167.580, 11.580], ["M9", 167.580, 5.580], ["M9", 173.580, 53.580], ["M9", 173.580, 47.580], ["M9", 167.580, 53.580], ["M9", 167.580, 47.580], ["M9", 173.580, 95.580], ["M9", 173.580, 89.580], ["M9", 173.580, 83.580], ["M9", 167.580, 95.580], ["M9", 167.580, 89.580], ["M9", 167.580, 83.580]]
+sources.VSS = [["M9", 32.580, 32.580], ["M9", 32.580, 26.580], ["M9", 26.580, 32.580], ["M9", 26.580, 26.580], ["M9", 32.580, 74.580], ["M9", 32.580, 68.580], ["M9", 32.580, 62.580], ["M9", 26.580, 74.580], ["M9", 26.580, 68.580], ["M9", 26.580, 62.580], ["M9", 32.580, 116.580], ["M9", 32.580, 110.580], ["M9", 32.580, 104.580], ["M9", 26.580, 116.580], ["M9", 26.580, 110.580], ["M9", 26.580, 104.580], ["M9", 32.580, 152.580], ["M9", 32.580, 146.580], ["M9", 26.580, 152.580], ["M9", 26.580, 146.580], ["M9", 74.580, 32.580], ["M9", 74.580, 26.580], ["M9", 68.580, 32.580], ["M9", 68.580, 26.580], ["M9", 62.580, 32.580], ["M9", 62.580, 26.580], ["M9", 74.580, 74.580], ["M9", 74.580, 68.580], ["M9", 74.580, 62.580], ["M9", 68.580, 74.580], ["M9", 68.580, 68.580], ["M9", 68.580, 62.580], ["M9", 62.580, 74.580], ["M9", 62.580, 68.580], ["M9", 62.580, 62.580], ["M9", 74.580, 116.580], ["M9", 74.580, 110.580], ["M9", 74.580, 104.580], ["M9", 68.580, 116.580], ["M9", 68.580, 110.580], ["M9", 68.580, 104.580], ["M9", 62.580, 116.580], ["M9", 62.580, 110.580], ["M9", 62.580, 104.580], ["M9", 74.580, 152.580], ["M9", 74.580, 146.580], ["M9", 68.580, 152.580], ["M9", 68.580, 146.580], ["M9", 62.580, 152.580], ["M9", 62.580, 146.580], ["M9", 116.580, 32.580], ["M9", 116.580, 26.580], ["M9", 110.580, 32.580], ["M9", 110.580, 26.580], ["M9", 104.580, 32.580], ["M9", 104.580, 26.580], ["M9", 116.580, 74.580], ["M9", 116.580, 68.580], ["M9", 116.580, 62.580], ["M9", 110.580, 74.580], ["M9", 110.580, 68.580], ["M9", 110.580, 62.580], ["M9", 104.580, 74.580], ["M9", 104.580, 68.580], ["M9", 104.580, 62.580], ["M9", 116.580, 116.580], ["M9", 116.580, 110.580], ["M9", 116.580, 104.580], ["M9", 110.580, 116.580], ["M9", 110.580, 110.580], ["M9", 110.580, 104.580], ["M9", 104.580, 116.580], ["M9", 104.580, 110.580], ["M9", 104.580, 104.580], ["M9", 116.580, 152.580], ["M9", 116.580, 146.580], ["M9", 110.580, 152.580], ["M9", 110.580, 146.580], ["M9", 104.580, 152.580], ["M9", 104.580, 146.580], ["M9", 152.580, 32.580], ["M9", 152.580, 26.580], ["M9", 146.580, 32.580], ["M9", 146.580, 26.580], ["M9", 152.580, 74.580], ["M9", 152.580, 68.580], ["M9", 152.580, 62.580], ["M9", 146.580, 74.580], ["M9", 146.580, 68.580], ["M9", 146.580, 62.580], ["M9", 194.580, 32.580], ["M9", 194.580, 26.580], ["M9", 188.580, 32.580], ["M9", 188.580, 26.580], ["M9", 182.580, 32.580], ["M9", 182.580, 26.580], ["M9", 194.580, 74.580], ["M9", 194.580, 68.580], ["M9", 194.580, 62.580], ["M9", 188.580, 74.580], ["M9", 188.580, 68.580], ["M9", 188.580, 62.580], ["M9", 182.580, 74.580], ["M9", 182.580, 68.580], ["M9", 182.580, 62.580]]
 
 # Resets are asynchronous inputs into synchronizers, bounded by set_max_delay
 [[timing.port]]

@@ -78,15 +78,13 @@ foreach entry $::macro_clock_pins {
   incr index
 }
 
-# Buffer long clock wires, the port's included
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 40
+# Balance the clock gates and SRAMs against the ungated registers
+# Registers hung on a buffer that also drives the tree arrive a level early,
+# so they get a buffer of their own first.
 detailed_placement
 global_connect
-estimate_parasitics -placement
-
-# Balance the clock gates against the ungated registers
 source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::split_mixed clk
 clock_balance::run clk
 global_connect
 estimate_parasitics -placement

@@ -93,11 +93,13 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # Pin edges
 # Each segment is an edge of the die, given by its fixed coordinate and its span.
+# The notch edges are used to 1.5 um from their ends, because the 265 rekey
+# pins there made the densest routing of run a0_r4.
 set segments [dict create \
   west        [list x 0.0 [plan_y $geometry 90] [expr {min([plan_y $geometry 160], $die_y1 - 3.0)}] in_x] \
   east        [list x $die_x1 [plan_y $geometry 8] [expr {$die_notch_y - 4.0}] in_minus_x] \
-  notch_south [list y $die_notch_y [expr {$die_notch_x + 3.0}] [expr {$die_x1 - 3.0}] in_minus_y] \
-  notch_west  [list x $die_notch_x [expr {$die_notch_y + 3.0}] [expr {$die_y1 - 3.0}] in_minus_x] \
+  notch_south [list y $die_notch_y [expr {$die_notch_x + 1.5}] [expr {$die_x1 - 1.5}] in_minus_y] \
+  notch_west  [list x $die_notch_x [expr {$die_notch_y + 1.5}] [expr {$die_y1 - 1.5}] in_minus_x] \
   north       [list y $die_y1 3.0 [expr {$band_x0 - 3.0}] in_minus_y]]
 set tracks [dict create M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}]
 

@@ -1,11 +1,13 @@
 # Micro-bump source points for the IR-drop analysis
 
 # Each rail has bumps on a 40 um grid, the two rails offset by half a pitch in x
-# and y. A bump is modeled as points on its rail's M9 straps under a 16 um pad,
-# because M9 is thin enough for the pad width to matter.
+# and y, and a bump is used only where its whole pad lies inside the outline.
+# The pad lands on every strap of its rail under it, so a bump is modeled as one
+# point at each crossing of its rail's M9 and M8 straps under the 16 um pad.
+# The sign-off holds a square of the strap's width around each point, which
+# then covers exactly the via array between the two straps.
 set pitch 40.0
 set pad 16.0
-set step 4.0
 set output $::env(BUMP_FILE)
 
 read_db $::env(ODB)
@@ -25,42 +27,52 @@ proc inside {x y} {
   return [expr {$x < [dict get $geometry die_notch_x] || $y < [dict get $geometry die_notch_y]}]
 }
 
-# Collect the M9 straps of each rail
+# Collect the M8 and M9 straps of each rail
 set straps [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "bumps: no net $net_name"
   }
-  dict set straps $net_name {}
+  foreach layer_name {M8 M9} {
+    dict set straps $net_name $layer_name {}
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
-      if {[[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $net_name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      set layer_name [[$box getTechLayer] getName]
+      if {$layer_name ni {M8 M9}} continue
+      dict with straps $net_name {
+        lappend $layer_name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+      }
     }
   }
-  if {![llength [dict get $straps $net_name]]} {
-    error "bumps: $net_name has no M9 straps"
+  foreach layer_name {M8 M9} {
+    if {![llength [dict get $straps $net_name $layer_name]]} {
+      error "bumps: $net_name has no $layer_name straps"
+    }
   }
 }
 
 # Place the bumps and their points
 set lines {}
+set half [expr {$pad / 2}]
 foreach {net_name offset} [list VDD [expr {$pitch / 4}] VSS [expr {3 * $pitch / 4}]] {
   set points {}
   set bumps 0
   for {set bump_x $offset} {$bump_x < $width} {set bump_x [expr {$bump_x + $pitch}]} {
     for {set bump_y $offset} {$bump_y < $height} {set bump_y [expr {$bump_y + $pitch}]} {
-      set half [expr {$pad / 2}]
       if {![inside [expr {$bump_x - $half}] [expr {$bump_y - $half}]] || ![inside [expr {$bump_x + $half}] [expr {$bump_y + $half}]]} continue
       set found 0
-      foreach strap [dict get $straps $net_name] {
-        lassign $strap x y0 y1
+      foreach vertical [dict get $straps $net_name M9] {
+        lassign $vertical x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
         if {abs($x - $bump_x) > $half} continue
-        for {set y [expr {$bump_y - $half}]} {$y <= $bump_y + $half + 1e-6} {set y [expr {$y + $step}]} {
-          if {$y < $y0 || $y > $y1} continue
+        foreach horizontal [dict get $straps $net_name M8] {
+          lassign $horizontal left bottom right top
+          set y [expr {($bottom + $top) / 2}]
+          if {abs($y - $bump_y) > $half} continue
+          if {$y < $y0 || $y > $y1 || $x < $left || $x > $right} continue
           lappend points [format {["M9", %.3f, %.3f]} $x $y]
           set found 1
         }
@@ -69,7 +81,7 @@ foreach {net_name offset} [list VDD [expr {$pitch / 4}] VSS [expr {3 * $pitch / 
     }
   }
   if {!$bumps} {
-    error "bumps: no $net_name bump lands on a strap"
+    error "bumps: no $net_name bump lands on a strap crossing"
   }
   puts "bumps: $net_name has $bumps bumps and [llength $points] points"
   lappend lines "sources.$net_name = \[[join $points {, }]\]"
