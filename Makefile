@@ -47,7 +47,8 @@ synth floorplan place cts route final check-floorplan:
 views: final
 	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=b0 RUN=ide_tx
 	for revision in a0 b0; do \
-	  $(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx \
+	  overlay=; if [ $$revision = b0 ]; then overlay=$(CURDIR)/eco/ide_tx_b0.sdc; fi; \
+	  $(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx VIEW_OVERLAY=$$overlay \
 	    VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx/$$revision/results VIEW_DIR=$(CURDIR)/build/views/$$revision || exit 1; \
 	done
 

@@ -105,6 +105,7 @@ Records
    a0_r4_repair
    a0_r5
    a0_rtlfix
+   a0_clock
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
