@@ -8,7 +8,7 @@ set core [$block getCoreArea]
 # Drive each output port from a buffer beside its pin
 # Timing repair replaces the port buffers that the flow puts at the pins, and
 # run a0_r4 ended with egress outputs driven from 150 um away (204 ps at SS).
-global_route -start_incremental
+# The new nets are routed with the repairs below.
 set port_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -21,22 +21,15 @@ foreach bterm [$block getBTerms] {
   lassign [[$driver getInst] getLocation] driver_x driver_y
   if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < 10 * $dbu} continue
 
-  set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_count"]
-  set inner [odb::dbNet_create $block "port_net_$port_count"]
-  $driver disconnect
-  $driver connect $inner
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth]) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight]) / double($dbu)}]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] \
+    -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer_$port_count -net_name port_net_$port_count
   incr port_count
 }
 puts "route_post: $port_count output ports given a buffer beside their pin"
 global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_buffers.rpt
 
 # Repair transitions after the last timing repair
 # The margin covers the step from global-route estimates to extracted wires at
