@@ -1,17 +1,23 @@
 Design review of ide_tx
 =======================
 
-The plan of ``ide_tx`` was worked through with concrete cases before design
-work began. The cases covered ordinary traffic, limits and mode changes, and
-the area, pin, timing, clock and power budgets. Each row below is a fault that
-a case showed, with its severity and the fix that the design now carries. Rows
-R13 to R18 come from a second reading of the fixed plan.
+This page is the review of the plan of ``ide_tx``, kept as a table of the
+faults that the review found and of how each is settled. The plan was worked
+through with concrete cases before design work began: ordinary traffic,
+limits and mode changes, and the area, pin, timing, clock and power budgets.
+Each row gives the failing case, its severity, the fix that the design now
+carries or the reason for none, and the test or run that settles it. Rows R13
+to R18 come from a second reading of the fixed plan. Later changes to the
+architecture are reviewed in the same way and add rows below.
 
-The last column names the bench run (``test=...``), the protocol model or the
-flow run that covers the case, with its result. Every one of the twelve bench
-runs passes on the RTL as committed with the hold line 12 deep, and both
-protocol models give the results listed in *Protocol models of ide_tx*. Flow
-checks that no run has reached yet are marked as not yet run.
+The last column names a bench run of the self-checking testbench (for
+example ``test=replay``), a case of the protocol models (*Models of ide_tx*),
+a test of the reference model, one of the project's own checks, or a run
+record by its title. Every bench run passes on the RTL as committed, with the
+hold line 12 deep, from zeros and from the random and all-ones starts. The
+flow results come from run a0_r4 and its sign-off in *Run a0_flow*, which was
+made on the RTL before the change recorded in *Power-up starts and the ingress
+gate enable*. A row that no test or run settles yet says what is missing.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +27,7 @@ checks that no run has reached yet are marked as not yet run.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Settled by
    * - R1, hold line and back-pressure
      - The hold line moved only when egress accepted a beat, so an empty exit
        never advanced and the first flit never left. With no spare entry, a
@@ -35,9 +41,15 @@ checks that no run has reached yet are marked as not yet run.
        output buffer. The plan's buffer of about five beats behind the
        stamp was not built, because a buffer at the port keeps the ready
        registered with the rekey holds behind it.
-     - ``test=backpressure``, passes in the bench as committed. Port timing
-       of ``ing_tready`` and ``egr_tready`` in ``func``: not yet reported
-       by a placement run
+     - ``test=backpressure`` (egress ready 20 to 85% of cycles, then
+       bursts with egress stopped). The ready outputs meet their budgets in every mode
+       and corner in *Run a0_flow*. Not yet settled: the skid entries'
+       clock-gate enables from ``ing_tvalid`` missed setup by 8.1 ps there,
+       and the gated entries arrived 56.7 ps from the port registers' mean
+       against 50 ps. The new enable (*Power-up starts and the ingress gate
+       enable*) and the delay of both gates' clock pins (*Run a0_r4: repair
+       stages on the routed database*) have not been timed on a routed
+       database since
    * - R2, start of an aggregate
      - A closing flit followed by a flit of the same stream. The bypass fed
        the old aggregate's A and B into the new one, and A still held block
@@ -48,8 +60,10 @@ checks that no run has reached yet are marked as not yet run.
      - A flit at position 0 starts A and B at zero and ignores the row and
        the bypass. Y is registered in the cycle after the length result and
        queued for its trailer.
-     - ``test=single_stream``, passes in the bench as committed. Pipeline
-       model case 1 fails as expected
+     - ``test=single_stream`` (40 flits of one stream back to back) and
+       ``test=gaps`` (gaps of 0 to 20 cycles). Pipeline model case 1 fails as
+       expected. ``test_back_to_back_aggregates_are_independent`` in
+       ``tests/test_ref_model.py``
    * - R3, state macro port
      - A row read for stream t and the write-back of stream s met on a
        single-port state macro whenever ingress paused for the read lead,
@@ -61,8 +75,8 @@ checks that no run has reached yet are marked as not yet run.
        write-back is gone before any read could need it, and an assertion
        in the RTL checks that a row read never finds its stream's state in
        flight.
-     - ``test=gaps``, passes in the bench as committed, with the assertion
-       active. Pipeline model case 2 (no forward) passes
+     - ``test=gaps``, with the assertions of the GHASH unit active.
+       Pipeline model case 2 (no forward) passes
    * - R4, replay from positions 0 to 2
      - Replaying a flit at position 0, 1 or 2 stopped ingress for good,
        because its tag-written bit is set only by a closing flit's
@@ -70,8 +84,8 @@ checks that no run has reached yet are marked as not yet run.
      - serious
      - A replayed trailer is zero unless the logged position is 3, and only
        then is the tag-written bit checked.
-     - ``test=replay``, passes in the bench as committed. Message model
-       case 3 fails as expected
+     - ``test=replay`` (a retry from each position). Message model case 3
+       fails as expected
    * - R5, tag log port
      - The tag write of the last closing flit and the tag read of a replayed
        closing trailer met on the single-port tag log, with no gap at all at
@@ -79,9 +93,10 @@ checks that no run has reached yet are marked as not yet run.
      - serious
      - The write goes first and the replayed read stops ingress for one
        cycle.
-     - ``test=replay`` at the built ``HOLD_DEPTH`` of 12, passes in the
-       bench as committed. The pipeline model writes the tag before the exit
-       and does not reach this case with masks on time
+     - ``test=replay`` at the built ``HOLD_DEPTH`` of 12 (a replayed
+       closing flit right behind a new closing flit, at eight offsets). The
+       pipeline model writes the tag before the exit and does not reach this
+       case with masks on time
    * - R6, stamp order
      - The allocator incremented before stamping, so after a reset or a
        rekey the first flit sat at position 1, and the first aggregate of
@@ -90,8 +105,9 @@ checks that no run has reached yet are marked as not yet run.
      - The allocator stamps the value read and writes back that value plus
        one. The position is the stamped counter mod 4, for new and replayed
        flits.
-     - ``test=single_stream``, ``test=rekey``, ``test=resets``, all pass
-       in the bench as committed
+     - ``test=single_stream``, ``test=rekey`` and ``test=resets``, whose
+       model checks every stamped counter. ``test_first_aggregate_after_rekey``
+       in ``tests/test_ref_model.py``
    * - R7, retry port
      - A retry outside the window held ``rty_ready`` low for good and
        blocked every acknowledgement behind it. A ready that depended on
@@ -100,9 +116,10 @@ checks that no run has reached yet are marked as not yet run.
      - ``rty_ready`` depends only on internal state. A retry outside the
        window, or an acknowledgement of a number that is not outstanding, is
        taken, dropped and counted.
-     - ``test=replay``, passes in the bench as committed. Message model
-       case 12 fails as expected. Port timing of ``rty_ready``: not yet
-       reported by a placement run
+     - ``test=replay`` (stray acknowledgements and out-of-window retries
+       during traffic). Message model case 12 fails as expected. The
+       ``rty_`` ports meet their budgets in every mode and corner in *Run
+       a0_flow*
    * - R8, stray mask after a reset
      - A mask requested just before a core reset was answered after it and
        taken as the first mask after the reset, so every later tag was
@@ -111,7 +128,8 @@ checks that no run has reached yet are marked as not yet run.
      - ``msk_rsp_ready`` is high from the end of the core reset, and a
        response that arrives with no request outstanding is discarded and
        counted.
-     - ``test=masks``, passes in the bench as committed
+     - ``test=masks`` (a core reset with a mask outstanding, then stray
+       responses). Message model cases 8 and 9 fail as expected
    * - R9, rekey under traffic
      - A rekey of a stream with back-to-back traffic was never accepted,
        because a flit spans about 18 cycles from the allocator to the
@@ -122,7 +140,8 @@ checks that no run has reached yet are marked as not yet run.
      - While a rekey of s is pending, the framer holds the next beat 0 of s.
        The rekey is taken once no flit of s is between the ingress register
        and the write-back, and the held flit proceeds after the writes.
-     - ``test=rekey``, passes in the bench as committed. Pipeline model
+     - ``test=rekey`` (rekeys of a stream that sends back to back, and
+       rekeys raised just after a beat 0 of their stream). Pipeline model
        cases 4 and 7 fail as expected
    * - R10, centre density
      - The centre region of 5,396 um2 held the multiplier array (about
@@ -132,9 +151,11 @@ checks that no run has reached yet are marked as not yet run.
      - The GHASH region is about 9,900 um2 (near 40%), the hold line moves
        to a south strip, and every region is sized from the first
        synthesis's unit areas.
-     - First placement runs r1 and r2: the multiplier loop met timing at the
-       slow corner and every failing path was control logic. Region density
-       and the congestion map: not yet reported
+     - The multiplier loop met timing at the slow corner in *First
+       placement runs*, and global routing of run a0_r4 has no overflow
+       (*Run a0_r4: clock tree and global routing at depth 12*). Not yet
+       settled: the regions are not fenced, and no run reports the density
+       of the GHASH region
    * - R11, state macro band
      - The band did not fit as drawn (43.2 um of rows in 43 um), and its east
        end stood 0.8 um from the notch edge, which left the 265 rekey pins
@@ -143,10 +164,12 @@ checks that no run has reached yet are marked as not yet run.
      - The band spans x 34 to 117 with a channel of at least 7 um to the
        notch edge for the rekey registers and their pins on M4 and M6. The
        two rows abut along their pinless edges from y 119.0 to 162.2.
-     - First placement runs r1 and r2: the floorplan check of pin sides,
-       keep-outs and macro orientation passes. The band spans x 37.8 to
-       127.3 um in the built outline, 9.2 um from the notch edge.
-       Global-route overflow: not yet run
+     - The floorplan check of pin sides, keep-outs and macro orientation
+       passes (*First placement runs*). The band spans x 37.8 to 127.3 um,
+       9.2 um from the notch edge. In *Run a0_r4: clock tree and global
+       routing at depth 12* global routing has no overflow, with the peak
+       track use of 0.70 along the notch edge where the rekey pins enter,
+       and detailed routing ends with no violation
    * - R12, SRAM simulation models
      - The kit's Verilog models of the 256-entry RAMs and of the register
        file OR each write into the old word, and the register-file model has
@@ -154,9 +177,13 @@ checks that no run has reached yet are marked as not yet run.
        reset walk clears nothing.
      - minor
      - Each SRAM wrapper has a simulation model of its own.
-     - ``test=resets`` (the walk, then counter reads), passes in the bench
-       as committed on the RTL. The runs on the synthesized and final
-       netlists have not been made
+     - ``test=resets`` (the clear walk, then the counters of the next
+       flits). In *Run a0_flow* every bench run passes from zeros on the
+       synthesized and final netlists with these models.
+       ``test=registers`` and ``test=resets`` failed there from random and
+       all-ones starts, for a power-up cause that does not involve the
+       memories (*Power-up starts and the ingress gate enable*). The
+       gate-level runs have not been repeated since that change
    * - R13, full window
      - Flit 0 is lost and 255 flits are unacknowledged. The protocol layer
        already holds beat 0 of a new flit on ingress, which the AXI4-Stream
@@ -169,8 +196,9 @@ checks that no run has reached yet are marked as not yet run.
        when 254 are allocated and unacknowledged. The protocol layer
        presents new flits only while it is high, and replayed flits are
        accepted whatever the window's state.
-     - ``test=replay`` (full window, then a retry from the oldest), passes
-       in the bench as committed. Message model case 1 fails as expected
+     - ``test=replay`` (full window, then a retry from the oldest).
+       Message model case 1 fails as expected. ``test_window_limit`` in
+       ``tests/test_ref_model.py``
    * - R14, rekey and mask keys
      - A closing flit of s requests its mask, and a rekey of s is taken
        before the mask arrives. The AES engine answers with a mask made under
@@ -180,8 +208,10 @@ checks that no run has reached yet are marked as not yet run.
      - ``rky_ready`` rises only when no flit of s is in the pipeline and
        every mask requested for s has arrived. The AES engine uses the old
        key until the rekey handshake.
-     - ``test=rekey``, ``test=masks``, both pass in the bench as
-       committed. Message model case 5 fails as expected
+     - ``test=masks`` (rekeys of streams 21 and 20 with a mask of stream
+       20 outstanding) and ``test=rekey``. Message model case 5 fails as
+       expected. ``test_rekey_waits_for_outstanding_mask`` in
+       ``tests/test_ref_model.py``
    * - R15, core reset in mid-flit
      - ``rst_n`` is asserted while the protocol layer is in the middle of a
        flit, and it carries on after the reset. The framer takes the next
@@ -192,8 +222,11 @@ checks that no run has reached yet are marked as not yet run.
      - TUSER [16] marks beat 0 on ingress and egress. After ``rst_n`` the
        framer discards beats until one has the bit set and counts them, and
        the adapter drops an unfinished flit when it sees the bit.
-     - ``test=resets``, ``test=errors``, both pass in the bench as
-       committed
+     - ``test=resets`` (a core reset mid-flit with traffic on every port)
+       and ``test=errors`` (frame errors). The mid-flit case accepts a flit
+       up to beat 12 only, which leaves no margin for the synchronizer's
+       delay, and this stays a weakness of the test (*Power-up starts and
+       the ingress gate enable*)
    * - R16, replay across a core reset
      - The protocol layer is replaying flits N onward when ``rst_n`` is
        asserted, and it carries on after the reset. The reset cleared every
@@ -203,8 +236,11 @@ checks that no run has reached yet are marked as not yet run.
      - At beat 0 a replayed flit's sequence number is checked against the
        window, which the reset empties. A flit whose number is not allocated
        is discarded and counted.
-     - ``test=resets``, ``test=replay``, both pass in the bench as
-       committed. Message model case 11 fails as expected
+     - ``test=resets`` (a replay continuing across a core reset) and
+       ``test=replay`` (replayed flits of numbers not allocated). Message
+       model case 11 fails as expected.
+       ``test_replay_of_unallocated_number_is_dropped`` in
+       ``tests/test_ref_model.py``
    * - R17, unkeyed stream
      - After a core reset a flit of a stream that has not been rekeyed is
        hashed with whatever H its row holds. With H = 0 the tag equals the
@@ -214,8 +250,10 @@ checks that no run has reached yet are marked as not yet run.
        a rekey of its stream is taken, and a core reset clears every keyed
        bit. The hold blocks ingress, which is accepted because such a flit
        can never be sent correctly.
-     - ``test=rekey``, ``test=resets``, both pass in the bench as
-       committed
+     - ``test=rekey`` (stream 100 not keyed) and ``test=resets`` (an
+       unkeyed stream after a reset). Message model case 7 fails as
+       expected. ``test_unkeyed_stream_is_held`` in
+       ``tests/test_ref_model.py``
    * - R18, reset on scan flops
      - The scan flops have no reset pin, so reset reaches them through their
        D logic. A reset asserted asynchronously arrives at any point of the
@@ -225,6 +263,13 @@ checks that no run has reached yet are marked as not yet run.
      - Both the assertion and the release of each reset pass through the
        domain's two-stage synchronizer in functional mode. The minimum reset
        length of four cycles of the domain's clock covers the synchronizer.
-     - ``test=resets``: minimum length, alone and together, from a random
-       start and in each cycle of a register-port transfer. Passes in the
-       bench as committed
+     - ``test=resets``: minimum length, alone and together, from random
+       and all-ones starts and in each cycle of a register-port transfer.
+       The own reset four-state check (``make own-reset-xcheck``) passes on
+       the final netlist of run a0_r4, and the sign-off's crossing check
+       passes in *Run a0_flow*
+
+Grid and clock-tree review
+--------------------------
+
+Findings are added from the review of the grid budget and tree plan.

@@ -1143,7 +1143,7 @@ model covers the protocol layer, the engine, the adapter and the AES engine
 at the smallest size where requests collide. The pipeline model covers, cycle
 by cycle, the pipeline that reads the counter file, the hash state rows and
 the logs and writes them later. Both pass with the design as specified, and
-every inserted fault that should fail does fail. *Protocol models of ide_tx*
+every inserted fault that should fail does fail. *Models of ide_tx* (Protocol models)
 gives the cases, what each model leaves out and the traces that became bench
 cases.
 
