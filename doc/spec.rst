@@ -771,18 +771,21 @@ Buffer distance                       30 um, so that the tree needs no repair of
                                       differ by up to five cells between branches
 Wire estimate and layers              M5 (``set_wire_rc -clock``); clock nets are
                                       routed on M5 to M7 only
-Transition                            90 ps at the slow corner, 30 ps under the
-                                      limit, because revision B0 lowers it to 90 ps
-                                      and may only resize clock buffers
+Transition                            80 ps at the slow corner, because revision
+                                      B0 lowers the limit to 90 ps and may only
+                                      resize clock buffers
 SRAM clock pins                       Taken off the clock before the tree is built,
                                       then each given a buffer beside its pin, fed
                                       from the nearest leaf of the register tree
 Registers on a buffer that also       Moved behind a buffer of their own, because
 drives the tree                       they arrive a whole level early
-Clock gates and SRAMs                 Balanced to the 90th percentile of the
-                                      ungated registers: early ones get buffers
-                                      ahead of their clock pin, late ones are hung
-                                      one level higher
+Clock gates and SRAMs                 Gates are balanced to the 90th percentile
+                                      of the ungated registers, SRAMs to 10 ps
+                                      before their mean, so that the registers
+                                      writing into an SRAM need little hold
+                                      repair. Early ones get buffers ahead of
+                                      their clock pin, late ones are hung one
+                                      level higher
 ===================================== =============================================
 
 With these settings the ungated registers of run a0_r4's placement arrive

@@ -1,9 +1,10 @@
 # ide_tx clock tree, before the tree is built
 
-# Build the tree to 90 ps at the slow corner
-# Revision B0 may only resize clock buffers, so the tree leaves 30 ps of the
-# 120 ps limit unused. The limit stays out of the sign-off constraints.
-set_max_transition 90 -clock_path [all_clocks]
+# Build the tree to 80 ps at the slow corner
+# Revision B0 lowers the limit to 90 ps and may only resize clock buffers, so
+# the tree leaves 10 ps of that for routing. The limit stays out of the
+# sign-off constraints.
+set_max_transition 80 -clock_path [all_clocks]
 
 # Take the SRAM clock pins off their nets
 # The tree builder would give the macros a tree of their own, clocked well ahead

@@ -5,7 +5,9 @@
 # register tree's leaves afterwards. Their registers then arrive up to 75 ps
 # away from the ungated ones. Each gate and SRAM buffer is therefore moved by
 # its measured mean arrival: early ones get buffers in front of their clock
-# pin, late ones are hung one level higher up the tree.
+# pin, late ones are hung one level higher up the tree. Gates aim at the 90th
+# percentile of the ungated registers. SRAMs aim 10 ps before their mean, so
+# that the registers writing into them need little hold repair.
 
 namespace eval clock_balance {
   variable block [ord::get_db_block]
@@ -121,9 +123,13 @@ proc clock_balance::run {clock_name {rounds 4} {step 18.0} {tolerance 10.0}} {
   report start $figures
   for {set round 1} {$round <= $rounds} {incr round} {
     set moved 0
-    set target [dict get $figures free_p90]
     dict for {name arrival} [dict get $figures gates] {
       set gate [[ord::get_db_block] findInst $name]
+      if {[string match clkbuf_macro_* $name]} {
+        set target [expr {[dict get $figures free] - 10.0}]
+      } else {
+        set target [dict get $figures free_p90]
+      }
       set error [expr {$arrival - $target}]
       if {$error < -$tolerance} {
         set buffers [expr {max(1, min(6, int(round(-$error / $step))))}]

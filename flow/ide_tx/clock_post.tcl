@@ -93,7 +93,7 @@ estimate_parasitics -placement
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(IDE_TX_SDC)
-set_max_transition 90 -clock_path [all_clocks]
+set_max_transition 80 -clock_path [all_clocks]
 
 # Repair setup and hold against the built tree
 if {![info exists ::env(IDE_TX_SKIP_CTS_REPAIR)]} {
