@@ -272,4 +272,89 @@ gate enable*. A row that no test or run settles yet says what is missing.
 Grid and clock-tree review
 --------------------------
 
-Findings are added from the review of the grid budget and tree plan.
+The grid budget and the tree plan were reviewed from the requirements, the
+specification and the grid script alone, while the closing run (a0_r6) was
+in placement. Two findings changed that run before its clock tree was built
+(G12, G14); the rest are settled by its sign-off or stay open as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - Finding
+     - What could break
+     - Severity
+     - Disposition and what settles it
+   * - G1, north-band spread
+     - The pad-to-M8 allotment of 14 mV rests on a one-dimensional strip. The SRAMs reach 39 um above the last VDD pads, and only a third of the band lies over a VDD pad; a two-dimensional sheet estimate gives 13.5 to 16.8 mV.
+     - should fix
+     - The sign-off's ir check of run a0_r6, whose grid stops at the notch, gives the measured figure; the allotments move if it exceeds 14 mV.
+   * - G2, grid in the notch
+     - Nothing in the grid script stops rails and straps at the notch.
+     - blocker if present
+     - Checked on the floorplan of run a0_r6: no power shape and no row overlaps the notch on any layer, because the hard obstructions over it stop pdngen.
+   * - G3, straps at the pin rows
+     - M5 and M6 core straps end at the M5 and M6 pin rows of the notch edges and the north edge, with no gaps left in the pin spans.
+     - should fix
+     - The same core straps passed the sign-off's DRC in run a0_flow. The sign-off's DRC of run a0_r6 judges them again; it reads a sample of the die's windows.
+   * - G4, bump assumptions
+     - The bump positions, the 16 um pad and its contact to every M9 strap below it have no source in a package plan.
+     - should fix
+     - Stated as assumptions in the integration notes. Not settled: no package plan exists, and no bound with one source point per bump was run.
+   * - G5, corner of the IR limit
+     - The drop is read at the sign-off's power corner against 21 mV, while 3% of the slow corner's 0.63 V is 18.9 mV.
+     - should fix
+     - The specification names the corner that the sign-off uses. No slow-corner IR run was made; it stays open.
+   * - G6, via pitch and wide metal
+     - The V6 arrays at 0.078 um and the 2 um M8 and M9 straps at 1 um spacing sit on the kit's limits, and the grid is frozen for revision B0.
+     - should fix
+     - The sign-off's DRC of run a0_r6. Fallbacks: V6 cut pitch {0.34 0.08}, 1.6 um upper straps.
+   * - G7, drop below M7 in the channels
+     - The allotment below M7 is derived for a state SRAM only. The worst point is in a macro channel, where hold buffers go.
+     - note
+     - The sign-off's ir check after hold repair (run a0_r6).
+   * - G8, bump and strap current
+     - One VDD bump carries 50 mA, five times the mean, and the densest M8 strap about 2.3 mA/um. The kit gives no limit.
+     - note
+     - Recorded for chip integration. Not checked.
+   * - G9, bump-grid offset
+     - The VSS figure holds only for the bump offset assumed here.
+     - note
+     - The grid is sized for the worse rail; the offset is stated in the integration notes.
+   * - G10, dense M7 over the whole core
+     - The 2.7 um M7 straps take 40% of M7 everywhere, though only the north band needs them, and M7 carries clock wires.
+     - should fix
+     - Kept for run a0_r6. Routed clock skew and transition are compared with the tree's estimates in that run's record.
+   * - G11, OCV on the insertion delay
+     - With 5% OCV, 400 to 450 ps of unshared clock path adds 20 to 45 ps of skew, as much as the nominal spread.
+     - should fix
+     - The LVT tree cut insertion from about 590 to 500 ps. A trunk with a longer buffer distance was not tried.
+   * - G12, SRAM clock target
+     - SRAMs balanced to the 90th percentile of the registers capture late and need hold buffers at all 940 inputs.
+     - should fix
+     - Changed: SRAMs aim 10 ps before the ungated mean (flow/ide_tx/clock_balance.tcl).
+   * - G13, SRAMs on a gated leaf
+     - The nearest leaf could be behind a clock gate, which would stop the SRAM clock.
+     - should fix
+     - The hook takes leaves only from buffers reached from the clock net without passing a gate (flow/ide_tx/clock_post.tcl, tree_buffers), and skips leaves that drive gates. No separate check traces the SRAM pins.
+   * - G14, tree transition against B0
+     - A tree built to 90 ps leaves nothing for routing under B0's 90 ps, and B0 may only resize clock buffers.
+     - should fix
+     - Changed: the tree is built to 80 ps.
+   * - G15, B0 cell budget
+     - B0 may add about 1,900 cells, and every net between 90 and 120 ps needs one.
+     - should fix
+     - A0 repairs with a 20% margin (96 ps at global-route estimates); B0's counts report the cells it adds.
+   * - G16, clocks in capture mode
+     - Both clocks run at 200 MHz in capture; timed as related, their 400 ps insertion difference would land on every crossing.
+     - should fix
+     - The crossings keep their bounds (set_max_delay with -ignore_clock_latency, no hold check) in every mode.
+   * - G17, scan hops
+     - Every scan hop is a zero-logic hold path, and hops between gated and ungated flops take the whole OCV skew.
+     - note
+     - Not counted separately.
+   * - G18, IR drop on the SRAM clock
+     - The north band's drop slows the SRAM clock branches by an estimated 3 to 5 ps.
+     - note
+     - Covered by the SRAMs' 10 ps early target; not measured.
+
