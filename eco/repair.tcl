@@ -245,6 +245,89 @@ proc size_up_drivers {kind} {
   return $count
 }
 
+# Clock pins at or over 80 ps at the slow corner, with their nets
+proc slow_clock_pins {} {
+  global block
+  set text [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL"} { set term [$block findBTerm $pin_name] }
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lappend pins [list $pin_name $term $net]
+  }
+  return $pins
+}
+
+# Mend slow clock wires ahead of revision B0
+# Only where the stage allows clock changes (revision A0). B0 lowers the limit
+# to 90 ps and may only resize clock buffers, so clock pins are brought under
+# 80 ps here. A clock port whose own net is slow gets a buffer beside its pin,
+# since the tree's root stands far from the north edge. Any other slow clock
+# pin gets a buffer halfway along its wire.
+set clock_buffers 0
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set_max_transition 80 -clock_path [all_clocks]
+
+  # Start the legalizer with every cell held, which insert_buffer needs
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+
+  set slow [slow_clock_pins]
+  puts "eco: [llength $slow] clock pins at or over 80 ps"
+  set done_nets {}
+  foreach entry $slow {
+    lassign $entry pin_name term net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || [$net getName] in $done_nets} continue
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu) / double($dbu)}]
+      $net setDoNotTouch 0
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx16f_ASAP7_75t_L] 0] -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name eco_clock_port_buffer -net_name eco_clock_port_net
+      $net setDoNotTouch 1
+      lappend done_nets [$net getName]
+      incr clock_buffers
+    }
+  }
+  foreach entry [slow_clock_pins] {
+    lassign $entry pin_name term net
+    if {[catch {$term getInst} load] || ![$term isInputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$load getLocation] load_x load_y
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] \
+      -load_pins [get_pins [string map {\[ \\\[ \] \\\]} $pin_name]] \
+      -location [list [expr {($driver_x + $load_x) / (2.0 * $dbu)}] [expr {($driver_y + $load_y) / (2.0 * $dbu)}]] \
+      -buffer_name eco_clock_buffer -net_name eco_clock_net
+    $net setDoNotTouch 1
+    incr clock_buffers
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_clock_* [$net getName]]} {
+      $net setSigType CLOCK
+      $net setDoNotTouch 1
+    }
+  }
+  puts "eco: $clock_buffers clock buffers added, [llength [slow_clock_pins]] clock pins still at or over 80 ps"
+}
+
 # Clock buffers first, since the ECO changes nothing else on the clock network
 set clock_resized [size_up_drivers CLOCK]
 puts "eco: $clock_resized clock buffer swaps"
