@@ -6,7 +6,7 @@
 
 RUN ?= ide_tx
 STAGE ?= b0
-ECO_THREADS ?= 8
+ECO_THREADS ?= 12
 NUM_CORES := $(ECO_THREADS)
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD ?= $(ECO_ROOT)/build/eco/$(RUN)/$(STAGE)
