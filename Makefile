@@ -59,8 +59,8 @@ early:
 # Revision A0 is the flow's routed database closed by the a0 repair stage, and
 # revision B0 the ECO on that. The A0 sign-off runs beside the B0 ECO. Every
 # check runs even after one fails, and the target fails at the end. Each step's
-# start and end go to build/signoff/times.txt. RECORD=--record renews
-# runs/signoff.csv from the A0 run.
+# start and end go to build/signoff/times.txt. RECORD=--record renews the
+# rows of both revisions in runs/signoff.csv.
 A0_ODB := $(CURDIR)/build/eco/ide_tx/a0/results/6_final.odb
 B0_ODB := $(CURDIR)/build/eco/ide_tx/b0/results/6_final.odb
 TIMES := $(CURDIR)/build/signoff/times.txt
@@ -97,7 +97,7 @@ signoff-b0:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks ODB=$(B0_ODB) OWN_BUILD=$(CURDIR)/build/own/b0 \
 	  SDC="$(CURDIR)/constraints/ide_tx.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
-	signoff run signoff/ide_tx_b0.toml -j 12 --out build/signoff/ide_tx_b0 || status=1; \
+	signoff run signoff/ide_tx_b0.toml -j 12 $(RECORD) --out build/signoff/ide_tx_b0 || status=1; \
 	$(call stamp,signoff-b0 end); \
 	exit $$status
 
