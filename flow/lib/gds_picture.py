@@ -1,6 +1,6 @@
 # Layout picture of a GDS
 #
-# Usage: $PYTHON_EXE flow/lib/gds_picture.py LAYOUT.gds PICTURE.png [WIDTH]
+# Usage: $PYTHON_EXE flow/lib/gds_picture.py LAYOUT.gds PICTURE.png [WIDTH] [TOP_LAYER]
 
 import sys
 
@@ -22,6 +22,13 @@ LAYERS = [
 
 gds_path, png_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+
+# Leave out the layers above TOP_LAYER, since a dense supply mesh hides the rest
+top_layer = sys.argv[4] if len(sys.argv) > 4 else LAYERS[-1][0]
+names = [name for name, _, _ in LAYERS]
+if top_layer not in names:
+    sys.exit(f"gds_picture: unknown layer {top_layer}")
+LAYERS = LAYERS[: names.index(top_layer) + 1]
 
 # Load the layout
 view = lay.LayoutView()
