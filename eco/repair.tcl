@@ -494,6 +494,10 @@ proc eco_detailed_route {} {
       set bterm [$block findBTerm $port_name]
       if {$bterm eq "NULL"} { error $message }
       lappend nets [$bterm getNet]
+    } elseif {[regexp {Pin (\S+)/([^/ ]+) does not have access point} $message -> inst_name -]} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+      if {$inst eq "NULL"} { error $message }
+      foreach iterm [$inst getITerms] { lappend nets [$iterm getNet] }
     } else {
       error $message
     }
