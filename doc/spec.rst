@@ -1084,26 +1084,27 @@ Budgets
    * - Setup
      - Slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty, 10%
        derate on the typical-only SRAM views
-     - -182 ps after global placement in run r2, on control paths
+     - Met, worst +2.8 ps, in the sign-off of run a0_r6's flow database
    * - Hold
      - Slow and fast corners, 5 ps uncertainty. Hold buffers under 8% of the
        standard-cell area
-     - Not yet measured after routing
+     - Met, worst +4.3 ps (run a0_r6); 5,138 hold buffers after the tree
    * - Transition
-     - 120 ps on every net. The clock tree is built to 90 ps
-     - Not yet measured after routing
+     - 120 ps on every net. The clock tree is built to 80 ps
+     - No data pin over in run a0_r6; nine clock pins over (the clock port's
+       wire and four SRAM clock buffers), mended by the a0 stage
    * - Threshold voltage
      - SLVT at most 35% of cells, LVT unrestricted
      - 0% SLVT, RVT and LVT only
    * - Utilization
      - 46% at the start
-     - 45.9% (run r1) and 46.0% (run r2)
+     - 45.9% (run a0_r6)
    * - Routing
      - Signal nets on M1 to M7
-     - Set in the flow, not yet routed
+     - Routed with no violation in run a0_r6 (1 h 28 min)
    * - IR drop
      - 3% of the supply on each rail, with 5 mW for each SRAM
-     - Not yet measured
+     - 2.01% (14.0 mV) on the worse rail, run a0_r6
    * - Throughput
      - 64 beats accepted in at most 66 cycles
      - 64 in 64 cycles, bench run ``test=workload``

@@ -90,6 +90,7 @@ Setting cx_j went into the closing run: the ungated spread falls from 85 to
 80 ps after them, the insertion delay falls by about 90 ps and the hold
 buffers by 30%. The clock gates sit about 20 ps after the ungated mean,
 because they are balanced to the 90th percentile. These figures are from
-placement estimates, and the routed and extracted figures of the closing run
-are in its own record. Not tried: a tree of the tool's own with fixed taps,
+placement estimates. Routed and extracted, run a0_r6 spreads its ungated
+registers over 50 ps (413 to 463 ps) against 88 ps in run a0_r4 (see *Run
+a0_r6: the closing run of revision A0*). Not tried: a tree of the tool's own with fixed taps,
 and clustering settings.

@@ -91,6 +91,18 @@ below the table give cause and fix for each run that decided something.
      - -
      - -
 
+   * - a0_r6
+     - commit 7731566, depth 12 (make signoff from a clean clone of 149e83f)
+     - GDS; sign-off of the flow's database (run a0_r6_flow); the a0 stage's
+       incremental route unfinished
+     - met (sign-off, extracted, every mode)
+     - 0
+     - met (sign-off, every mode and corner)
+     - 0
+     - 0 router violations (6 passes, 1 h 28 min)
+     - 78,050 placed, 5,138 hold buffers after the tree
+     - 10,661
+
 Records
 -------
 
@@ -106,6 +118,7 @@ Records
    a0_r5
    a0_rtlfix
    a0_clock
+   a0_r6
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

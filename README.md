@@ -10,53 +10,60 @@ flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
 copies.
 
-![Routed layout of run a0_r4](runs/pictures/a0_r4_routed.png)
+![Routed layout of run a0_r6](runs/pictures/a0_r6_routed.png)
 
-Routed design of run a0_r4 (HOLD_DEPTH 12), M3 to M9 from the final GDS: the
-SRAM macros along the north and west edges, the notch for the AES engine at
-the north-east corner, and the M8 and M9 supply mesh in grey.
+Routed design of run a0_r6 (HOLD_DEPTH 12), M3 to M7 from the flow's final
+GDS: the state SRAMs along the north edge and the logs in the south-west
+corner (empty, since their views have no layout), the notch for the AES engine
+at the north-east corner, and the M7 supply straps in cyan. The M8 and M9
+mesh above them is left out of the picture.
 
-**Status: not signed off.** Revision A0 of the full design has been routed
-to GDS with no router violation (run a0_r4), and `signoff run` has judged the
-flow's database in every mode at the slow, typical and fast corners (run
-a0_flow, `-D run=a0_r4 -D layout=flow/a0_r4`). It fails on transition, setup
-by 8.1 ps, port-register skew, static IR drop and two gate-level simulations,
-listed with their figures in `signoff/pending`. The a0 repair stage, which mends the transition
-and setup misses on the routed database, and the B0 ECO on its result are
-written (`eco/`) but have not yet finished detailed routing, so neither
-revision has a sign-off run of its own. The table below names the run behind
-each figure.
+**Status: not signed off.** Revision A0 was rebuilt from a clean clone by
+`make signoff` (run a0_r6): the flow routed it to GDS with no router
+violation in 1 h 28 min, and the sign-off of the flow's routed database (run
+a0_r6_flow) passes setup and hold in every mode and corner, IR drop, the
+bench, equivalence, LVS and the rest, and fails only transition, on nine clock
+pins (the clock port's wire and four SRAM clock buffers). The a0 stage, which
+mends those clock wires on the routed database, had not finished its
+incremental detailed route when this session ended, so revision A0 has no
+sign-off of its own final database, and revision B0 (the ECO on it) has not
+been run. `signoff/pending` lists what is open with its figures, and the
+table below names the run behind each figure.
+The sign-off verdict of run a0_r6_flow is SIGNOFF FAIL: 25 checks pass, and
+electrical, clocks (clock slew at the typical corner) and record fail.
 
-RTL freeze is declared at commit 9b920e2, the RTL of run a0_r4: all twelve
-bench runs, coverage and mutants pass their bars there. A later RTL change
-needs a reason from a report, a review or a failing test, recorded in `runs/`.
-The gate-level simulation of run a0_flow gives such a reason (see Known
-weaknesses).
+The RTL was frozen at commit 9b920e2 and changed once since, at commit
+7731566, for the reason recorded in *Power-up starts and the ingress gate
+enable* (`runs/a0_rtlfix.rst`).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+A0 figures are from run a0_r6 and the sign-off of its flow database (run
+a0_r6_flow) unless another run is named. B0 figures need A0's final
+database, which does not exist yet.
+
+| Target | Limit | A0 | B0 |
 | --- | --- | --- | --- |
-| Core clock, setup in every mode, extracted | no negative slack | WNS -8.1 ps, 2 of 18,448 endpoints (ingress clock-gate enables) | a0_flow |
-| Hold in every mode and corner, extracted | no negative slack | met | a0_flow |
-| Max transition | 120 ps | 189 pins over at SS, worst 204.3 ps (`egr_tuser[11]`) | a0_flow |
-| Static IR drop, 5 mW per SRAM | 3% per rail | VDD 10.7%, VSS 6.4%, at the GHASH state SRAMs | a0_flow |
-| Routing, LVS, equivalence, crossings, SDC, exceptions, constrained | clean | pass | a0_flow |
-| Port-register skew | 50 ps | 56.7 ps, 20 of 1,514 port registers (ingress skid entries) | a0_flow |
-| Detailed routing | no violation | 0 after 7 passes (1 h 51 min) | a0_r4 |
-| DRC, kit deck | no class beyond a stock block's | pass (76 of 378 windows) | a0_flow |
-| Power, func workload | (recorded) | 123.1 mW | a0_flow |
-| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | bench test=workload |
-| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | bench test=workload |
-| Cells | about 64,000 at HOLD_DEPTH 12 (the multiplier array alone is about 36,700) | 63,882 synthesized at HOLD_DEPTH 12, 80,057 placed | a0_r4 |
-| Starting utilization | 46% | 45.9% | a0_r4 |
-| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | a0_r4 |
-| SLVT share | at most 35% | 0% (RVT and LVT only) | a0_r4, own targets check |
-| Hold buffers | under 8% of cell area | 5.51% (8,163 buffers, 595 um2) | a0_r4, own targets check |
-| Clock-tree transition, slow corner | 90 ps (tree built for B0) | worst 55.0 ps | a0_r4, own targets check |
-| Scan flush, reset four-state check | pass | pass | a0_r4, own checks |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass | a0_flow |
-| Global-route overflow, M2 to M7 | 0 | 0 | a0_r4 |
+| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +2.8 ps (func, SS) | not run |
+| Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +4.3 ps (SS) | not run |
+| Max transition | 120 ps (B0: 90 ps) | 9 clock pins over at SS, worst `clkbuf_0_clk/A` 200.8 ps; no data pin over | not run |
+| Static IR drop, 5 mW per SRAM | 3% per rail | 2.01% (14.0 mV) on the worse rail (a0_r4: 10.7%) | not run |
+| Port-register skew | 50 ps | 32.0 ps (a0_r4: 56.7 ps); clock slew at TT 64.8 ps on 3 pins against 60 ps (fails) | not run |
+| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | not run |
+| DRC, kit deck | no class beyond a stock block's | pass | not run |
+| Detailed routing | no violation | 0 after 6 passes, 1 h 28 min (a0_r4: 7 passes, 1 h 51 min) | not run |
+| Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass (a0_flow: 20 of 24) | not run |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | bench and coverage pass, mutants 96.7% (control 85%) | not run |
+| Power, func workload | (recorded) | 124.0 mW (SRAMs 88.8 mW) | not run |
+| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL |
+| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL |
+| Cells | about 64,000 at HOLD_DEPTH 12 | 63,921 synthesized, 78,050 placed, 10,661 um2 | not run |
+| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen |
+| Starting utilization | 46% | 45.9% | frozen |
+| SLVT share | at most 35% | 0% | not run |
+| Hold buffers | under 8% of cell area | 5,138 after the tree (a0_r4: 7,996) | not run |
+| Clock tree, ungated registers at SS (tree estimate) | a few tens of ps | 43 ps in the trial on a0_r4's placement (a0_r4: 85 ps) | clock buffers only resized |
+| Instances added by the ECO | at most 3% | - | not run |
 
 ## Using the repository
 
@@ -78,8 +85,8 @@ one of them by name, for example `tb/run.sh registers@seed2` or
 | `make bench` | builds the testbench with Verilator and runs its twelve runs from zeros, then from random seeds 1 to 3 and from all ones |
 | `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, into `build/flow/ide_tx` |
-| `make signoff` | rebuilds the design to GDS, runs the a0 repair stage and the B0 ECO, then the own checks and `signoff run` on both revisions |
-| `make views` | writes the hand-off views of both revisions: GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC |
+| `make signoff` | rebuilds the design to GDS, runs the a0 repair stage, then the A0 sign-off beside the B0 ECO and the B0 sign-off, each with the own checks; `RECORD=--record` renews `runs/signoff.csv`, and each step's times go to `build/signoff/times.txt` |
+| `make views` | writes the hand-off views of both revisions: GDS, the abstract LEF cut to the notched outline (checked in an empty parent), Liberty and SPEF at three corners, netlist, and the SDC of each mode |
 | `make -f eco/eco.mk eco STAGE=a0` or `STAGE=b0` | one repair stage on the routed database of `RUN` (default `ide_tx`) |
 
 The project needs the installed `signoff` command (the project's sign-off:
@@ -114,21 +121,21 @@ pytest. `build/` is a scratch folder and is never committed.
   random seeds (5, 6 and 39), where a closing trailer behind a late one never
   waits at the exit. The design does what the interface states there; the
   committed runs are not affected.
-- The outline is the rectangle fallback with a hard blockage over the notch,
-  so the views block the notch on every layer.
-- Gate-level simulation from an all-ones or random power-up state fails two
-  bench runs on both netlists (run a0_flow): after reset `MASK_STRAY` reads 1
-  in test=registers, and test=resets sees no beat dropped for
-  resynchronization after a mid-flit core reset. The RTL runs start from
-  zeros and pass. A register that powers up set is counted or acted on before
-  its domain's reset reaches it, which is an RTL fix for the next run.
-- Static IR drop is 10.7% on VDD and 6.4% on VSS at the GHASH state SRAMs,
-  against 3%. The grid over the north macro row needs more straps and feed
-  points there.
-- The a0 repair stage and the B0 ECO have not finished detailed routing. Each
-  incremental detailed route on this design covers the whole die in its
-  first pass (about 25 minutes on 14 threads).
+- The mid-flit reset case of test=resets accepts a flit up to beat 12, which
+  leaves no margin for the reset synchronizer's two to three edges. It passes
+  from every start now, but another random draw could move the reset past the
+  last beat.
+- The flow no longer buffers the clock port's wire after the tree, so the
+  routed database carries a 200 ps edge at the tree's root (run a0_r6_flow);
+  the a0 stage mends it. The flow should do that itself.
+- Each incremental detailed route of the repair stages covers the whole die in
+  its first pass (about 25 minutes) and can stop with DRT-1231 on a pin that
+  the stage did not touch; the stage then drops that instance's nets and
+  routes again. In run a0_r6 the a0 stage met it on
+  `u_ghash.g_copy[2].key_copy_q[57]/SI` in its third pass.
+- The grid review (*Design review*, G1 to G18) leaves open the bump and pad
+  assumptions, the corner of the IR limit and current density.
 - `signoff run` takes the flow's build folder from `[vars] run` and the final
   database's folder from `layout`: `make signoff` builds the run `ide_tx`,
-  `-D run=a0_r4` names another run, and `-D layout=flow/a0_r4` judges the
+  `-D run=a0_r4` names another run, and `-D layout=flow/ide_tx` judges the
   flow's own database in place of the a0 stage's.
