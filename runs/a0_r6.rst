@@ -158,8 +158,11 @@ second at 273, and stopped in the third with
 on a flop that the stage had not touched. The retry read only the message
 form of a port pin, so the stage failed and ``make signoff`` stopped. The
 retry now also takes an instance pin and drops the wires of that instance's
-nets (commit 7175766). The rerun of the stage was still in its second
-pass when the session ended, so there is no A0 final database, no A0
+nets (commit 7175766). The rerun of the stage ended its first pass at 482
+violations again, and was then killed by the kernel for lack of memory
+(33.4 GB resident, exit 137) at 10:55, while the sign-off of the flow's
+database and the views ran beside it. The detailed route of a repair stage
+needs the machine to itself. So there is no A0 final database, no A0
 sign-off of it, and no B0 run. The views of the flow's database were written
 and the notch check passes on the cut abstract (``make -f flow/views.mk views
 RUN=a0_r6``).

@@ -24,8 +24,9 @@ violation in 1 h 28 min, and the sign-off of the flow's routed database (run
 a0_r6_flow) passes setup and hold in every mode and corner, IR drop, the
 bench, equivalence, LVS and the rest, and fails only transition, on nine clock
 pins (the clock port's wire and four SRAM clock buffers). The a0 stage, which
-mends those clock wires on the routed database, had not finished its
-incremental detailed route when this session ended, so revision A0 has no
+mends those clock wires on the routed database, stopped once with DRT-1231
+and was killed for lack of memory on its second attempt (see *Run a0_r6*),
+so revision A0 has no
 sign-off of its own final database, and revision B0 (the ECO on it) has not
 been run. `signoff/pending` lists what is open with its figures, and the
 table below names the run behind each figure.
