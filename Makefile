@@ -32,7 +32,7 @@ ci-layout:
 	$(MAKE) --no-print-directory early
 
 refmodel:
-	$(PYTHON) -m pytest -q tests/test_ref_model.py
+	$(PYTHON) -m pytest -q tests/test_ref_model.py tests/test_access_risk.py
 
 bench:
 	bash tb/run.sh

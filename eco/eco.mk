@@ -13,29 +13,36 @@ BUILD ?= $(ECO_ROOT)/build/eco/$(RUN)/$(STAGE)
 include $(ECO_ROOT)/flow/Makefile
 
 # Start and limits of each stage
-# Both stages route the whole block again from its guides, because the
-# incremental route stopped with DRT-1231 (eco/repair.tcl).
+# Stage a0 routes the whole block again from its guides, because its
+# incremental route stopped with DRT-1231 (eco/repair.tcl). Stage b0 keeps the
+# wires of the nets that it does not change, and drops with its own the wires
+# that eco/access_risk.py finds able to stop an incremental route.
 ifeq ($(STAGE),a0)
 START ?= $(ROOT)/build/flow/$(RUN)/results/6_final.odb
 ECO_SDC :=
 ECO_CLOCK_SKEW := 1
 ECO_SLEW_MARGIN := 0
 ECO_FULL_ROUTE ?= 1
+ECO_DROP_NETS :=
 else ifeq ($(STAGE),b0)
 START ?= $(ROOT)/build/eco/$(RUN)/a0/results/6_final.odb
 ECO_SDC := $(ROOT)/eco/ide_tx_b0.sdc
 ECO_CLOCK_SKEW := 0
 ECO_SLEW_MARGIN := 10
-ECO_FULL_ROUTE ?= 1
+ECO_FULL_ROUTE ?= 0
+ECO_DROP_NETS := $(BUILD)/access_risk.txt
 else
 $(error STAGE is $(STAGE), not a0 or b0)
 endif
 START_SDC ?= $(basename $(START)).sdc
 START_SPEF ?= $(basename $(START)).spef
+START_DEF ?= $(basename $(START)).def
+PYTHON ?= python3
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 ECO_TCL := $(ROOT)/eco/repair.tcl
 ECO_ENV = ECO_NAME=$(STAGE) ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_START_SPEF=$(START_SPEF) ECO_OVERLAY=$(ECO_SDC) \
 	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_DROP_NETS=$(ECO_DROP_NETS)
 
 .PHONY: eco eco-grt eco-gds eco-vt-fix
 .DEFAULT_GOAL := eco
@@ -44,11 +51,18 @@ eco: $(RESULTS)/6_final.gds
 	@echo "$(STAGE): $(RESULTS)/6_final.{odb,def,v,sdc,gds}"
 	@cat $(BUILD)/reports/$(STAGE)_counts.txt
 
-$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ROOT)/eco/vt_fix.tcl $(ECO_SDC)
+$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ROOT)/eco/vt_fix.tcl $(ECO_SDC) $(ECO_DROP_NETS)
 	mkdir -p $(RESULTS) $(BUILD)/reports
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
 	$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco $(ECO_ENV) ECO_ROUTED=1
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=6_vt_fix $(ECO_ENV)
+
+# Nets whose kept wires could stop the incremental route (stage b0)
+$(BUILD)/access_risk.txt: $(START) $(ROOT)/eco/access_risk.py
+	mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/eco/access_risk.py --def $(START_DEF) --out $@ \
+	  $(foreach f,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+	  $(foreach m,fakeram7_128x64 fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(PLATFORM_LEF)/$(m).lef)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 

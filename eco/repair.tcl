@@ -515,6 +515,22 @@ dict for {name pins} $start_pins {
   if {$net eq "NULL"} continue
   if {[lsort [lmap iterm [$net getITerms] {$iterm getName}]] ne $pins} { lappend stale $net }
 }
+# Drop as well the wires that could stop an incremental route (ECO_DROP_NETS,
+# written by eco/access_risk.py from the start's DEF). A name that is not in
+# the database stops the stage, since the list would then be stale.
+set risk_nets 0
+if {[info exists ::env(ECO_DROP_NETS)] && $::env(ECO_DROP_NETS) ne ""} {
+  set list_file [open $::env(ECO_DROP_NETS)]
+  foreach name [split [string trim [read $list_file]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: $::env(ECO_DROP_NETS) names $name, which is not in the database" }
+    lappend stale $net
+    incr risk_nets
+  }
+  close $list_file
+  puts "eco: $risk_nets nets listed in $::env(ECO_DROP_NETS)"
+}
 set rewired 0
 foreach net [lsort -unique $stale] {
   if {[$net getWire] eq "NULL"} continue
@@ -532,9 +548,13 @@ global_route -end_incremental -congestion_report_file $report_dir/${prefix}_cong
 # a worker took in the pin's net, but none of the pin's access points lay in
 # the worker's box. Dropping that instance's wires only moved the stop to
 # another pin, and each attempt costs the two passes over the whole block
-# (40 min). After such a stop every signal and clock wire is dropped, and the
-# block is routed again from its guides, as the flow routes it.
-# ECO_FULL_ROUTE=1 starts with that.
+# (40 min). Both pins were M2 pins of scan flops (SI, D) crossed by a
+# global-routing cell line, with a kept M2 wire on them, which is what
+# eco/access_risk.py lists for ECO_DROP_NETS. After such a stop every signal
+# and clock wire is dropped, and the block is routed again from its guides,
+# as the flow routes it. ECO_FULL_ROUTE=1 starts with that, at the cost of
+# slack: routing B0 so on run a0_r6 moved clock arrivals by up to 14 ps and
+# the edge at some untouched long wires from 73 to 102 ps.
 proc drop_all_wires {} {
   global block
   set count 0

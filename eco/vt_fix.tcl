@@ -101,7 +101,10 @@ for {set round 1} {$round <= 6} {incr round} {
 # Slow down the data paths that miss hold
 # A path whose data cells are all RVT already gets its launching register's
 # clock driver as RVT, which is kept only if no setup or hold endpoint fails
-# that did not fail before.
+# that did not fail before. Only a stage that may change the clock tree does
+# this (ECO_CLOCK_SKEW, revision A0): revision B0 keeps its clock buffers, so
+# that its frozen table lists only the buffers that its repair resizes.
+set clock_swaps [expr {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW)}]
 set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set text [path_report min fast $hold_margin]
@@ -109,7 +112,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach inst [path_cells $text] {
     incr changed [swap_flavor $inst L R]
   }
-  if {!$changed} {
+  if {!$changed && $clock_swaps} {
     foreach name [startpoints $text] {
       set flop [find_instance $name]
       set clock_pin [$flop findITerm CLK]

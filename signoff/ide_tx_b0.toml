@@ -33,9 +33,8 @@ sdc = ["constraints/ide_tx.sdc", "constraints/ide_tx_scan.sdc", "eco/ide_tx_b0.s
 start = "build/eco/$run/a0/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["eco_clock_port_buffer*", "clkbuf_4_15__f_u_ghash.g_copy*.u_block_gate.gated_clk",
-  "clkbuf_leaf_45_u_ghash.row_clk", "clkbuf_4_2__f_u_hold_line.g_stage*.stage_clk", "clkbuf_leaf_333_clk_regs"]
-reason = "the ECO resizes the clock port's buffer, whose wire to the tree's root is over 90 ps at SS, and its flavor swaps move four clock buffers from LVT to RVT for hold"
+except = ["eco_clock_port_buffer*"]
+reason = "the ECO resizes the clock port's buffer, whose wire to the tree's root is over 90 ps at SS; it changes no other clock buffer (its flavor swaps leave the clock tree alone in B0)"
 
 # Simulation models of the memories; the platform's models OR a write into the old word
 [[macro]]
