@@ -24,6 +24,7 @@ ECO_CLOCK_SKEW := 1
 ECO_SLEW_MARGIN := 0
 ECO_FULL_ROUTE ?= 1
 ECO_DROP_NETS :=
+ECO_ESTIMATE_EDITS := 0
 else ifeq ($(STAGE),b0)
 START ?= $(ROOT)/build/eco/$(RUN)/a0/results/6_final.odb
 ECO_SDC := $(ROOT)/eco/ide_tx_b0.sdc
@@ -31,6 +32,7 @@ ECO_CLOCK_SKEW := 0
 ECO_SLEW_MARGIN := 10
 ECO_FULL_ROUTE ?= 0
 ECO_DROP_NETS := $(BUILD)/access_risk.txt
+ECO_ESTIMATE_EDITS := 1
 else
 $(error STAGE is $(STAGE), not a0 or b0)
 endif
@@ -42,7 +44,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 ECO_TCL := $(ROOT)/eco/repair.tcl
 ECO_ENV = ECO_NAME=$(STAGE) ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_START_SPEF=$(START_SPEF) ECO_OVERLAY=$(ECO_SDC) \
 	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_DROP_NETS=$(ECO_DROP_NETS)
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_DROP_NETS=$(ECO_DROP_NETS) \
+	ECO_ESTIMATE_EDITS=$(ECO_ESTIMATE_EDITS)
 
 .PHONY: eco eco-grt eco-gds eco-vt-fix
 .DEFAULT_GOAL := eco

@@ -47,6 +47,54 @@ puts "eco: detailed routing in the start: $routed"
 # extract_parasitics in the session made the detailed router find a million
 # violations in a tenth of its first pass. Cells that the ECO adds are
 # estimated until they are routed.
+# Parasitics of the nets that the stage changes (ECO_ESTIMATE_EDITS, stage b0)
+# Every net is estimated from placement, which makes the resizer estimate
+# again each net that it splits or adds, and the start's SPEF then replaces
+# the estimate of every routed net except those whose pins have changed since
+# the start, which keep the estimate. Without this a split net kept its whole
+# old annotation and a new net had no wire at all: on run a0_r6_close a
+# flop's output read 48.5 ps at FF against 36.9 ps once routed, which hid ten
+# hold misses, and a new net read under 60 ps against 114 ps once routed.
+# Edits made outside the resizer's own commands (cell swaps by replace_cell)
+# are followed by this again, since the estimator refuses to go on with nets
+# that it has not estimated since they changed (EST-0104).
+proc eco_estimate_edits {} {
+  return [expr {[info exists ::env(ECO_ESTIMATE_EDITS)] && $::env(ECO_ESTIMATE_EDITS)}]
+}
+
+proc eco_changed_nets {} {
+  global block start_pins
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![info exists start_pins] || ![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+proc eco_refresh_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_START_SPEF)
+  }
+  set changed [dict create]
+  foreach net [eco_changed_nets] { dict set changed $net 1 }
+  set estimated 0
+  foreach sta_net [get_nets *] {
+    if {![dict exists $changed [sta::sta_to_db_net $sta_net]]} continue
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  if {$estimated != [dict size $changed]} {
+    error "eco: [dict size $changed] changed nets, but $estimated found by the timer"
+  }
+  puts "eco: start SPEF on the unchanged nets, $estimated changed nets estimated from placement"
+}
+
 proc eco_parasitics {stage} {
   global routed out_dir
   if {!$routed} {
@@ -55,6 +103,10 @@ proc eco_parasitics {stage} {
   }
   if {$stage eq "start"} {
     set spef $::env(ECO_START_SPEF)
+    if {[eco_estimate_edits]} {
+      eco_refresh_parasitics
+      return
+    }
   } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -389,6 +441,7 @@ if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW)} {
 
 # Clock buffers first, since the ECO changes nothing else on the clock network
 set clock_resized [size_up_drivers CLOCK]
+if {[eco_estimate_edits]} { eco_refresh_parasitics }
 puts "eco: $clock_resized clock buffer swaps"
 
 # Repair slew and capacitance at the revision's limit
@@ -423,6 +476,7 @@ puts "eco: $port_buffers output wires split"
 
 # Size up the drivers of signals that are still too slow
 set port_resized [size_up_drivers SIGNAL]
+if {[eco_estimate_edits]} { eco_refresh_parasitics }
 puts "eco: $port_resized further driver swaps"
 
 # Delay the clock of gates whose enable misses setup
@@ -553,8 +607,8 @@ global_route -end_incremental -congestion_report_file $report_dir/${prefix}_cong
 # eco/access_risk.py lists for ECO_DROP_NETS. After such a stop every signal
 # and clock wire is dropped, and the block is routed again from its guides,
 # as the flow routes it. ECO_FULL_ROUTE=1 starts with that, at the cost of
-# slack: routing B0 so on run a0_r6 moved clock arrivals by up to 14 ps and
-# the edge at some untouched long wires from 73 to 102 ps.
+# slack: routing B0 so on run a0_r6_close moved the edge at some untouched
+# long wires from 73 to 102 ps.
 proc drop_all_wires {} {
   global block
   set count 0
