@@ -445,9 +445,9 @@ if {[eco_estimate_edits]} { eco_refresh_parasitics }
 puts "eco: $clock_resized clock buffer swaps"
 
 # Repair slew and capacitance at the revision's limit
-# Stage b0 keeps a 10% slew margin, because the nets of its new buffers are
-# estimated from placement until they are routed, and it has no later round
-# in which to mend a pin that routing leaves just over 90 ps.
+# Stage b0 keeps a 10% slew margin in its first round, because the nets of
+# its new buffers are estimated from placement until they are routed; its
+# second round (eco/eco.mk) reads them routed and keeps 3%.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0 -verbose
 
 # Split the wires to outputs that are still too slow
@@ -521,6 +521,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} { incr added_so_far }
 }
 set hold_budget [expr {int(0.03 * $start_count) - $added_so_far - 100}]
+# A second round of stage b0 starts from the first round's result and is
+# given what is left of the 3% allowance (ECO_HOLD_BUDGET)
+if {[info exists ::env(ECO_HOLD_BUDGET)] && $::env(ECO_HOLD_BUDGET) ne ""} {
+  set hold_budget [expr {min($hold_budget, $::env(ECO_HOLD_BUDGET))}]
+}
 set hold_percent [expr {max(0.0, 100.0 * $hold_budget / [llength [$block getInsts]])}]
 puts [format "eco: hold margin %s ps, at most %d hold buffers" $hold_margin $hold_budget]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
@@ -572,8 +577,15 @@ dict for {name pins} $start_pins {
 # Drop as well the wires that could stop an incremental route (ECO_DROP_NETS,
 # written by eco/access_risk.py from the start's DEF). A name that is not in
 # the database stops the stage, since the list would then be stale.
+# Only a stage that changes something routes, so a round with nothing to mend
+# leaves every wire in place.
 set risk_nets 0
-if {[info exists ::env(ECO_DROP_NETS)] && $::env(ECO_DROP_NETS) ne ""} {
+set any_new 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $physical_only} continue
+  if {![dict exists $start_cells [$inst getName]]} { set any_new 1; break }
+}
+if {[info exists ::env(ECO_DROP_NETS)] && $::env(ECO_DROP_NETS) ne "" && ($any_new || [llength $stale])} {
   set list_file [open $::env(ECO_DROP_NETS)]
   foreach name [split [string trim [read $list_file]] "\n"] {
     if {$name eq ""} continue
