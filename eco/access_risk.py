@@ -1,29 +1,13 @@
 #!/usr/bin/env python3
-"""List the routed nets whose kept wires can stop an incremental detailed route.
-
-The detailed router splits the kept wires of a routed database at the edges of
-its worker boxes, which lie on the global-routing cell (GCELLGRID) lines. Where
-a planar wire on a pin's own layer runs onto that pin and a cell line crosses
-the pin, the cut end lies on the pin, the pin joins the worker, and the router
-stops with DRT-1231 when none of the pin's access points lies inside that
-worker's box. The ECO's incremental route failed this way four times on run
-a0_r6, on the M2 pins SI and D of scan flops. Vias of the kept routing do not
-join a pin to a worker, so only planar wires count.
-
-This script reads the start's DEF and the cells' LEF, finds every net with a
-planar wire over one of its pins (cell or block pin) on the pin's layer where
-a cell line crosses that pin, and writes their names one a line. The ECO drops
-those nets' wires with the ones that it changes, so that the router lays them
-again from access points. It fails on a DEF that it cannot read.
-"""
+"""Nets whose kept wires can stop an incremental route"""
 import argparse
 import re
 import sys
 from collections import defaultdict
 
 
+# Read each macro's size and pin rectangles, in microns
 def read_lefs(paths):
-    """Return {macro: (width, height, {pin: [(layer, x0, y0, x1, y1)]})} in microns."""
     macros = {}
     for path in paths:
         macro = pin = layer = None
@@ -74,8 +58,8 @@ def read_lefs(paths):
     return macros
 
 
+# Place a pin rectangle of a cell in the block, in database units
 def place_rect(rect, width, height, x, y, orient, dbu):
-    """Rectangle of a cell's pin in the block, in database units."""
     layer, x0, y0, x1, y1 = rect
     if orient == 'N':
         box = (x0, y0, x1, y1)
@@ -91,8 +75,8 @@ def place_rect(rect, width, height, x, y, orient, dbu):
             x + round(box[2] * dbu), y + round(box[3] * dbu))
 
 
+# Find a cell line start + k * step within [low, high]
 def crossed(low, high, start, step, count):
-    """True when a cell line start + k*step lies within [low, high]."""
     if step <= 0:
         return False
     k = -(-(low - start) // step)
@@ -101,7 +85,7 @@ def crossed(low, high, start, step, count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('lefs', nargs='+')
@@ -167,6 +151,10 @@ def main():
     if not components or not nets:
         raise SystemExit('access_risk: the DEF has no COMPONENTS or NETS')
 
+    # The router cuts kept wires at its workers' edges, which lie on the cell
+    # lines. A cut end on a pin whose access points all lie beyond that edge
+    # stops it with DRT-1231, so a planar wire over a crossed pin is a risk.
+    # Vias of the kept routing do not join a pin to a worker.
     def on_grid_line(rect):
         _, x0, y0, x1, y1 = rect
         return (any(crossed(x0, x1, *g) for g in grid['X'])

@@ -47,17 +47,13 @@ puts "eco: detailed routing in the start: $routed"
 # extract_parasitics in the session made the detailed router find a million
 # violations in a tenth of its first pass. Cells that the ECO adds are
 # estimated until they are routed.
-# Parasitics of the nets that the stage changes (ECO_ESTIMATE_EDITS, stage b0)
-# Every net is estimated from placement, which makes the resizer estimate
-# again each net that it splits or adds, and the start's SPEF then replaces
-# the estimate of every routed net except those whose pins have changed since
-# the start, which keep the estimate. Without this a split net kept its whole
-# old annotation and a new net had no wire at all: on run a0_r6_close a
-# flop's output read 48.5 ps at FF against 36.9 ps once routed, which hid ten
-# hold misses, and a new net read under 60 ps against 114 ps once routed.
-# Edits made outside the resizer's own commands (cell swaps by replace_cell)
-# are followed by this again, since the estimator refuses to go on with nets
-# that it has not estimated since they changed (EST-0104).
+# Estimate the nets that the stage changes (ECO_ESTIMATE_EDITS, stage b0)
+# With the start's SPEF alone, a split net keeps its whole old annotation and
+# a new net has no wire, which hid ten hold misses on run a0_r6_close. Every
+# net is estimated, the SPEF replaces the estimate on nets whose pins are as
+# at the start, and the resizer then estimates again whatever it changes.
+# Swaps by replace_cell need this reading again, or the estimator stops with
+# EST-0104.
 proc eco_estimate_edits {} {
   return [expr {[info exists ::env(ECO_ESTIMATE_EDITS)] && $::env(ECO_ESTIMATE_EDITS)}]
 }
@@ -574,11 +570,9 @@ dict for {name pins} $start_pins {
   if {$net eq "NULL"} continue
   if {[lsort [lmap iterm [$net getITerms] {$iterm getName}]] ne $pins} { lappend stale $net }
 }
-# Drop as well the wires that could stop an incremental route (ECO_DROP_NETS,
-# written by eco/access_risk.py from the start's DEF). A name that is not in
-# the database stops the stage, since the list would then be stale.
-# Only a stage that changes something routes, so a round with nothing to mend
-# leaves every wire in place.
+# Drop the wires that could stop an incremental route (ECO_DROP_NETS)
+# The list comes from eco/access_risk.py. A round that changed nothing keeps
+# every wire and skips the route.
 set risk_nets 0
 set any_new 0
 foreach inst [$block getInsts] {
@@ -609,18 +603,11 @@ puts "eco: [llength $changed_cells] start cells changed, wires of $rewired nets 
 global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
 
 # Route in detail, then repair antennas
-# On run a0_r6 the incremental route stopped in its third pass with DRT-1231
-# in each of four attempts, each time on a pin that the stage had not touched:
-# a worker took in the pin's net, but none of the pin's access points lay in
-# the worker's box. Dropping that instance's wires only moved the stop to
-# another pin, and each attempt costs the two passes over the whole block
-# (40 min). Both pins were M2 pins of scan flops (SI, D) crossed by a
-# global-routing cell line, with a kept M2 wire on them, which is what
-# eco/access_risk.py lists for ECO_DROP_NETS. After such a stop every signal
-# and clock wire is dropped, and the block is routed again from its guides,
-# as the flow routes it. ECO_FULL_ROUTE=1 starts with that, at the cost of
-# slack: routing B0 so on run a0_r6_close moved the edge at some untouched
-# long wires from 73 to 102 ps.
+# On run a0_r6 the incremental route stopped four times with DRT-1231 on M2
+# pins of scan flops that the stage had not touched (see eco/access_risk.py).
+# After such a stop every signal and clock wire is dropped and the block is
+# routed again from its guides, which ECO_FULL_ROUTE=1 does from the start.
+# That costs slack: it moved untouched long wires of B0 from 73 to 102 ps.
 proc drop_all_wires {} {
   global block
   set count 0
