@@ -72,26 +72,22 @@ $(BUILD)/access_risk.txt: $(START) $(ROOT)/eco/access_risk.py
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 
 # A second round of stage b0 on the first round's routed result
-# The first round's repairs are judged on estimates for the nets that it
-# changes, so a pin can come out of its route just over a limit. The second
-# round reads that result with its extracted SPEF, mends what misses with the
-# same script, within what is left of the 3% allowance (100 cells are kept for
-# its transition repairs), and routes only if it changed something. Its
-# margins are small (3% of transition, 2 ps of hold), since the nets that it
-# does not change are read as routed, so that a first round that met every
-# limit costs only the reading (on run a0_r6_close's B0 at 10% and 5 ps,
-# a trial found 90 pins and 58 endpoints to mend).
-
+# The first round judges the nets that it changes on placement estimates, and
+# its flavor swaps mend only what an RVT to LVT swap can. The second round
+# reads the result with its extracted SPEF and mends, with the same script and
+# no margin, what still misses, within what is left of the 3% allowance (100
+# cells are kept for its transition repairs). It routes only if it changed
+# something, and each such route takes about an hour.
 ifeq ($(STAGE),b0)
 ECO_ENV_ROUND2 = ECO_NAME=$(STAGE)_round2 ECO_START=$(RESULTS)/6_round1.odb ECO_START_SDC=$(RESULTS)/6_round1.sdc \
 	ECO_START_SPEF=$(RESULTS)/6_round1.spef ECO_OVERLAY=$(ECO_SDC) ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports \
-	ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=0 ECO_SLEW_MARGIN=3 ECO_HOLD_MARGIN=2 ECO_FULL_ROUTE=0 \
+	ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=0 ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_FULL_ROUTE=0 \
 	ECO_DROP_NETS=$(BUILD)/access_risk_round2.txt ECO_ESTIMATE_EDITS=1
 define ECO_ROUND2
 for f in odb sdc spef def; do cp $(RESULTS)/6_final.$$f $(RESULTS)/6_round1.$$f; done
 $(PYTHON) $(ROOT)/eco/access_risk.py --def $(RESULTS)/6_round1.def --out $(BUILD)/access_risk_round2.txt $(RISK_LEFS)
-added=$$(awk '/^cells added/ {print $$3}' $(BUILD)/reports/$(STAGE)_counts.txt) && \
-  start=$$(awk '/^start cells/ {print $$3}' $(BUILD)/reports/$(STAGE)_counts.txt) && \
+added=$$(awk '/^cells added +[0-9]/ {print $$3}' $(BUILD)/reports/$(STAGE)_counts.txt) && \
+  start=$$(awk '/^start cells +[0-9]/ {print $$3}' $(BUILD)/reports/$(STAGE)_counts.txt) && \
   budget=$$(( start * 3 / 100 - added - 100 )) && echo "b0 round 2: $$added cells added in round 1, at most $$budget hold buffers" && \
   $(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco_round2 $(ECO_ENV_ROUND2) ECO_ROUTED=1 ECO_HOLD_BUDGET=$$budget
 $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=6_vt_fix_round2 $(ECO_ENV_ROUND2)

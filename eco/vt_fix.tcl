@@ -98,6 +98,49 @@ for {set round 1} {$round <= 6} {incr round} {
   incr setup_swaps $changed
 }
 
+# Speed up the drivers of edges over the transition limit
+# Only the net's driver is swapped, from RVT to LVT, and the swap is kept only
+# if its worst load gets faster and no setup or hold endpoint fails that did
+# not fail before.
+proc slow_edge_drivers {} {
+  global block
+  set text [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+      dict set drivers $name $slew
+    }
+  }
+  return $drivers
+}
+
+set slew_swaps 0
+dict for {name slew} [slow_edge_drivers] {
+  set inst [$block findInst $name]
+  lassign [summary trial] setup setup_count hold hold_count
+  if {![swap_flavor $inst R L]} continue
+  lassign [summary swapped] new_setup new_setup_count new_hold new_hold_count
+  set now [slow_edge_drivers]
+  set new_slew [expr {[dict exists $now $name] ? [dict get $now $name] : 0}]
+  if {$new_slew >= $slew || $new_setup_count > $setup_count || $new_hold_count > $hold_count} {
+    swap_flavor $inst L R
+    puts "vt_fix: [$inst getName] taken back"
+    continue
+  }
+  puts [format "vt_fix: %s edge %.1f -> %.1f ps" $name $slew $new_slew]
+  incr slew_swaps
+}
+
 # Slow down the data paths that miss hold
 # A path whose data cells are all RVT already gets its launching register's
 # clock driver as RVT, which is kept only if no setup or hold endpoint fails
@@ -138,7 +181,7 @@ for {set round 1} {$round <= 4} {incr round} {
 set after [summary after]
 
 # Write the results again
-if {$setup_swaps || $hold_swaps} {
+if {$setup_swaps || $slew_swaps || $hold_swaps} {
   write_db $out_dir/6_final.odb
   foreach obstruction [$block getObstructions] {
     if {![$obstruction isSystemReserved]} { odb::dbObstruction_destroy $obstruction }
@@ -148,11 +191,13 @@ if {$setup_swaps || $hold_swaps} {
 }
 set counts [open $report_dir/${prefix}_vt_fix.txt w]
 puts $counts [format "flavor swaps for setup  %d" $setup_swaps]
+puts $counts [format "flavor swaps for edges  %d" $slew_swaps]
 puts $counts [format "flavor swaps for hold   %d" $hold_swaps]
 puts $counts [format "%-22s %10s %10s" "" before after]
 puts $counts [format "%-22s %10.1f %10.1f" "setup WNS (ps)" [lindex $before 0] [lindex $after 0]]
 puts $counts [format "%-22s %10d %10d" "setup failing" [lindex $before 1] [lindex $after 1]]
 puts $counts [format "%-22s %10.1f %10.1f" "hold WNS (ps)" [lindex $before 2] [lindex $after 2]]
 puts $counts [format "%-22s %10d %10d" "hold failing" [lindex $before 3] [lindex $after 3]]
+puts $counts [format "%-22s %10s %10d" "slow-edge drivers" "" [dict size [slow_edge_drivers]]]
 close $counts
 puts [exec cat $report_dir/${prefix}_vt_fix.txt]
