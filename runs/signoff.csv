@@ -16,3 +16,20 @@ ide_tx,setup_slack_ns,0.019365
 ide_tx,synth_cells,63923
 ide_tx,timed_endpoints,56138
 ide_tx,wire_length_um,547410
+ide_tx_b0,bench_cycles_per_64_beats,64
+ide_tx_b0,bench_first_beat_latency,16
+ide_tx_b0,bench_hold_depth,12
+ide_tx_b0,cell_area_um2,10778.4
+ide_tx_b0,core_area_um2,34628.5
+ide_tx_b0,die_area_um2,35439
+ide_tx_b0,excepted_endpoints,4720
+ide_tx_b0,exceptions,11
+ide_tx_b0,first_beat_latency_over_depth,4
+ide_tx_b0,hold_slack_ns,0.002969
+ide_tx_b0,max_delays_ns,1
+ide_tx_b0,period_ns,1
+ide_tx_b0,power_mw,124.24
+ide_tx_b0,setup_slack_ns,0.019029
+ide_tx_b0,synth_cells,63923
+ide_tx_b0,timed_endpoints,56138
+ide_tx_b0,wire_length_um,546801

@@ -18,23 +18,24 @@ south-west corner (empty, since their views have no layout), the notch for the
 AES engine at the north-east corner, and the M7 supply straps in cyan. The M8
 and M9 mesh above them is left out of the picture.
 
-**Status: revision A0 is signed off; revision B0 is not.** The sign-off of
-A0's final database (run a0_r6_close, `signoff run signoff/ide_tx.toml
---record`) gives SIGNOFF PASS: 27 checks pass, and lock (run outside the
-working folder), frozen, antenna, rebuilt, levels, faults and record (written
-by that run) do not apply. A0 is the flow's routed database of run a0_r6,
-closed by the a0 repair stage, which mends the slow clock wires, routes the
-whole block again and swaps seven cells between RVT and LVT for the last setup
-and hold misses. Revision B0, the ECO on A0 for 10 ps of hold uncertainty and
-90 ps of transition, adds 1,327 cells (1.70%) and routes clean, but leaves 15
-pins over 90 ps and 10 scan inputs short of hold by up to 7.6 ps by its own
-timer, so it is not signed off. Its sign-off gives SIGNOFF FAIL: 25 checks
-pass, slack and electrical fail as listed in `signoff/pending`, and frozen
-fails only on two exception names that match nothing (see the table). The
-figures below were made stage by stage from run a0_r6's flow database, not by
-one `make signoff` from a clean checkout. B0's column gives its sign-off
-(`signoff run signoff/ide_tx_b0.toml`), and the ECO's own timer for setup. No
-release run was made, since B0 is open.
+**Status: revisions A0 and B0 are both signed off.** On run a0_r7, the
+first `make signoff` from a clean checkout (see *Run a0_r7* in
+`runs/a0_r7.rst`), `signoff run signoff/ide_tx.toml --record` gives SIGNOFF
+PASS with 27 checks passed, and `signoff run signoff/ide_tx_b0.toml --record`
+gives SIGNOFF PASS with 28 passed, frozen among them. In both, lock (run
+outside the working folder), antenna, rebuilt, levels, faults and record
+(written by that run) do not apply, and A0 has no frozen table. The project's
+own checks (scan flush, reset X-check, targets) pass on both databases. The
+run's flow stage rebuilt run a0_r6's routed database (equal DEF and netlist),
+and its a0 stage rebuilt the A0 that run a0_r6_close had signed off. Revision
+B0, the ECO on A0 for 10 ps of hold uncertainty and 90 ps of transition, now
+keeps the wires of the nets that it does not change and estimates the ones
+that it does. It adds 1,362 cells (1.74%), routes in 61 min, and swaps four
+drivers to LVT. The run did not go through in one piece. `make signoff`
+stopped at B0's second round on a parsing error in `eco/eco.mk`, which is
+fixed since, and the rest (B0's flavor swaps, then the two sign-offs) was run
+by hand in the same clone with the commits that the record names. No release
+run was made, so release 1.0 is still to come.
 
 The RTL was frozen at commit 9b920e2 and changed once since, at commit
 7731566, for the reason recorded in *Power-up starts and the ingress gate
@@ -42,35 +43,36 @@ enable* (`runs/a0_rtlfix.rst`).
 
 ## Targets and results
 
-Figures are from run a0_r6_close (commit 3942c2a for the sign-off, bebc44e for the repair stages): the flow's routed
-database of run a0_r6, closed by the a0 repair stage into revision A0, the B0
-ECO on it, and the sign-off of both (`signoff run` with `--record`). Flow
-figures are from run a0_r6.
+Figures are from run a0_r7 (flow and a0 stage at commit 1e600e9, B0 at
+512e71e, both sign-offs with `--record` at 2341f65). A0's database is the
+one that run a0_r6_close signed off, rebuilt byte for byte. B0's ECO counts
+come from its own report (`build/eco/ide_tx/b0/reports/b0_counts.txt` and
+`b0_vt_fix.txt`).
 
 | Target | Limit | A0 | B0 |
 | --- | --- | --- | --- |
-| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | +9.2 ps by the ECO's timer |
-| Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | fails: 10 scan inputs short at FF by up to 7.6 ps (`u_ghash.writeback_a_q[32]/SI`), 2 at TT by up to 2.1 ps |
-| Max transition | 120 ps (B0: 90 ps) | met, worst 115.9 ps at SS | fails: 15 pins over 90 ps at SS, worst `port_buffer_6748104/A` 114.1 ps |
-| Clock slew at TT | 60 ps | 55.2 ps (a0_r6_flow: 64.8 ps) | pass |
-| Port-register skew | 50 ps | 34.3 ps at SS | pass |
-| Static IR drop, 5 mW per SRAM | 3% per rail | 2.01% (14.0 mV) on VDD, 0.95% on VSS | pass |
+| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps |
+| Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps |
+| Max transition | 120 ps (B0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) |
+| Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps |
+| Port-register skew | 50 ps | 34.3 ps at SS | 34.0 ps at SS |
+| Static IR drop, 5 mW per SRAM | 3% per rail | 2.01% on the worse rail | 2.01% |
 | Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass |
-| Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | fails in the recorded run only on two exception names written with `?` for the brackets, which match nothing; written with `*` since |
-| DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass |
-| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 7 passes, 71 min |
+| Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) |
+| DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations |
+| Detailed routing | no violation | 0 after 7 passes, 54 min (the a0 stage's route of the whole block) | 0 after 5 passes, 61 min (3,707 nets) |
 | Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; 100% lines and branches; mutants 96.7%, control 90% | same RTL |
-| Power, func workload | (recorded) | 124.1 mW (SRAMs 88.8 mW) | - |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% |
+| Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW |
 | Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL |
 | First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL |
-| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,404 (start 78,077 + 1,327) |
+| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) |
 | Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen |
 | Starting utilization | 46% | 45.9% | frozen |
 | SLVT share | at most 35% | 0% | 0% |
-| Hold buffers after the tree | under 8% of cell area | 5,138 (run a0_r6; a0_r4: 7,996) | +216 |
-| Instances added by the ECO | at most 3% | - | 1,327 (1.70%): 1,111 transition buffers, 216 hold buffers |
-| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 clock buffers swapped from LVT to RVT |
+| Hold buffers after the tree | under 8% of cell area | 5,138 (run a0_r6; a0_r4: 7,996) | +248 |
+| Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers |
+| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT |
 
 ## Using the repository
 
@@ -143,16 +145,22 @@ pytest. `build/` is a scratch folder and is never committed.
   over 60 ps at TT. The a0 stage mends them with 13 clock buffers, which costs
   it a route of the whole block. The flow should do that itself before its
   detailed route.
-- The incremental detailed route of the repair stages stopped with DRT-1231 in
-  its third pass in each of four attempts, on pins that the stage had not
-  touched. Both stages therefore route the whole block again (57 to 71 min),
-  which moves slack by up to 13 ps, and mend what is left with RVT and LVT
-  swaps only. That closed A0 but not B0 (see *Run a0_r6_close*).
-- `make signoff` from a clean checkout takes about six hours on this machine
-  (flow 2 h 14 min, a0 stage 72 min, B0 ECO 88 min, sign-offs about an hour),
-  over the five hours aimed at. It was not run in one piece for the figures
-  below, which come from the stages run one by one on run a0_r6's flow
-  database.
+- Stage b0 routes incrementally once the wires that `eco/access_risk.py`
+  lists are dropped (2,834 nets on run a0_r7). The list follows the router's
+  source and the two pins that stopped it before, and run a0_r7 routed
+  without a stop, but one run does not show that nothing else can stop it. A
+  stop still falls back to a route of the whole block. Stage a0 still routes
+  the whole block (54 min).
+- B0's second round has not run on a design. Only its repairs were tried, on
+  run a0_r6_close's B0 and before a route. On run a0_r7 its budget line
+  stopped `make signoff` (fixed since), and the flavor swaps left it nothing
+  to mend.
+- Three of the four wires whose edges B0's first round left over 90 ps are
+  routed exactly as in A0, and their edges grew by up to 20 ps. The cause
+  (the drivers' input edges or the new wires beside them) was not traced.
+- `make signoff` from a clean checkout took 5 h 20 min on run a0_r7 (flow
+  2 h 08 min, a0 stage 66 min, B0 76 min, sign-offs 47 min side by side), over the
+  five hours aimed at, and did not run in one piece (see *Status*).
 - The grid review (*Design review*, G1 to G18) leaves open the bump and pad
   assumptions, the corner of the IR limit and current density.
 - `signoff run` takes the flow's build folder from `[vars] run` and the final
