@@ -12,7 +12,7 @@ copies.
 
 ![Routed layout of revision A0](runs/pictures/a0_r6_close_routed.png)
 
-Revision A0 as routed by the a0 repair stage of run a0_r6_close, M3 to M7
+Revision A0 as routed by the a0 repair stage of run a0_r6_close (which run a0_r7 rebuilt unchanged), M3 to M7
 from its GDS: the state SRAMs along the north edge and the logs in the
 south-west corner (empty, since their views have no layout), the notch for the
 AES engine at the north-east corner, and the M7 supply straps in cyan. The M8
