@@ -253,3 +253,20 @@ stopped, and after the flavor swaps it had nothing to mend by the ECO's
 timer); a release run (``--release``); and ``make signoff`` in one piece.
 The whole took 5 h 20 min from 19:11 to 00:31, with six minutes at 23:38 to
 mend the budget line.
+
+Views
+-----
+
+``make views`` in the same clone after the sign-offs (00:36 to 00:48) wrote
+every view of both revisions: GDS, the notched LEF, netlists, Liberty and
+SPEF at SS, TT and FF (one corner to a session), and the SDC of each mode.
+The notch check passes on both abstracts:
+
+.. code-block:: text
+
+   notch: check_placement passes with u_probe in the notch
+   notch: PASS, a cell is placed legally in the notch of .../build/views/a0/ide_tx.lef
+   notch: PASS, a cell is placed legally in the notch of .../build/views/b0/ide_tx.lef
+
+An earlier attempt at A0's views beside B0's route was stopped by the kernel
+for lack of memory at the notch check.
