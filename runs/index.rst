@@ -123,6 +123,17 @@ below the table give cause and fix for each run that decided something.
      - 0 router violations (flow: 7 passes; A0: 7 passes, 54 min; B0: 5 passes, 61 min)
      - 78,066 placed (A0); B0 adds 1,362
      - 10,663 (A0)
+   * - a0_r8
+     - commit 33a9fe2, depth 12, clean checkout (release 1.0)
+     - ``make signoff`` in one piece: flow and both revisions rebuilt, SIGNOFF
+       PASS for both; release runs
+     - +19.4 (A0), +19.0 (B0), sign-off
+     - 0
+     - +1.7 (A0), +3.0 (B0 at 10 ps)
+     - 0
+     - 0 router violations (flow: 6 passes, 1 h 26 min; A0: 7 passes, 57 min; B0: 5 passes, 58 min)
+     - 78,066 placed (A0); B0 adds 1,362
+     - 10,663 (A0)
 
 Records
 -------
@@ -142,6 +153,7 @@ Records
    a0_r6
    a0_r6_close
    a0_r7
+   a0_r8
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

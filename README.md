@@ -12,30 +12,29 @@ copies.
 
 ![Routed layout of revision A0](runs/pictures/a0_r6_close_routed.png)
 
-Revision A0 as routed by the a0 repair stage of run a0_r6_close (which run a0_r7 rebuilt unchanged), M3 to M7
+Revision A0 as routed by the a0 repair stage of run a0_r6_close (which runs a0_r7 and a0_r8, the release run, rebuilt unchanged), M3 to M7
 from its GDS: the state SRAMs along the north edge and the logs in the
 south-west corner (empty, since their views have no layout), the notch for the
 AES engine at the north-east corner, and the M7 supply straps in cyan. The M8
 and M9 mesh above them is left out of the picture.
 
-**Status: revisions A0 and B0 are both signed off.** On run a0_r7, the
-first `make signoff` from a clean checkout (see *Run a0_r7* in
-`runs/a0_r7.rst`), `signoff run signoff/ide_tx.toml --record` gives SIGNOFF
-PASS with 27 checks passed, and `signoff run signoff/ide_tx_b0.toml --record`
-gives SIGNOFF PASS with 28 passed, frozen among them. In both, lock (run
-outside the working folder), antenna, rebuilt, levels, faults and record
-(written by that run) do not apply, and A0 has no frozen table. The project's
-own checks (scan flush, reset X-check, targets) pass on both databases. The
-run's flow stage rebuilt run a0_r6's routed database (equal DEF and netlist),
-and its a0 stage rebuilt the A0 that run a0_r6_close had signed off. Revision
-B0, the ECO on A0 for 10 ps of hold uncertainty and 90 ps of transition, now
-keeps the wires of the nets that it does not change and estimates the ones
-that it does. It adds 1,362 cells (1.74%), routes in 61 min, and swaps four
-drivers to LVT. The run did not go through in one piece. `make signoff`
-stopped at B0's second round on a parsing error in `eco/eco.mk`, which is
-fixed since, and the rest (B0's flavor swaps, then the two sign-offs) was run
-by hand in the same clone with the commits that the record names. No release
-run was made, so release 1.0 is still to come.
+**Status: revisions A0 and B0 are both signed off, and release 1.0 is
+commit 33a9fe2.** On run a0_r8 (see *Run a0_r8* in `runs/a0_r8.rst`), `make
+signoff RECORD=--record` ran in one piece from a clean checkout of that
+commit (a fresh clone, empty `build/` and `HOME`) in 5 h 35 min:
+`signoff run signoff/ide_tx.toml` gives SIGNOFF PASS with 27 checks passed,
+and `signoff run signoff/ide_tx_b0.toml` gives SIGNOFF PASS with 28 passed,
+frozen among them. In both, lock (run outside the working folder), antenna,
+rebuilt, levels, faults and record (written by that run) do not apply, and
+A0 has no frozen table. The project's own checks (scan flush, reset X-check,
+targets) pass on both databases. `signoff run --release` then gave SIGNOFF PASS for both
+(28 and 29 checks passed) on the same databases. The flow stage and the a0
+stage rebuilt the databases of run a0_r7 (equal DEF and netlist), and B0
+differs from run a0_r7's only in one filler cell's flavor. Revision B0, the
+ECO on A0 for 10 ps of hold uncertainty and 90 ps of transition, adds 1,362
+cells (1.74%), resizes 75 (one clock buffer, the clock port's), routes 3,707
+nets incrementally in 58 min, and swaps four drivers from RVT to LVT; its
+second round found nothing left to mend.
 
 The RTL was frozen at commit 9b920e2 and changed once since, at commit
 7731566, for the reason recorded in *Power-up starts and the ingress gate
@@ -43,11 +42,11 @@ enable* (`runs/a0_rtlfix.rst`).
 
 ## Targets and results
 
-Figures are from run a0_r7 (flow and a0 stage at commit 1e600e9, B0 at
-512e71e, both sign-offs with `--record` at 2341f65). A0's database is the
-one that run a0_r6_close signed off, rebuilt byte for byte. B0's ECO counts
-come from its own report (`build/eco/ide_tx/b0/reports/b0_counts.txt` and
-`b0_vt_fix.txt`).
+Figures are from run a0_r8: `make signoff RECORD=--record` from a clean
+checkout of commit 33a9fe2, in one piece, whose sign-offs give the same
+figures as run a0_r7 for both revisions. B0's ECO counts come from its own
+reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`, `b0_vt_fix.txt` and
+`b0_round2_counts.txt`).
 
 | Target | Limit | A0 | B0 |
 | --- | --- | --- | --- |
@@ -60,7 +59,7 @@ come from its own report (`build/eco/ide_tx/b0/reports/b0_counts.txt` and
 | Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass |
 | Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) |
 | DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations |
-| Detailed routing | no violation | 0 after 7 passes, 54 min (the a0 stage's route of the whole block) | 0 after 5 passes, 61 min (3,707 nets) |
+| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) |
 | Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% |
 | Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW |
@@ -72,7 +71,7 @@ come from its own report (`build/eco/ide_tx/b0/reports/b0_counts.txt` and
 | SLVT share | at most 35% | 0% | 0% |
 | Hold buffers after the tree | under 8% of cell area | 5,138 (run a0_r6; a0_r4: 7,996) | +248 |
 | Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers |
-| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT |
+| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) |
 
 ## Using the repository
 
@@ -146,21 +145,25 @@ pytest. `build/` is a scratch folder and is never committed.
   it a route of the whole block. The flow should do that itself before its
   detailed route.
 - Stage b0 routes incrementally once the wires that `eco/access_risk.py`
-  lists are dropped (2,834 nets on run a0_r7). The list follows the router's
-  source and the two pins that stopped it before, and run a0_r7 routed
-  without a stop, but one run does not show that nothing else can stop it. A
+  lists are dropped (2,834 nets on runs a0_r7 and a0_r8). The list follows
+  the router's source and the two pins that stopped it before, and both runs
+  routed the same database without a stop, but that does not show that
+  nothing else can stop it. A
   stop still falls back to a route of the whole block. Stage a0 still routes
   the whole block (54 min).
-- B0's second round has not run on a design. Only its repairs were tried, on
-  run a0_r6_close's B0 and before a route. On run a0_r7 its budget line
-  stopped `make signoff` (fixed since), and the flavor swaps left it nothing
-  to mend.
-- Three of the four wires whose edges B0's first round left over 90 ps are
-  routed exactly as in A0, and their edges grew by up to 20 ps. The cause
-  (the drivers' input edges or the new wires beside them) was not traced.
-- `make signoff` from a clean checkout took 5 h 20 min on run a0_r7 (flow
-  2 h 08 min, a0 stage 66 min, B0 76 min, sign-offs 47 min side by side), over the
-  five hours aimed at, and did not run in one piece (see *Status*).
+- B0's second round has run on a routed design only where nothing was left
+  to mend (run a0_r8, seven minutes, no route). Its repairs and its route on
+  a routed B0 with misses have not run; its repairs were tried only before a
+  route, on run a0_r6_close's B0.
+- B0's first round leaves a few edges over 90 ps on wires that it did not
+  touch: a wire that B0 adds beside one couples 3.7 to 5.1 fF onto it, which
+  its estimates before the route cannot foresee (*Run a0_r8*). Flavor swaps
+  of the drivers mend these four; a miss that a swap cannot mend needs the
+  second round's route, about an hour.
+- `make signoff` from a clean checkout took 5 h 35 min on run a0_r8 (flow
+  2 h 14 min, a0 stage 70 min, B0 81 min, sign-offs 51 min side by side), over
+  the five hours aimed at. Stage a0's route of the whole block (57 min) is
+  the largest step that an incremental route could shorten.
 - The grid review (*Design review*, G1 to G18) leaves open the bump and pad
   assumptions, the corner of the IR limit and current density.
 - `signoff run` takes the flow's build folder from `[vars] run` and the final
