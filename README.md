@@ -19,7 +19,7 @@ AES engine at the north-east corner, and the M7 supply straps in cyan. The M8
 and M9 mesh above them is left out of the picture.
 
 **Status: revisions A0 and B0 are both signed off, and release 1.0 is
-commit 33a9fe2.** On run a0_r8 (see *Run a0_r8* in `runs/a0_r8.rst`), `make
+commit 33a9fe2 (tag `v1.0`).** On run a0_r8 (see *Run a0_r8* in `runs/a0_r8.rst`), `make
 signoff RECORD=--record` ran in one piece from a clean checkout of that
 commit (a fresh clone, empty `build/` and `HOME`) in 5 h 35 min:
 `signoff run signoff/ide_tx.toml` gives SIGNOFF PASS with 27 checks passed,
