@@ -203,6 +203,16 @@ copy beside it; ``signoff lock`` in the working folder, whose ``signoff/``
 equals the release commit's, gives LOCK PASS (0 of 1 locked files missing or
 changed). Release 1.0 is commit 33a9fe2.
 
-What did not run: ``make views`` was not run again in this clone; the views
-of run a0_r7 describe the same A0 database, and a B0 that differs from this
-one only in the filler named above.
+Views
+-----
+
+``make views`` in the same clone after the release runs (07:28 to 07:40)
+wrote every view of both revisions. The LEF, the netlist and the Liberty
+models at SS, TT and FF of both revisions equal those of run a0_r7 byte for
+byte, and the notch check passes on both abstracts (after it has rejected
+the uncut abstract, as it must):
+
+.. code-block:: text
+
+   notch: PASS, a cell is placed legally in the notch of .../build/views/a0/ide_tx.lef
+   notch: PASS, a cell is placed legally in the notch of .../build/views/b0/ide_tx.lef
