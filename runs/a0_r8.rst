@@ -1,5 +1,5 @@
 Run a0_r8: ``make signoff`` in one piece, and release 1.0
-========================================================
+=========================================================
 
 This run is ``make signoff RECORD=--record`` from a clean checkout of commit
 33a9fe2, in one piece: a fresh clone with an empty ``build/`` and an empty
