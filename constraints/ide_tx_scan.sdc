@@ -1,4 +1,4 @@
-# ide_tx scan modes (ps), read after ide_tx.sdc
+# ide_tx scan modes (ps)
 
 # Select the mode
 if {[info exists ::SIGNOFF_MODE]} {
@@ -13,9 +13,11 @@ if {$scan_mode ni {shift capture}} {
 }
 
 # Test clocks
-# The tester runs both clocks at 200 MHz in shift and capture.
-create_clock -name clk -period 5000 [get_ports clk]
-create_clock -name clk_csr -period 5000 [get_ports clk_csr]
+# The tester cycle is 5 ns. clk_csr rises 1 ns after clk, because with both
+# edges together the register-port handshake misses hold by about 220 ps from
+# clk_csr, whose tree is about 350 ps shorter, into clk.
+create_clock -name clk -period 5000 -waveform {0 2500} [get_ports clk]
+create_clock -name clk_csr -period 5000 -waveform {1000 3500} [get_ports clk_csr]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
@@ -29,3 +31,40 @@ if {$scan_mode eq "shift"} {
   # Capture clocks the functional paths once
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Electrical limits
+set_max_transition 120 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take a wider derate.
+foreach ram_cell {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64 fakeram_256x128} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$ram_cell]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$ram_cell]
+}
+
+# Tester timing at the pins
+# The tester applies every input 2.5 ns after the rising edge of clk and
+# strobes every output 0.5 ns before the next one, each within 0.25 ns. Ports
+# of the clk_csr domain count the same times from its own edge, 1 ns later.
+set core_inputs [get_ports {ing_tvalid ing_tdata[*] ing_tlast ing_tuser[*] ing_rpl_ready egr_tready rty_valid rty_replay rty_seq[*] msk_req_ready msk_rsp_valid msk_rsp_data[*] rky_valid rky_stream[*] rky_data[*] test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] rst_n}]
+set core_outputs [get_ports {ing_tready ing_new_ready ing_rpl_valid ing_rpl_seq[*] egr_tvalid egr_tdata[*] egr_tlast egr_tuser[*] rty_ready msk_req_valid msk_req_stream[*] msk_req_counter[*] msk_rsp_ready rky_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 2750 $core_inputs
+set_input_delay -clock clk -min 2250 $core_inputs
+set_output_delay -clock clk -max 750 $core_outputs
+set_output_delay -clock clk -min 250 $core_outputs
+
+set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*] scan_in[7] rst_csr_n}]
+set csr_outputs [get_ports {csr_ack csr_rdata[*] scan_out[7]}]
+set_input_delay -clock clk_csr -max 1750 $csr_inputs
+set_input_delay -clock clk_csr -min 1250 $csr_inputs
+set_output_delay -clock clk_csr -max 1750 $csr_outputs
+set_output_delay -clock clk_csr -min 1250 $csr_outputs

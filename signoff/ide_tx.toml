@@ -21,11 +21,11 @@ sdc = ["constraints/ide_tx.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ide_tx.sdc", "constraints/ide_tx_scan.sdc"]
+sdc = ["constraints/ide_tx_scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ide_tx.sdc", "constraints/ide_tx_scan.sdc"]
+sdc = ["constraints/ide_tx_scan.sdc"]
 
 # Simulation models of the memories; the platform's models OR a write into the old word
 [[macro]]
@@ -87,7 +87,7 @@ reason = "the register-port reset is asserted and released through the clk_csr d
 scheme = "other"
 from = ["rst_n", "rst_csr_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly and holds them static through shift and capture"
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly, as inputs timed to its cycle like every other port"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -106,11 +106,113 @@ sources.VSS = [["M9", 32.580, 32.580], ["M9", 32.580, 26.580], ["M9", 26.580, 32
 # Resets are asynchronous inputs into synchronizers, bounded by set_max_delay
 [[timing.port]]
 name = "rst_*"
+modes = ["func"]
 input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Test ports and every port in the scan modes, at the tester's 200 MHz
+# Scan modes: the tester's timing at the pins (specification, Port budgets)
+# The tester applies inputs 2.5 ns after the rising edge of clk and strobes
+# outputs 0.5 ns before the next one, each within 0.25 ns. Ports of the
+# clk_csr domain count from its own edge, which comes 1 ns later.
+# "scan_*7]" names scan_in[7] and scan_out[7], the ends of the clk_csr chain.
+[[timing.port]]
+name = "scan_*7]"
+modes = ["shift", "capture"]
+input_ns = [1.25, 1.75]
+output_ns = [1.25, 1.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift", "capture"]
+input_ns = [1.25, 1.75]
+output_ns = [1.25, 1.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_csr_n"
+modes = ["shift", "capture"]
+input_ns = [1.25, 1.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+output_ns = [0.25, 0.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ing_*"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+output_ns = [0.25, 0.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+output_ns = [0.25, 0.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rty_*"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+output_ns = [0.25, 0.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "msk_*"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+output_ns = [0.25, 0.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rky_*"
+modes = ["shift", "capture"]
+input_ns = [2.25, 2.75]
+output_ns = [0.25, 0.75]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Test ports in functional mode, where they are held; 400 ps against clk or clk_csr
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.35]
