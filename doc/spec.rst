@@ -447,19 +447,42 @@ Clock         Port          Period                  Domain
 ``clk_csr``   ``clk_csr``   4.000 ns, asynchronous  register-port front end
 ============= ============= ======================= ============================
 
-=========== ============= =========== =======================
+=========== ============= =========== ====================================
 Mode        ``test_mode`` ``scan_en`` Clocks
-=========== ============= =========== =======================
-``func``    0             0           1.0 GHz and 250 MHz
-``shift``   1             1           both at 200 MHz
-``capture`` 1             0           both at 200 MHz
-=========== ============= =========== =======================
+=========== ============= =========== ====================================
+``func``    0             0           1.0 GHz and 250 MHz, asynchronous
+``shift``   1             1           both at 200 MHz, ``clk_csr`` 1 ns late
+``capture`` 1             0           both at 200 MHz, ``clk_csr`` 1 ns late
+=========== ============= =========== ====================================
 
 The only paths between the two clocks belong to the register port's
 handshake, its request and acknowledge and the fields that they qualify. The
-fields are held stable for the whole handshake, so these paths are bounded by
-a maximum delay and not cut by a false path. The reset pins are asynchronous
-inputs into their synchronizers.
+fields are held stable for the whole handshake, so in ``func`` these paths
+are bounded by a maximum delay of one core cycle and not cut by a false path.
+The reset pins are asynchronous inputs into their synchronizers.
+
+Test clocking
+~~~~~~~~~~~~~
+
+In both scan modes the tester runs a 5 ns cycle and pulses each clock once in
+every cycle, in shift and in capture alike. ``clk`` rises 2.5 ns into the
+cycle and ``clk_csr`` 1 ns after it. The two clocks are then one synchronous
+system, so every path between them is timed for setup and hold in both scan
+modes, with no exception. A path from ``clk`` into ``clk_csr`` has 1 ns, and a
+path from ``clk_csr`` into ``clk`` has 4 ns.
+
+The offset is needed because the ``clk_csr`` tree is about 350 ps shorter
+than the ``clk`` tree at SS. With both edges together, hold from the front
+end into the core misses by 223.7 ps at SS and 165.0 ps at FF on revision A0
+(``u_csr_front`` to ``u_csr_regs.u_sync_req.stage_q[0]``, the first stage of
+the request synchronizer, and to the ``scratch_q`` register). The layouts are
+frozen, so the offset is part of the test procedure. With the offset, the
+worst hold between the clocks is +772.6 ps and the worst setup +365.5 ps, on
+revision B0 at SS (Release 1.1 record, Scan modes).
+
+In test mode each reset pin drives its domain's flops through the bypass of
+its synchronizer, so the tester drives the resets like any other input, at
+the times below.
 
 Scan
 ----
@@ -1059,8 +1082,39 @@ Register port       ``clk_csr``       1,800            2,170
 The port registers stand next to their pins. An output then needs about
 100 ps for the derated clock-to-output, 60 ps for its buffer into the 5 fF
 load and some wire, which fits the tightest budget, the 420 ps of ingress,
-with room for the clock insertion delay. The scan ports are timed only in
-``shift`` and ``capture`` against the 5 ns period.
+with room for the clock insertion delay. In ``func`` the test ports take 400
+ps against the clock of their chain and are held by case analysis.
+
+In ``shift`` and ``capture`` every port is timed against the tester, which
+sees the clocks at the pins, so these budgets count from the clock edge at
+the clock pin and not from the mean arrival. The tester applies every input
+at the start of its cycle and strobes every output 2.0 ns into it, each
+within 0.25 ns. With ``clk`` rising at 2.5 ns and ``clk_csr`` at 3.5 ns
+(Test clocking), an input changes 2.25 to 2.75 ns after a ``clk`` edge and
+1.25 to 1.75 ns after a ``clk_csr`` edge. An output must be valid 0.75 ns
+before the next ``clk`` edge, or 1.75 ns before the next ``clk_csr`` edge,
+and may change from 0.25 ns or 1.25 ns before it.
+
+.. list-table:: Port budgets in ``shift`` and ``capture``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ps)
+     - Output delay, min and max (ps)
+   * - Every port of the core, with ``test_mode``, ``scan_en``,
+       ``scan_in[6:0]``, ``scan_out[6:0]`` and ``rst_n``
+     - ``clk``
+     - 2,250 and 2,750
+     - 250 and 750
+   * - Register port, ``scan_in[7]``, ``scan_out[7]`` and ``rst_csr_n``
+     - ``clk_csr``
+     - 1,250 and 1,750
+     - 1,250 and 1,750
+
+The minimum input delays leave more than 1.8 ns of hold at every port
+register, and the maximum ones leave more than 2 ns of the 5 ns cycle inside
+the block.
 
 Budgets
 -------
