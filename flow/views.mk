@@ -87,3 +87,19 @@ views-latency:
 	  $(call VIEW_TIME,latency $$corner) $(VIEW_FLOW) NUM_CORES=1 RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/views_clock_latency.tcl \
 	    RUN_LOG_NAME_STEM=latency_$$corner run || exit 1; \
 	done
+
+# Paths between clk and clk_csr in the scan modes, one session a mode and corner
+VIEW_SCAN_SDC ?= $(VIEW_ROOT)/constraints/ide_tx_scan.sdc $(VIEW_OVERLAY)
+.PHONY: scan-crossings
+scan-crossings:
+	@test -n "$(RUN)" || { echo "error: name the flow run, as in RUN=a0_r4"; exit 1; }
+	mkdir -p $(VIEW_DIR)/crossings
+	for mode in shift capture; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
+	    VIEW_MODE_SDC="$(VIEW_SCAN_SDC)" VIEW_REPORT=$(VIEW_DIR)/crossings/$${mode}_$$corner.tsv \
+	    $(call VIEW_TIME,crossings $$mode $$corner) $(VIEW_FLOW) NUM_CORES=1 \
+	      RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/scan_crossings.tcl RUN_LOG_NAME_STEM=crossings_$${mode}_$$corner run || exit 1; \
+	  done; \
+	done
+	cat $(VIEW_DIR)/crossings/*.tsv | sort -u -r
