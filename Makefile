@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 6
 PYTHON ?= python3
 
 .PHONY: test ci ci-function ci-layout refmodel bench model synth floorplan place cts route final \
-	early check-floorplan views signoff signoff-a0 eco-b0 signoff-b0 clean
+	early check-floorplan views unit-picture signoff signoff-a0 eco-b0 signoff-b0 clean
 
 include scripts/own/own.mk
 .DEFAULT_GOAL := ci
@@ -51,6 +51,14 @@ views: final
 	  $(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx VIEW_OVERLAY=$$overlay \
 	    VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx/$$revision/results VIEW_DIR=$(CURDIR)/build/views/$$revision || exit 1; \
 	done
+
+# Placed cells by RTL unit, with macros and pin edges, of revision A0 or of PICTURE_ODB=
+PICTURE_ODB ?= $(A0_ODB)
+PICTURE ?= build/pictures/units.png
+unit-picture:
+	mkdir -p build/pictures
+	ODB=$(PICTURE_ODB) PICTURE_DIR=$(CURDIR)/build/pictures openroad -no_init -exit -threads 1 flow/lib/unit_map.tcl
+	$(PYTHON_EXE) flow/lib/unit_picture.py build/pictures/$(basename $(notdir $(PICTURE_ODB))).units $(PICTURE)
 
 early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/ide_tx/results/3_3_place_gp.odb --out build/signoff/early
