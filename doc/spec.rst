@@ -477,8 +477,8 @@ end into the core misses by 223.7 ps at SS and 165.0 ps at FF on revision A0
 (``u_csr_front`` to ``u_csr_regs.u_sync_req.stage_q[0]``, the first stage of
 the request synchronizer, and to the ``scratch_q`` register). The layouts are
 frozen, so the offset is part of the test procedure. With the offset, the
-worst hold between the clocks is +772.6 ps and the worst setup +365.5 ps, on
-revision B0 at SS (Release 1.1 record, Scan modes).
+worst hold between the clocks is +767.6 ps and the worst setup +365.5 ps, on
+revision B0 at SS (Release 1.1, Scan modes).
 
 In test mode each reset pin drives its domain's flops through the bypass of
 its synchronizer, so the tester drives the resets like any other input, at
@@ -1112,9 +1112,9 @@ and may change from 0.25 ns or 1.25 ns before it.
      - 1,250 and 1,750
      - 1,250 and 1,750
 
-The minimum input delays leave more than 1.8 ns of hold at every port
-register, and the maximum ones leave more than 2 ns of the 5 ns cycle inside
-the block.
+On revision A0 these budgets leave at least 1.77 ns of setup slack and
+1.17 ns of hold slack on every input path, and 2.93 ns and 0.51 ns on every
+output path, at all three corners (Release 1.1, Scan modes).
 
 Budgets
 -------
