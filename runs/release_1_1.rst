@@ -1,0 +1,110 @@
+Release 1.1
+===========
+
+Release 1.1 corrects the hand-off of release 1.0 (tag v1.0) without touching
+either layout. The RTL, the flow and the repair stages are those of release
+1.0, so ``make signoff`` must rebuild revisions A0 and B0 with equal DEF and
+netlist and sign them off again. What changed is the scan modes' constraints
+and budgets, the hand-off SDCs and their check, the bench, and the documents.
+
+Scan modes
+----------
+
+Cause. ``constraints/ide_tx_scan.sdc`` was read after ``constraints/ide_tx.sdc``
+and created both clocks again at 5 ns. OpenSTA redefines a clock of the same
+name in place, so the functional mode's exceptions between the clocks stayed
+in force in ``shift`` and ``capture``. The effective constraints of release
+1.0's capture mode (``timing/capture/SS/effective.sdc`` of run a0_r8) still
+carry the three ``set_max_delay -ignore_clock_latency`` bounds and the three
+``set_false_path -hold`` cuts, and the sign-off counted 4,720 excepted
+endpoints. Hold between the clocks was therefore never timed in test, and the
+port budgets of every port in those modes came from the functional SDC and a
+0.35 ns fallback in the sign-off configuration.
+
+Timing the scan modes with both clocks rising together and no exception
+(``flow/lib/scan_crossings.tcl`` with a trial SDC, on run a0_r8's A0 and the
+sign-off's extracted parasitics) showed why that matters:
+
+.. code-block:: text
+
+   capture SS min clk_csr -> clk
+   u_csr_regs.u_sync_req.stage_q[0]$_SDFF_PP0_/D (DFFHQNx1_ASAP7_75t_R)  433.1  209.4 -223.7 (VIOLATED)
+   u_csr_regs.scratch_q[15]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)        414.9  219.2 -195.7 (VIOLATED)
+   capture FF min clk_csr -> clk
+   u_csr_regs.u_sync_req.stage_q[0]$_SDFF_PP0_/D (DFFHQNx1_ASAP7_75t_R)  271.4  106.4 -165.0 (VIOLATED)
+
+The ``clk_csr`` tree reaches its registers at about 80 ps at SS and the
+``clk`` tree at about 380 ps, and the handshake's paths from the front end are
+short, so hold from ``clk_csr`` into ``clk`` fails by up to 224 ps when both
+clocks pulse together. The layouts are frozen, so the test procedure must
+keep such pulses apart.
+
+Fix. The specification (Clocks and modes, Test clocking) now states the
+tester's procedure: a 5 ns cycle in which ``clk`` rises at 2.5 ns and
+``clk_csr`` at 3.5 ns, in shift and in capture alike. A path from ``clk`` into
+``clk_csr`` then has 1 ns and one from ``clk_csr`` into ``clk`` 4 ns, and hold
+is timed between them like any other synchronous path. The scan SDC is now
+read alone (plus ``eco/ide_tx_b0.sdc`` for B0). It creates the clocks with
+their waveforms, sets its own drivers, loads, limits and derates, and has no
+exception at all.
+
+The port budgets follow from a stated tester model (specification, Port
+budgets): inputs are applied at the start of the cycle and outputs strobed 2.0
+ns into it, each within 0.25 ns. Counted from the clock edge at the pin
+(``against = "pin"``), inputs get 2,250 to 2,750 ps against ``clk`` and 1,250
+to 1,750 ps against ``clk_csr``, and outputs 250 to 750 ps and 1,250 to 1,750
+ps. The same figures stand in the scan SDC and in both sign-off
+configurations, whose 0.35 ns fallback now serves only the test ports in the
+functional mode.
+
+Result. Paths between the clocks with the new constraints, from ``make -f
+flow/views.mk scan-crossings`` on run a0_r8's databases (slack in ps; shift
+and capture give the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Direction
+     - Endpoints
+     - A0 SS
+     - A0 FF
+     - B0 SS
+     - B0 FF
+   * - setup
+     - ``clk_csr`` to ``clk``
+     - 225
+     - +3,522.1
+     - +3,794.6
+     - +3,524.8
+     - +3,797.6
+   * - setup
+     - ``clk`` to ``clk_csr``
+     - 33
+     - +394.8
+     - +642.8
+     - +365.5
+     - +631.5
+   * - hold
+     - ``clk_csr`` to ``clk``
+     - 225
+     - +776.3
+     - +835.0
+     - +767.6
+     - +827.2
+   * - hold
+     - ``clk`` to ``clk_csr``
+     - 33
+     - +4,387.8
+     - +4,227.5
+     - +4,386.2
+     - +4,225.0
+
+B0's figures include its 10 ps hold uncertainty. The timing checks of the
+sign-off on run a0_r8's A0 with the new configuration (``signoff run
+signoff/ide_tx.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``)
+all passed, with the scan modes' worst setup +394.8 ps (the 1 ns path into
+``clk_csr``) and worst hold +1.7 ps at FF (a scan hop, as in ``func``), and
+11 exceptions over 524 excepted endpoints, all of them in ``func``. On every
+port path of the scan modes A0 keeps at least 1.77 ns of setup slack and
+1.17 ns of hold slack at the inputs, and 2.93 ns and 0.51 ns at the outputs.
