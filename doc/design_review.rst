@@ -222,11 +222,9 @@ gate enable*. A row that no test or run settles yet says what is missing.
      - TUSER [16] marks beat 0 on ingress and egress. After ``rst_n`` the
        framer discards beats until one has the bit set and counts them, and
        the adapter drops an unfinished flit when it sees the bit.
-     - ``test=resets`` (a core reset mid-flit with traffic on every port)
-       and ``test=errors`` (frame errors). The mid-flit case accepts a flit
-       up to beat 12 only, which leaves no margin for the synchronizer's
-       delay, and this stays a weakness of the test (*Power-up starts and
-       the ingress gate enable*)
+     - ``test=resets`` (a core reset whose pin falls just after beat 5 of
+       a flit, with traffic on every port, and which the bench checks to
+       stop ingress inside the flit) and ``test=errors`` (frame errors)
    * - R16, replay across a core reset
      - The protocol layer is replaying flits N onward when ``rst_n`` is
        asserted, and it carries on after the reset. The reset cleared every
