@@ -121,23 +121,17 @@ pytest. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
-- Three mutants survive the bench within the bars. The counter-log write of
-  counter bit 18 would show only on a counter above 2^18, which takes about
-  65,536 rekey rounds on one stream (about two million cycles), because the
-  interface never loads a starting counter. The rekey port's reset state acts
-  only in the first cycle after reset, inside the 128-cycle clear walk, so no
-  output changes. The framer's registered rekey-stream match only lets a held
-  beat 0 of an unkeyed stream leave one cycle earlier, which the interface
-  allows. The retry controller's full-flag mutant is caught by test=replay
-  since commit 61b4cfb.
-- The bench's expected `MASK_LATE` count is one too high on 3 of 118 extra
-  random seeds (5, 6 and 39), where a closing trailer behind a late one never
-  waits at the exit. The design does what the interface states there; the
-  committed runs are not affected.
-- The mid-flit reset case of test=resets accepts a flit up to beat 12, which
-  leaves no margin for the reset synchronizer's two to three edges. It passes
-  from every start now, but another random draw could move the reset past the
-  last beat.
+- Three mutants survive the sign-off's bench within the bars. The counter-log
+  write of counter bit 18 shows only on a counter above 2^18, because the
+  interface never loads a starting counter. The run `long_counter` takes one
+  stream there in 65,536 rekey rounds (2.03 million cycles, 25 s from zeros)
+  and catches that mutant, but it is too long for the sign-off's list, which
+  every mutant repeats, so only `make bench` runs it. The rekey port's reset
+  state acts only in the first cycle after reset, inside the 128-cycle clear
+  walk, so no output changes. The framer's registered rekey-stream match only
+  lets a held beat 0 of an unkeyed stream leave one cycle earlier, which the
+  interface allows. The retry controller's full-flag mutant is caught by
+  test=replay since commit 61b4cfb.
 - The flow no longer buffers the clock port's wire after the tree, and builds
   the tree to 80 ps at SS only, so its routed database carries a 200 ps edge at
   the tree's root, slow SRAM clock buffer inputs and a few register clock pins
