@@ -10,13 +10,16 @@ flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
 copies.
 
-![Routed layout of revision A0](runs/pictures/a0_r6_close_routed.png)
+![Placed cells of revision A0 by unit](runs/pictures/a0_r8_placed.png)
 
-Revision A0 as routed by the a0 repair stage of run a0_r6_close (which runs a0_r7 and a0_r8, the release run, rebuilt unchanged), M3 to M7
-from its GDS: the state SRAMs along the north edge and the logs in the
-south-west corner (empty, since their views have no layout), the notch for the
-AES engine at the north-east corner, and the M7 supply straps in cyan. The M8
-and M9 mesh above them is left out of the picture.
+Revision A0 of run a0_r8 as placed, drawn by `make unit-picture` from its
+final database. Standard cells are shaded by the RTL unit that they serve,
+the eleven SRAMs are outlined and named, the notch left for the AES engine is
+hatched, and the signal pins are marked on their edges by interface. A gate
+without a unit in its name is drawn in the unit whose registers or SRAMs it
+feeds, or else in its drivers' unit. GHASH takes 60% of the standard-cell
+area. The routed layout of the same revision is in
+`runs/pictures/a0_r6_close_routed.png`.
 
 **Status: revisions A0 and B0 are both signed off, and release 1.0 is
 commit 33a9fe2 (tag `v1.0`).** On run a0_r8 (see *Run a0_r8* in `runs/a0_r8.rst`), `make
@@ -90,7 +93,9 @@ one of them by name, for example `tb/run.sh registers@seed2` or
 
 | Target | What it does |
 | --- | --- |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs from zeros, then from random seeds 1 to 3 and from all ones |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs and random seeds 5, 6, 27 and 39 from zeros, then from random seeds 1 to 3 and from all ones, and `long_counter` from zeros alone (about 25 s, too long for the sign-off's list, which every mutant repeats) |
+| `make unit-picture` | draws the placed cells of revision A0 by unit, with SRAMs, notch and pin edges; `PICTURE_ODB=` names another database and `PICTURE=` the output (default `build/pictures/units.png`) |
+| `make -f flow/views.mk scan-crossings RUN=ide_tx VIEW_RESULTS=... VIEW_DIR=...` | reports the worst setup and hold between `clk` and `clk_csr` in both scan modes at each corner (`VIEW_OVERLAY=eco/ide_tx_b0.sdc` for B0) |
 | `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, into `build/flow/ide_tx` |
 | `make signoff` | rebuilds the design to GDS, runs the a0 repair stage and the B0 ECO, then the sign-offs of A0 and B0 side by side, each with the own checks; `RECORD=--record` renews `runs/signoff.csv`, and each step's times go to `build/signoff/times.txt` |
