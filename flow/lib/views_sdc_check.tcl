@@ -28,7 +28,7 @@ proc ::sta::include_file {file args} {
 
 if {[catch {
 
-# Read the kit's libraries and the views
+# Read the corner's libraries and the views
 # The kit's Liberty puts timing groups on some output pins, which the timer
 # skips with a warning for each.
 suppress_msg 1212
