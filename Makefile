@@ -44,11 +44,14 @@ synth floorplan place cts route final check-floorplan:
 	$(FLOW) $@
 
 # Hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
+# The constraints of each revision are checked against its sign-off's
+# reports, so make signoff comes first.
 views: final
 	$(MAKE) --no-print-directory -j1 -f eco/eco.mk eco STAGE=b0 RUN=ide_tx
 	for revision in a0 b0; do \
-	  overlay=; if [ $$revision = b0 ]; then overlay=$(CURDIR)/eco/ide_tx_b0.sdc; fi; \
-	  $(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx VIEW_OVERLAY=$$overlay \
+	  config=ide_tx; if [ $$revision = b0 ]; then config=ide_tx_b0; fi; \
+	  $(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx \
+	    VIEW_CONFIG=$(CURDIR)/signoff/$$config.toml VIEW_SIGNOFF=$(CURDIR)/build/signoff/$$config \
 	    VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx/$$revision/results VIEW_DIR=$(CURDIR)/build/views/$$revision || exit 1; \
 	done
 
