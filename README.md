@@ -94,7 +94,7 @@ one of them by name, for example `tb/run.sh registers@seed2` or
 | `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, into `build/flow/ide_tx` |
 | `make signoff` | rebuilds the design to GDS, runs the a0 repair stage and the B0 ECO, then the sign-offs of A0 and B0 side by side, each with the own checks; `RECORD=--record` renews `runs/signoff.csv`, and each step's times go to `build/signoff/times.txt` |
-| `make views` | writes the hand-off views of both revisions: GDS, the abstract LEF cut to the notched outline (checked in an empty parent), Liberty and SPEF at three corners, netlist, and the SDC of each mode |
+| `make views` | writes the hand-off views of both revisions: GDS, the abstract LEF cut to the notched outline (checked in an empty parent), Liberty and SPEF at three corners, netlist, and the SDC of each mode and corner with its port delays written as numbers (checked against the sign-off's port slacks, so run `make signoff` first) |
 | `make -f eco/eco.mk eco STAGE=a0` or `STAGE=b0` | one repair stage on the routed database of `RUN` (default `ide_tx`) |
 
 The project needs the installed `signoff` command (the project's sign-off:
