@@ -154,6 +154,7 @@ Records
    a0_r6_close
    a0_r7
    a0_r8
+   a0_r8_sdc
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
