@@ -346,7 +346,7 @@ in placement. Two findings changed that run before its clock tree was built
    * - G16, clocks in capture mode
      - Both clocks run at 200 MHz in capture; timed as related, their 400 ps insertion difference would land on every crossing.
      - should fix
-     - The crossings keep their bounds (set_max_delay with -ignore_clock_latency, no hold check) in every mode.
+     - Release 1.0 kept the functional bounds (set_max_delay with -ignore_clock_latency, no hold check) in the scan modes. With both clocks rising together, hold from ``clk_csr`` into ``clk`` misses by 223.7 ps at SS on A0. The test procedure now pulses ``clk_csr`` 1 ns after ``clk`` in shift and capture, and the scan constraints time every crossing for setup and hold with no exception: worst +365.5 ps setup and +767.6 ps hold on B0 at SS (*Release 1.1*, Scan modes; specification, Test clocking).
    * - G17, scan hops
      - Every scan hop is a zero-logic hold path, and hops between gated and ungated flops take the whole OCV skew.
      - note
