@@ -134,7 +134,7 @@ With the scan modes' own constraints
 The runs above read the scan SDC of release 1.0, which joined the functional
 constraints. The scan modes now read ``constraints/ide_tx_scan.sdc`` alone,
 with every delay counted from the clock edge at the pin (*Release 1.1*, Scan
-modes). A0's files were generated and checked again against a sign-off of the
+modes). The files were generated and checked again against a sign-off of the
 timing checks on run a0_r8's A0 with that configuration (commit 7ee1be9,
 ``signoff run signoff/ide_tx.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``):
 
@@ -144,6 +144,11 @@ timing checks on run a0_r8's A0 with that configuration (commit 7ee1be9,
    views_sdc: ide_tx_capture_slow.sdc against .../a0_timing/timing/capture/SS: 2512 setup and 826 hold paths
      at 692 ports, largest difference 0.000 ps, worst setup 1771.4 ps at rst_n, worst hold 710.6 ps at egr_tdata[56]: pass
    views_sdc: all 9 constraint files match the sign-off within 0.01 ps
+
+B0's files, checked in the same way against a sign-off of the same timing
+checks on run a0_r8's B0 (``signoff/ide_tx_b0.toml``), also all match within
+0.01 ps (largest difference 0.000 ps; worst scan-mode port setup +2,015.9 ps
+at ``rst_n`` and hold +512.1 ps at ``egr_tdata[56]``, both at FF).
 
 The worst setup of the scan modes' port paths is now the reset into the
 ``events_q`` register (+1,771.4 ps at SS), and their worst hold an egress
