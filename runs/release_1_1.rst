@@ -108,3 +108,70 @@ all passed, with the scan modes' worst setup +394.8 ps (the 1 ns path into
 11 exceptions over 524 excepted endpoints, all of them in ``func``. On every
 port path of the scan modes A0 keeps at least 1.77 ns of setup slack and
 1.17 ns of hold slack at the inputs, and 2.93 ns and 0.51 ns at the outputs.
+
+Hand-off constraints
+--------------------
+
+Cause. ``make views`` joined the project's constraint files into one SDC a
+mode. Those files source the sign-off's SDC helper from its installed path and
+take every port delay's reference register from ``at_mean_arrival``, so an
+integrator's timer stops at the first ``source``, and with the helper
+installed the port delays follow whatever layout is loaded.
+
+Fix. ``flow/lib/views_sdc.py`` writes one file for each mode and corner of
+each revision (``ide_tx_<mode>_<corner>.sdc``), with every external delay
+resolved to a number against that revision's propagated and derated clock
+arrival at the register that the sign-off picks, and keeps every comment and
+written reason. ``make views`` then times each file in a plain ``sta``
+session with only the views and the kit's Liberty, refuses any ``source``
+outside the views, and compares every port path with the sign-off's within
+0.01 ps. The arrivals used are listed in *Integration notes for ide_tx*,
+Views. The check failed on release 1.0's ``ide_tx_func.sdc`` at its
+``source`` of the helper, and on a copy of a new file with one delay 1 ps off
+(313 setup paths). Every file of both revisions matched, first with the old
+scan constraints and then with the new ones (*Hand-off constraints on the
+databases of run a0_r8*).
+
+Bench
+-----
+
+Three weaknesses that the README listed were closed in the bench alone; the
+RTL and the mutant draw are unchanged.
+
+* The counter-log mutant on counter bit 18 needs a counter past 2^18. The new
+  run ``long_counter`` rekeys one stream after every flit for 65,536 rounds
+  (2.03 million cycles, 25 s from zeros), then sends and replays flits from
+  counter 2^18. With that one mutant applied by hand to a copy of the RTL it
+  fails at the first replayed header (``counter 262144 is ...00000000,
+  expected ...00040000``), and it passes on the RTL. It is too long for the
+  sign-off's list, which every mutant repeats, so only ``make bench`` runs it,
+  and the sign-off still counts the mutant as a survivor (96.7%, control 90%,
+  as in release 1.0).
+* ``MASK_LATE`` is now expected from the latest cycle at which a closing
+  trailer can have reached the hold-line exit, counting every cycle in which
+  the line may have stood still. On the bench as it stood, seeds 5, 6 and 39
+  already passed, and seed 27 was the one that failed (``MASK_LATE 1/2..6``).
+  Seeds 5, 6, 27 and 39 are now named runs. The sweep of random seeds 1 to
+  200 passed 200 of 200 from zeros and 200 of 200 from random start seed 1.
+  An RTL copy that counted every waiting cycle as late made test=masks fail
+  (``MASK_LATE 228/3..3``).
+* The mid-flit core reset of test=resets and test=registers now drops just
+  after ingress takes beat 5 of a new flit, and the bench checks that ingress
+  stops inside the flit, with at most three more beats taken, and that the
+  rest of the flit (seven beats) is dropped. A reset moved after beat 13 makes
+  the check fail (``did not act inside the flit``).
+
+``signoff run --only bench,coverage,mutants`` passed on the new bench (12
+runs, lines and branches 100%), ``tb/run.sh --random-start`` passed 64 of
+64, ``make bench`` 81 of 81, and the gate-level runs of the sign-off passed
+24 of 24 on run a0_r8's A0 and B0 netlists.
+
+README
+------
+
+The hold-buffer row now gives each revision's hold buffers as a share of
+standard-cell area, from ``scripts/own/targets.tcl`` on the release run's
+databases: A0 5,362 buffers, 391.2 of 10,663.3 um2 (3.67%), B0 5,610 (248
+added by the ECO), 409.4 of 10,778.4 um2 (3.80%). The README's picture is now
+the placed design of run a0_r8's A0 by unit, drawn by ``make unit-picture``
+(``flow/lib/unit_map.tcl`` and ``flow/lib/unit_picture.py``).
