@@ -175,3 +175,50 @@ databases: A0 5,362 buffers, 391.2 of 10,663.3 um2 (3.67%), B0 5,610 (248
 added by the ECO), 409.4 of 10,778.4 um2 (3.80%). The README's picture is now
 the placed design of run a0_r8's A0 by unit, drawn by ``make unit-picture``
 (``flow/lib/unit_map.tcl`` and ``flow/lib/unit_picture.py``).
+
+B0's second round on a B0 with misses
+-------------------------------------
+
+B0's second round (``ECO_ROUND2`` in ``eco/eco.mk``) had only run where
+nothing was left to mend. It was started once, in a scratch copy, on run
+a0_r8's first-round result with its four flavor swaps taken back by the new
+``eco/vt_undo.tcl``, which reads the swaps from the vt_fix log and checks
+each cell's master before it swaps it back:
+
+.. code-block:: text
+
+   vt_undo: place39809 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   vt_undo: place35071 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_R
+   vt_undo: place35063 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_R
+   vt_undo: place33861 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R
+   vt_undo: slew violations 5, hold WNS 4.1 ps (0 failing), setup WNS 11.3 ps (0 failing)
+
+That is the state that the first round's route left in run a0_r8: five pins
+over 90 ps, the worst ``place39808/A`` at 100.6 ps. The second round's steps
+then ran as ``eco/eco.mk`` defines them (``make -f eco/eco.mk STAGE=b0
+RUN=round2 ECO_THREADS=4`` with a target that runs ``$(ECO_ROUND2)``), with
+its budget of 880 hold buffers, from 11:13 UTC. Its repairs, on the extracted
+SPEF of the unchanged nets and placement estimates of the ten changed ones:
+
+.. code-block:: text
+
+   eco: before slew violations 5, hold WNS 4.1 ps (0 failing), setup WNS 11.3 ps (0 failing)
+   [INFO RSZ-0038] Inserted 5 buffers in 4 nets.
+   eco: place33861 BUFx4_ASAP7_75t_R -> BUFx5_ASAP7_75t_R, worst load 91.3 -> 0.0 ps
+   eco: 1 further driver swaps
+   [INFO RSZ-0033] No hold violations found.
+   [INFO RSZ-0098] No setup violations found
+   eco: 1 start cells changed, wires of 2753 nets removed
+   eco: 5 new cells
+
+The repairs took about 15 minutes and moved six cells by at most 9.9 um. Its
+incremental route then started on the 2,753 nets (2,748 of them from
+``eco/access_risk.py``). At four threads it reached 40% of its first pass
+with 840 violations after 31 minutes, holding 29 GB, and was stopped at 12:12,
+because a second route of that size does not fit beside the release run's
+own routes (about 30 GB) on this 47 GB machine. The route, the flavor swaps
+after it and the sign-off of the result were therefore not run, and this
+finding stays open: the second round's repairs are now shown to mend the
+misses that the swaps used to mend (five buffers and one resize in place of
+four swaps), but its route on such a design has not finished. The delivered
+B0 is release 1.0's.
