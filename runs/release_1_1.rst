@@ -211,7 +211,7 @@ SPEF of the unchanged nets and placement estimates of the ten changed ones:
    eco: 1 start cells changed, wires of 2753 nets removed
    eco: 5 new cells
 
-The repairs took about 15 minutes and moved six cells by at most 9.9 um. Its
+The repairs and the route preparation took 22 minutes, and the legalizer moved six cells by at most 9.9 um. Its
 incremental route then started on the 2,753 nets (2,748 of them from
 ``eco/access_risk.py``). At four threads it reached 40% of its first pass
 with 840 violations after 31 minutes, holding 29 GB, and was stopped at 12:12,
