@@ -134,6 +134,17 @@ below the table give cause and fix for each run that decided something.
      - 0 router violations (flow: 6 passes, 1 h 26 min; A0: 7 passes, 57 min; B0: 5 passes, 58 min)
      - 78,066 placed (A0); B0 adds 1,362
      - 10,663 (A0)
+   * - a0_r9
+     - commit d70b2b4, depth 12, clean checkout (release 1.1)
+     - ``make signoff``: flow and both revisions rebuilt equal to run a0_r8's,
+       sign-offs with the release 1.1 configuration; release runs and views
+     - +19.4 (A0), +19.0 (B0), sign-off
+     - 0
+     - +1.7 (A0), +3.0 (B0 at 10 ps)
+     - 0
+     - 0 router violations (flow: 1 h 44 min on a shared machine; A0 and B0 as in run a0_r8)
+     - 78,066 placed (A0); B0 adds 1,362
+     - 10,663 (A0)
 
 Records
 -------

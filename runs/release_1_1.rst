@@ -222,3 +222,50 @@ finding stays open: the second round's repairs are now shown to mend the
 misses that the swaps used to mend (five buffers and one resize in place of
 four swaps), but its route on such a design has not finished. The delivered
 B0 is release 1.0's.
+
+Run a0_r9
+---------
+
+Run a0_r9 is the release run. ``make signoff RECORD=--record`` started at
+11:06 UTC from a fresh clone of commit d70b2b4 with an empty ``build/`` and
+``HOME``, on a machine shared with the work above. The commits of this
+release up to 2c1f1a2 change no input of the flow or of the repair stages
+(``git diff d70b2b4 2c1f1a2`` touches none of ``rtl/``, ``flow/ide_tx/``,
+``flow/config.mk``, ``flow/Makefile``, ``eco/``, ``constraints/ide_tx.sdc``,
+``sim/``, ``scripts/`` or ``design.json``), and were pulled into the clone at
+15:06, during the B0 ECO, so that its sign-offs read this release's
+configuration, scan constraints and bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - flow
+     - 11:06 to 13:49 (2 h 42 min; detailed route 1 h 44 min)
+     - DEF and netlist equal to run a0_r8's
+   * - a0 stage
+     - 13:49 to 15:01 (72 min)
+     - DEF and netlist equal to run a0_r8's A0
+   * - B0 ECO, both rounds
+     - 15:01 to 16:25 (84 min; route 7,041, 736, 490, 14 and 0 violations)
+     - DEF and netlist, and the first round's DEF, equal to run a0_r8's B0;
+       the same counts (1,362 added, 75 resized, 4 flavor swaps, nothing left
+       for the second round)
+   * - sign-offs
+     - 16:25 to 17:11 (46 min, side by side)
+     - SIGNOFF PASS for both
+
+.. code-block:: text
+
+   SIGNOFF PASS ide_tx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ide_tx_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   ide_tx     setup_slack_ns=0.019365 hold_slack_ns=0.001725 setup_slack_shift_SS_ns=0.394812 excepted_endpoints=524
+   ide_tx_b0  setup_slack_ns=0.019029 hold_slack_ns=0.002969 setup_slack_shift_SS_ns=0.365548 excepted_endpoints=524
+
+Every figure that ``runs/signoff.csv`` records is the same as in run a0_r8
+but ``excepted_endpoints``, which fell from 4,720 to 524 for both revisions,
+since the scan modes no longer carry the functional mode's exceptions. The
+own checks passed on both databases, with hold buffers at 3.67% (A0) and
+3.80% (B0) of the standard-cell area.

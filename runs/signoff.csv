@@ -5,7 +5,7 @@ ide_tx,bench_hold_depth,12
 ide_tx,cell_area_um2,10663.3
 ide_tx,core_area_um2,34628.5
 ide_tx,die_area_um2,35439
-ide_tx,excepted_endpoints,4720
+ide_tx,excepted_endpoints,524
 ide_tx,exceptions,11
 ide_tx,first_beat_latency_over_depth,4
 ide_tx,hold_slack_ns,0.001725
@@ -22,7 +22,7 @@ ide_tx_b0,bench_hold_depth,12
 ide_tx_b0,cell_area_um2,10778.4
 ide_tx_b0,core_area_um2,34628.5
 ide_tx_b0,die_area_um2,35439
-ide_tx_b0,excepted_endpoints,4720
+ide_tx_b0,excepted_endpoints,524
 ide_tx_b0,exceptions,11
 ide_tx_b0,first_beat_latency_over_depth,4
 ide_tx_b0,hold_slack_ns,0.002969

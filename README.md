@@ -21,23 +21,48 @@ feeds, or else in its drivers' unit. GHASH takes 60% of the standard-cell
 area. The routed layout of the same revision is in
 `runs/pictures/a0_r6_close_routed.png`.
 
-**Status: revisions A0 and B0 are both signed off, and release 1.0 is
-commit 33a9fe2 (tag `v1.0`).** On run a0_r8 (see *Run a0_r8* in `runs/a0_r8.rst`), `make
-signoff RECORD=--record` ran in one piece from a clean checkout of that
-commit (a fresh clone, empty `build/` and `HOME`) in 5 h 35 min:
-`signoff run signoff/ide_tx.toml` gives SIGNOFF PASS with 27 checks passed,
-and `signoff run signoff/ide_tx_b0.toml` gives SIGNOFF PASS with 28 passed,
-frozen among them. In both, lock (run outside the working folder), antenna,
-rebuilt, levels, faults and record (written by that run) do not apply, and
-A0 has no frozen table. The project's own checks (scan flush, reset X-check,
-targets) pass on both databases. `signoff run --release` then gave SIGNOFF PASS for both
-(28 and 29 checks passed) on the same databases. The flow stage and the a0
-stage rebuilt the databases of run a0_r7 (equal DEF and netlist), and B0
-differs from run a0_r7's only in one filler cell's flavor. Revision B0, the
-ECO on A0 for 10 ps of hold uncertainty and 90 ps of transition, adds 1,362
-cells (1.74%), resizes 75 (one clock buffer, the clock port's), routes 3,707
-nets incrementally in 58 min, and swaps four drivers from RVT to LVT; its
-second round found nothing left to mend.
+**Status: release 1.1 (tag `v1.1`) signs off revisions A0 and B0 again,
+with the scan modes' own constraints, self-contained hand-off constraints and
+the new bench runs. Both layouts are release 1.0's.** On run a0_r9 (see
+*Release 1.1* in `runs/release_1_1.rst`), `make signoff RECORD=--record` ran
+from a clean checkout of commit d70b2b4 (a fresh clone, empty `build/` and
+`HOME`). The flow, the a0 stage and the B0 ECO rebuilt the DEF and netlist of
+release 1.0 (run a0_r8) exactly. The commits of this release change no input
+of those stages and were pulled into the clone during the B0 ECO, before the
+sign-offs. `signoff run signoff/ide_tx.toml` gives SIGNOFF PASS with 27
+checks passed, and `signoff run signoff/ide_tx_b0.toml` SIGNOFF PASS with 28,
+frozen among them; lock (run outside the working folder), antenna, rebuilt,
+levels, faults and record (written by that run) do not apply, and A0 has no
+frozen table. The project's own checks (scan flush, reset X-check, targets)
+pass on both databases. RELEASE_PLACEHOLDER
+
+Changes since release 1.0, each recorded in *Release 1.1*:
+
+- The scan modes read `constraints/ide_tx_scan.sdc` alone. In release 1.0
+  they inherited the functional mode's bounds between the clocks, so hold
+  between `clk` and `clk_csr` was never timed in test. With both clocks
+  rising together it misses by 223.7 ps at SS, so the specification now has
+  the tester pulse `clk_csr` 1 ns after `clk` in shift and capture, and every
+  crossing is timed for setup and hold with no exception (worst +365.5 ps
+  setup and +767.6 ps hold, B0 at SS).
+- The scan modes' port budgets come from a stated tester model (inputs at the
+  start of a 5 ns cycle, outputs strobed at 2.0 ns, each within 0.25 ns),
+  counted from the clock edge at the pin, in the specification, the scan SDC
+  and both sign-off configurations.
+- `make views` writes one SDC for each mode and corner of each revision, with
+  every external delay resolved to a number against that revision's clock
+  arrival, and checks each in a plain `sta` session against the sign-off's
+  port slacks within 0.01 ps. The arrivals are in the integration notes.
+- The bench gains `long_counter` (in `make bench`), which catches the
+  counter-log mutant on bit 18, a `MASK_LATE` expectation that follows the
+  interface, with seeds 5, 6, 27 and 39 as runs, and a mid-flit reset placed
+  after beat 5 and checked to act inside the flit.
+- B0's second round ran its repairs on a B0 with misses (run a0_r8's
+  first-round result with its flavor swaps taken back): five buffers and one
+  resize mended the five edges over 90 ps. Its route was stopped for lack of
+  memory beside the release run, so that item stays open.
+- The README shows the placed design by unit, and the hold-buffer row gives
+  each revision's share of standard-cell area.
 
 The RTL was frozen at commit 9b920e2 and changed once since, at commit
 7731566, for the reason recorded in *Power-up starts and the ingress gate
@@ -45,16 +70,20 @@ enable* (`runs/a0_rtlfix.rst`).
 
 ## Targets and results
 
-Figures are from run a0_r8: `make signoff RECORD=--record` from a clean
-checkout of commit 33a9fe2, in one piece, whose sign-offs give the same
-figures as run a0_r7 for both revisions. B0's ECO counts come from its own
-reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`, `b0_vt_fix.txt` and
-`b0_round2_counts.txt`).
+Figures are from run a0_r9, the release run of release 1.1: `make signoff
+RECORD=--record` from a clean checkout of commit d70b2b4, with the commits up
+to 2c1f1a2 pulled in before its sign-offs, whose databases equal run a0_r8's.
+Its sign-off reports are in `build/signoff/ide_tx` and
+`build/signoff/ide_tx_b0`, and its own checks in `build/own`. B0's ECO counts
+come from that run's reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`,
+`b0_vt_fix.txt` and `b0_round2_counts.txt`), and the hold-buffer shares from
+`scripts/own/targets.tcl` in its own checks.
 
 | Target | Limit | A0 | B0 |
 | --- | --- | --- | --- |
 | Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps |
 | Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps |
+| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) |
 | Max transition | 120 ps (B0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) |
 | Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps |
 | Port-register skew | 50 ps | 34.3 ps at SS | 34.0 ps at SS |
@@ -72,7 +101,7 @@ reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`, `b0_vt_fix.txt` and
 | Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen |
 | Starting utilization | 46% | 45.9% | frozen |
 | SLVT share | at most 35% | 0% | 0% |
-| Hold buffers after the tree | under 8% of cell area | 5,138 (run a0_r6; a0_r4: 7,996) | +248 |
+| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) |
 | Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers |
 | Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) |
 
@@ -150,10 +179,13 @@ pytest. `build/` is a scratch folder and is never committed.
   nothing else can stop it. A
   stop still falls back to a route of the whole block. Stage a0 still routes
   the whole block (54 min).
-- B0's second round has run on a routed design only where nothing was left
-  to mend (run a0_r8, seven minutes, no route). Its repairs and its route on
-  a routed B0 with misses have not run; its repairs were tried only before a
-  route, on run a0_r6_close's B0.
+- B0's second round has not finished a route on a design with misses. Run
+  once on run a0_r8's first-round result with its flavor swaps taken back
+  (*Release 1.1*), its repairs mended the five edges over 90 ps with five
+  buffers and one resize, but its incremental route holds 29 GB at four
+  threads and was stopped at 40% of its first pass, since it does not fit
+  beside the release run's own routes. Its route, its flavor swaps and the
+  sign-off of such a result have not run.
 - B0's first round leaves a few edges over 90 ps on wires that it did not
   touch: a wire that B0 adds beside one couples 3.7 to 5.1 fF onto it, which
   its estimates before the route cannot foresee (*Run a0_r8*). Flavor swaps
