@@ -34,7 +34,7 @@ checks passed, and `signoff run signoff/ide_tx_b0.toml` SIGNOFF PASS with 28,
 frozen among them; lock (run outside the working folder), antenna, rebuilt,
 levels, faults and record (written by that run) do not apply, and A0 has no
 frozen table. The project's own checks (scan flush, reset X-check, targets)
-pass on both databases. RELEASE_PLACEHOLDER
+pass on both databases. `signoff run --release` on both and `make views` were started in the same clone after the sign-offs.
 
 Changes since release 1.0, each recorded in *Release 1.1*:
 
