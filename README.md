@@ -83,7 +83,7 @@ come from that run's reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`,
 | --- | --- | --- | --- |
 | Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps |
 | Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps |
-| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) |
+| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) |
 | Max transition | 120 ps (B0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) |
 | Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps |
 | Port-register skew | 50 ps | 34.3 ps at SS | 34.0 ps at SS |
@@ -191,10 +191,11 @@ pytest. `build/` is a scratch folder and is never committed.
   its estimates before the route cannot foresee (*Run a0_r8*). Flavor swaps
   of the drivers mend these four; a miss that a swap cannot mend needs the
   second round's route, about an hour.
-- `make signoff` from a clean checkout took 5 h 35 min on run a0_r8 (flow
-  2 h 14 min, a0 stage 70 min, B0 81 min, sign-offs 51 min side by side), over
-  the five hours aimed at. Stage a0's route of the whole block (57 min) is
-  the largest step that an incremental route could shorten.
+- `make signoff` from a clean checkout took 5 h 35 min on run a0_r8, alone
+  on the machine (flow 2 h 14 min, a0 stage 70 min, B0 81 min, sign-offs 51
+  min side by side), and 6 h 5 min on run a0_r9, which shared it, over the
+  five hours aimed at. Stage a0's route of the whole block (57 min) is the
+  largest step that an incremental route could shorten.
 - The grid review (*Design review*, G1 to G18) leaves open the bump and pad
   assumptions, the corner of the IR limit and current density.
 - `signoff run` takes the flow's build folder from `[vars] run` and the final
