@@ -256,11 +256,20 @@ configuration, scan constraints and bench.
    * - sign-offs
      - 16:25 to 17:11 (46 min, side by side)
      - SIGNOFF PASS for both
+   * - release runs
+     - 17:11 to 17:59 (48 min, side by side, beside ``make views``)
+     - SIGNOFF PASS for both at the release bars
+   * - ``make views``
+     - 17:11 to 17:35 (24 min)
+     - all 18 constraint files match the sign-off within 0.01 ps; notch
+       check passes on both abstracts
 
 .. code-block:: text
 
    SIGNOFF PASS ide_tx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ide_tx_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ide_tx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults            (--release)
+   SIGNOFF PASS ide_tx_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults               (--release)
    ide_tx     setup_slack_ns=0.019365 hold_slack_ns=0.001725 setup_slack_shift_SS_ns=0.394812 excepted_endpoints=524
    ide_tx_b0  setup_slack_ns=0.019029 hold_slack_ns=0.002969 setup_slack_shift_SS_ns=0.365548 excepted_endpoints=524
 
@@ -269,3 +278,10 @@ but ``excepted_endpoints``, which fell from 4,720 to 524 for both revisions,
 since the scan modes no longer carry the functional mode's exceptions. The
 own checks passed on both databases, with hold buffers at 3.67% (A0) and
 3.80% (B0) of the standard-cell area.
+
+The views of run a0_r9 equal run a0_r8's in their LEF, netlists and Liberty
+files. The SPEF files differ only in their ``*DATE`` line, and the GDS files
+in 1,074 bytes, which were not examined further (the flow's stream writes
+date records). ``make views`` no longer writes ``ide_tx.sdc`` and
+``ide_tx_<mode>.sdc`` but the constraint files of each mode and corner.
+``.ci/run`` passed on a clean clone of commit 16a3e32 in 19 min.

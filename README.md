@@ -34,7 +34,10 @@ checks passed, and `signoff run signoff/ide_tx_b0.toml` SIGNOFF PASS with 28,
 frozen among them; lock (run outside the working folder), antenna, rebuilt,
 levels, faults and record (written by that run) do not apply, and A0 has no
 frozen table. The project's own checks (scan flush, reset X-check, targets)
-pass on both databases. `signoff run --release` on both and `make views` were started in the same clone after the sign-offs.
+pass on both databases. In the same clone, `signoff run --release` then gave SIGNOFF PASS for both
+(28 and 29 checks passed, record among them), and `make views` wrote the
+views of both revisions, whose constraint files all match the sign-off's port
+paths and whose abstracts pass the notch check.
 
 Changes since release 1.0, each recorded in *Release 1.1*:
 
