@@ -51,20 +51,29 @@ foreach ram_cell {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64 fakeram_256x
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$ram_cell]
 }
 
-# Tester timing at the pins
+# Tester timing
 # The tester applies every input 2.5 ns after the rising edge of clk and
-# strobes every output 0.5 ns before the next one, each within 0.25 ns. Ports
-# of the clk_csr domain count the same times from its own edge, 1 ns later.
+# strobes every output 0.5 ns before the next one, each within 0.25 ns, at the
+# pins. Ports of the clk_csr domain count the same times from its own edge,
+# 1 ns later. Port budgets count from the mean clock arrival at the registers,
+# as in the functional constraints, so each pin window is widened by 500 ps on
+# the side that the clock's insertion delay shortens: an input's -min and an
+# output's -max. The delays below are then at least as strict as the pin
+# timing for any insertion delay up to 500 ps.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set csr_edge [at_mean_arrival clk_csr]
+
 set core_inputs [get_ports {ing_tvalid ing_tdata[*] ing_tlast ing_tuser[*] ing_rpl_ready egr_tready rty_valid rty_replay rty_seq[*] msk_req_ready msk_rsp_valid msk_rsp_data[*] rky_valid rky_stream[*] rky_data[*] test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] rst_n}]
 set core_outputs [get_ports {ing_tready ing_new_ready ing_rpl_valid ing_rpl_seq[*] egr_tvalid egr_tdata[*] egr_tlast egr_tuser[*] rty_ready msk_req_valid msk_req_stream[*] msk_req_counter[*] msk_rsp_ready rky_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 2750 $core_inputs
-set_input_delay -clock clk -min 2250 $core_inputs
-set_output_delay -clock clk -max 750 $core_outputs
-set_output_delay -clock clk -min 250 $core_outputs
+set_input_delay {*}$core_edge -max 2750 $core_inputs
+set_input_delay {*}$core_edge -min 1750 $core_inputs
+set_output_delay {*}$core_edge -max 1250 $core_outputs
+set_output_delay {*}$core_edge -min 250 $core_outputs
 
 set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*] scan_in[7] rst_csr_n}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*] scan_out[7]}]
-set_input_delay -clock clk_csr -max 1750 $csr_inputs
-set_input_delay -clock clk_csr -min 1250 $csr_inputs
-set_output_delay -clock clk_csr -max 1750 $csr_outputs
-set_output_delay -clock clk_csr -min 1250 $csr_outputs
+set_input_delay {*}$csr_edge -max 1750 $csr_inputs
+set_input_delay {*}$csr_edge -min 750 $csr_inputs
+set_output_delay {*}$csr_edge -max 2250 $csr_outputs
+set_output_delay {*}$csr_edge -min 1250 $csr_outputs

@@ -120,104 +120,98 @@ input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Scan modes: the tester's timing at the pins (specification, Port budgets)
+# Scan modes: the tester's timing (specification, Port budgets)
 # The tester applies inputs 2.5 ns after the rising edge of clk and strobes
-# outputs 0.5 ns before the next one, each within 0.25 ns. Ports of the
-# clk_csr domain count from its own edge, which comes 1 ns later.
+# outputs 0.5 ns before the next one, each within 0.25 ns, at the pins. Ports
+# of the clk_csr domain count from its own edge, which comes 1 ns later.
+# Like every budget here, these count from the mean clock arrival at the
+# registers. Each pin window is widened by 0.5 ns on the side that the clock's
+# insertion delay shortens (the -min of an input, the -max of an output), so
+# that it is at least as strict as the pin timing for any insertion delay up
+# to 0.5 ns.
 # "scan_*7]" names scan_in[7] and scan_out[7], the ends of the clk_csr chain.
 [[timing.port]]
 name = "scan_*7]"
 modes = ["shift", "capture"]
-input_ns = [1.25, 1.75]
-output_ns = [1.25, 1.75]
-against = "pin"
+input_ns = [0.75, 1.75]
+output_ns = [1.25, 2.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "csr_*"
 modes = ["shift", "capture"]
-input_ns = [1.25, 1.75]
-output_ns = [1.25, 1.75]
-against = "pin"
+input_ns = [0.75, 1.75]
+output_ns = [1.25, 2.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_csr_n"
 modes = ["shift", "capture"]
-input_ns = [1.25, 1.75]
-against = "pin"
+input_ns = [0.75, 1.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-output_ns = [0.25, 0.75]
-against = "pin"
+input_ns = [1.75, 2.75]
+output_ns = [0.25, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-against = "pin"
+input_ns = [1.75, 2.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-against = "pin"
+input_ns = [1.75, 2.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ing_*"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-output_ns = [0.25, 0.75]
-against = "pin"
+input_ns = [1.75, 2.75]
+output_ns = [0.25, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "egr_*"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-output_ns = [0.25, 0.75]
-against = "pin"
+input_ns = [1.75, 2.75]
+output_ns = [0.25, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rty_*"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-output_ns = [0.25, 0.75]
-against = "pin"
+input_ns = [1.75, 2.75]
+output_ns = [0.25, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "msk_*"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-output_ns = [0.25, 0.75]
-against = "pin"
+input_ns = [1.75, 2.75]
+output_ns = [0.25, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rky_*"
 modes = ["shift", "capture"]
-input_ns = [2.25, 2.75]
-output_ns = [0.25, 0.75]
-against = "pin"
+input_ns = [1.75, 2.75]
+output_ns = [0.25, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
