@@ -1086,34 +1086,48 @@ with room for the clock insertion delay. In ``func`` the test ports take 400
 ps against the clock of their chain and are held by case analysis.
 
 In ``shift`` and ``capture`` every port is timed against the tester, which
-sees the clocks at the pins, so these budgets count from the clock edge at
-the clock pin and not from the mean arrival. The tester applies every input
-at the start of its cycle and strobes every output 2.0 ns into it, each
-within 0.25 ns. With ``clk`` rising at 2.5 ns and ``clk_csr`` at 3.5 ns
-(Test clocking), an input changes 2.25 to 2.75 ns after a ``clk`` edge and
-1.25 to 1.75 ns after a ``clk_csr`` edge. An output must be valid 0.75 ns
-before the next ``clk`` edge, or 1.75 ns before the next ``clk_csr`` edge,
-and may change from 0.25 ns or 1.25 ns before it.
+sees the clocks at the pins. The tester applies every input at the start of
+its cycle and strobes every output 2.0 ns into it, each within 0.25 ns. With
+``clk`` rising at 2.5 ns and ``clk_csr`` at 3.5 ns (Test clocking), an input
+changes 2.25 to 2.75 ns after a ``clk`` edge at the pin and 1.25 to 1.75 ns
+after a ``clk_csr`` edge. An output must be valid 0.75 ns before the next
+``clk`` edge, or 1.75 ns before the next ``clk_csr`` edge, and may change
+from 0.25 ns or 1.25 ns before it.
+
+Like every other budget, the scan budgets count from the mean clock arrival
+at the registers, which comes one insertion delay after the edge at the pin.
+Each window at the pins is therefore widened by 500 ps on the side that the
+insertion delay shortens: the minimum of an input and the maximum of an
+output. The constraints are then at least as strict as the tester's timing
+for any insertion delay from 0 to 500 ps, at every corner. The arrivals that
+the timer adds are at most about 410 ps, the late arrival of ``clk`` at SS
+(integration notes, Clock insertion delay and Views).
 
 .. list-table:: Port budgets in ``shift`` and ``capture``
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay, min and max (ps)
-     - Output delay, min and max (ps)
+     - Tester's input delay at the pin, min and max (ps)
+     - Tester's output delay at the pin, min and max (ps)
+     - Timed input delay, min and max (ps)
+     - Timed output delay, min and max (ps)
    * - Every port of the core, with ``test_mode``, ``scan_en``,
        ``scan_in[6:0]``, ``scan_out[6:0]`` and ``rst_n``
      - ``clk``
      - 2,250 and 2,750
      - 250 and 750
+     - 1,750 and 2,750
+     - 250 and 1,250
    * - Register port, ``scan_in[7]``, ``scan_out[7]`` and ``rst_csr_n``
      - ``clk_csr``
      - 1,250 and 1,750
      - 1,250 and 1,750
+     - 750 and 1,750
+     - 1,250 and 2,250
 
-On revision A0 these budgets leave at least 1.77 ns of setup slack and
-1.17 ns of hold slack on every input path, and 2.93 ns and 0.51 ns on every
+On revisions A0 and B0 these budgets leave at least 1.36 ns of setup slack and
+0.73 ns of hold slack on every input path, and 2.51 ns and 0.29 ns on every
 output path, at all three corners (Release 1.1, Scan modes).
 
 Budgets

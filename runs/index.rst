@@ -145,6 +145,17 @@ below the table give cause and fix for each run that decided something.
      - 0 router violations (flow: 1 h 44 min on a shared machine; A0 and B0 as in run a0_r8)
      - 78,066 placed (A0); B0 adds 1,362
      - 10,663 (A0)
+   * - a0_r9, sign-offs at 90b07fa
+     - run a0_r9's databases, configuration of commit 90b07fa (release 1.1)
+     - sign-offs, own checks, release runs and views again, with the scan
+       budgets counted from the mean arrival
+     - +19.4 (A0), +19.0 (B0), sign-off
+     - 0
+     - +1.7 (A0), +3.0 (B0 at 10 ps)
+     - 0
+     - as run a0_r9 (no stage rerun)
+     - 78,066 placed (A0); B0 adds 1,362
+     - 10,663 (A0)
 
 Records
 -------

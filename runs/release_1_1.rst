@@ -50,12 +50,23 @@ exception at all.
 
 The port budgets follow from a stated tester model (specification, Port
 budgets): inputs are applied at the start of the cycle and outputs strobed 2.0
-ns into it, each within 0.25 ns. Counted from the clock edge at the pin
-(``against = "pin"``), inputs get 2,250 to 2,750 ps against ``clk`` and 1,250
-to 1,750 ps against ``clk_csr``, and outputs 250 to 750 ps and 1,250 to 1,750
-ps. The same figures stand in the scan SDC and in both sign-off
-configurations, whose 0.35 ns fallback now serves only the test ports in the
-functional mode.
+ns into it, each within 0.25 ns. At the pins, inputs then change 2,250 to
+2,750 ps after a ``clk`` edge and 1,250 to 1,750 ps after a ``clk_csr`` edge,
+and outputs must be valid 750 ps and 1,750 ps before the next edge and hold
+until 250 ps and 1,250 ps before it. The first submission of this release
+timed those windows against the clock edge at the pin (``against = "pin"`` in
+both sign-off configurations). The sign-off's lock check refuses that key in
+a file that is not locked, because it moves how the locked budgets count
+(see Lock check below). The scan budgets therefore count from the mean clock
+arrival at the registers, as every other budget does, and each window is
+widened by 500 ps on the side that the insertion delay shortens: an input's
+minimum becomes 1,750 ps (``clk``) or 750 ps (``clk_csr``), and an output's
+maximum 1,250 ps or 2,250 ps. That is at least as strict as the pin windows
+for any insertion delay from 0 to 500 ps; the mean arrivals that the sign-off
+took are at most 411 ps (the late arrival of ``clk`` at SS, B0). The same figures stand in the scan
+SDC, which now calls ``at_mean_arrival`` like the functional SDC, and in both
+sign-off configurations, whose 0.35 ns fallback now serves only the test
+ports in the functional mode.
 
 Result. Paths between the clocks with the new constraints, from ``make -f
 flow/views.mk scan-crossings`` on run a0_r8's databases (slack in ps; shift
@@ -106,8 +117,35 @@ signoff/ide_tx.toml --only corners,parasitics,slack,clocks,electrical,sdc,constr
 all passed, with the scan modes' worst setup +394.8 ps (the 1 ns path into
 ``clk_csr``) and worst hold +1.7 ps at FF (a scan hop, as in ``func``), and
 11 exceptions over 524 excepted endpoints, all of them in ``func``. On every
-port path of the scan modes A0 keeps at least 1.77 ns of setup slack and
-1.17 ns of hold slack at the inputs, and 2.93 ns and 0.51 ns at the outputs.
+port path of the scan modes, with the budgets counted from the mean arrival,
+the sign-offs of run a0_r9's databases at commit 90b07fa (Sign-offs at the
+closing configuration, below) leave at least these slacks at any corner (ns;
+from ``timing/<mode>/<corner>/sta.tsv`` of each sign-off, shift and capture
+alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - A0
+     - 1.364 (SS, ``rst_n``)
+     - 0.739 (``rst_csr_n``)
+     - 2.519 (SS, ``scan_out[7]``)
+     - 0.300 (FF, ``egr_tdata[56]``)
+   * - B0
+     - 1.362 (SS, ``rst_n``)
+     - 0.734 (``rst_csr_n``)
+     - 2.519 (SS, ``scan_out[7]``)
+     - 0.295 (FF, ``egr_tdata[56]``)
+
+With the budgets of the first submission, counted from the edge at the pin,
+A0 had 1.771, 1.165, 2.932 and 0.514 ns. Each figure falls by the arrival that
+the new constraints add or by what is left of the 500 ps widening, as
+intended: 407.5 ps on input setup is the late arrival of ``clk`` at SS.
 
 Hand-off constraints
 --------------------
@@ -285,3 +323,76 @@ in 1,074 bytes, which were not examined further (the flow's stream writes
 date records). ``make views`` no longer writes ``ide_tx.sdc`` and
 ``ide_tx_<mode>.sdc`` but the constraint files of each mode and corner.
 ``.ci/run`` passed on a clean clone of commit 16a3e32 in 19 min.
+
+Lock check
+----------
+
+The first submission of this release (commit b880593, tag ``v1.1`` at that
+commit) failed CI in ``make ci``, in the lock check of both the function
+checks and the early run:
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets: signoff/ide_tx.toml
+
+Cause. The scan budgets of both configurations set ``against = "pin"``
+(Scan modes, above). The sign-off (version 1.6d) lets only a locked file set
+that key. Every clone in which this release was checked before, run a0_r9's
+included, lay outside the folder beside the locked specification, where the
+lock check has nothing to compare and does not apply, so it was never run
+there.
+
+Fix. Commit 90b07fa drops the key: the scan budgets count from the mean
+arrival, with the tester's windows widened by 500 ps on the side that the
+insertion delay shortens (Scan modes, above; specification, Port budgets).
+``signoff run signoff/ide_tx.toml --only lock`` fails on commit b880593 with
+the line above and passes on 90b07fa, as does the same run of
+``signoff/ide_tx_b0.toml``, from the working folder beside the locked
+specification. The release runs below ran from such a clone too, so that
+their lock check applies.
+
+Sign-offs at the closing configuration
+--------------------------------------
+
+The change touches only the scan constraints and the two sign-off
+configurations, which no stage of ``make signoff`` before the sign-offs
+reads (README, Status). The two sign-offs and the own checks of ``make
+signoff`` (``make -j2 -k signoff-a0 signoff-b0 RECORD=--record``) were
+therefore run again at commit 90b07fa on the databases of run a0_r9, in a
+fresh clone whose ``build/`` held hard links to run a0_r9's ``build/flow``
+and ``build/eco``. ``make signoff`` from a clean checkout of the closing
+commit was not run again: it takes about six hours, and its earlier stages
+would read the same files as run a0_r9's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC, 27 December)
+     - Result
+   * - sign-offs and own checks
+     - 19:39 to 20:29 (50 min, side by side)
+     - SIGNOFF PASS for both; own checks pass; the record written equals
+       ``runs/signoff.csv``
+   * - release runs, from a clone beside the locked specification
+     - 20:38 to 21:17 (39 min, side by side)
+     - SIGNOFF PASS for both at the release bars, with lock and record among
+       the passed checks
+   * - views of both revisions (``flow/views.mk views`` for each, as ``make
+       views`` runs it)
+     - 20:38 to 21:05 (27 min, beside the release runs)
+     - all 18 constraint files match the sign-off within 0.01 ps (largest
+       difference 0.001 ps); notch check passes on both abstracts
+
+.. code-block:: text
+
+   SIGNOFF PASS ide_tx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ide_tx_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ide_tx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults            (--release)
+   SIGNOFF PASS ide_tx_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults                 (--release)
+
+The views equal run a0_r9's in their LEF, netlists, Liberty files and the
+functional mode's constraint files. The scan modes' constraint files differ,
+since they now carry the clock arrivals (``clk`` at 351.6 ps early and
+407.4 ps late at SS on A0, 355.7 and 410.8 ps on B0).

@@ -27,17 +27,33 @@ the new bench runs. Both layouts are release 1.0's.** On run a0_r9 (see
 *Release 1.1* in `runs/release_1_1.rst`), `make signoff RECORD=--record` ran
 from a clean checkout of commit d70b2b4 (a fresh clone, empty `build/` and
 `HOME`). The flow, the a0 stage and the B0 ECO rebuilt the DEF and netlist of
-release 1.0 (run a0_r8) exactly. The commits of this release change no input
-of those stages and were pulled into the clone during the B0 ECO, before the
-sign-offs. `signoff run signoff/ide_tx.toml` gives SIGNOFF PASS with 27
-checks passed, and `signoff run signoff/ide_tx_b0.toml` SIGNOFF PASS with 28,
-frozen among them; lock (run outside the working folder), antenna, rebuilt,
-levels, faults and record (written by that run) do not apply, and A0 has no
-frozen table. The project's own checks (scan flush, reset X-check, targets)
-pass on both databases. In the same clone, `signoff run --release` then gave SIGNOFF PASS for both
-(28 and 29 checks passed, record among them), and `make views` wrote the
-views of both revisions, whose constraint files all match the sign-off's port
-paths and whose abstracts pass the notch check.
+release 1.0 (run a0_r8) exactly.
+
+The first submission of this release (commit b880593) failed CI: the
+sign-off's lock check refuses `timing.port.against` in a configuration that
+is not locked, and the scan budgets had set it to `"pin"`. The scan budgets
+now count from the mean clock arrival like every other budget, with the
+tester's windows at the pins widened by 500 ps on the side that the
+insertion delay shortens (commit 90b07fa). That changes no input of the flow
+or of the repair stages: from d70b2b4 to 90b07fa, `rtl/`, `flow/ide_tx/`,
+`flow/config.mk`, `flow/Makefile`, `constraints/ide_tx.sdc`, `sim/`,
+`scripts/`, `design.json`, the `signoff` recipe of the Makefile and every
+file of `eco/` but the new `eco/vt_undo.tcl`, which runs in no stage, are
+unchanged, so the
+sign-offs were run again on run a0_r9's databases with the configuration of
+commit 90b07fa (*Sign-offs at the closing configuration*); the 6-hour
+`make signoff` was not repeated. `signoff run signoff/ide_tx.toml` gives
+SIGNOFF PASS with 27 checks passed, and `signoff run signoff/ide_tx_b0.toml`
+SIGNOFF PASS with 28, frozen among them; lock (run outside the working
+folder), antenna, rebuilt, levels, faults and record (written by that run)
+do not apply, and A0 has no frozen table. The record they wrote equals
+`runs/signoff.csv`. The project's own checks (scan flush, reset X-check,
+targets) pass on both databases. From a clone beside the locked
+specification, `signoff run --release` then gave SIGNOFF PASS for both (29
+and 30 checks passed, lock and record among them), and
+`make views` wrote the views of both revisions: all 18 constraint files match
+the sign-off's port paths within 0.01 ps and both abstracts pass the notch
+check.
 
 Changes since release 1.0, each recorded in *Release 1.1*:
 
@@ -50,8 +66,9 @@ Changes since release 1.0, each recorded in *Release 1.1*:
   setup and +767.6 ps hold, B0 at SS).
 - The scan modes' port budgets come from a stated tester model (inputs at the
   start of a 5 ns cycle, outputs strobed at 2.0 ns, each within 0.25 ns),
-  counted from the clock edge at the pin, in the specification, the scan SDC
-  and both sign-off configurations.
+  counted from the mean clock arrival with each window widened by 500 ps on
+  the side that the insertion delay shortens, in the specification, the scan
+  SDC and both sign-off configurations.
 - `make views` writes one SDC for each mode and corner of each revision, with
   every external delay resolved to a number against that revision's clock
   arrival, and checks each in a plain `sta` session against the sign-off's
