@@ -90,11 +90,12 @@ enable* (`runs/a0_rtlfix.rst`).
 
 ## Targets and results
 
-Figures are from run a0_r9, the release run of release 1.1: `make signoff
-RECORD=--record` from a clean checkout of commit d70b2b4, with the commits up
-to 2c1f1a2 pulled in before its sign-offs, whose databases equal run a0_r8's.
-Its sign-off reports are in `build/signoff/ide_tx` and
-`build/signoff/ide_tx_b0`, and its own checks in `build/own`. B0's ECO counts
+Figures are from the databases of run a0_r9, the release run of release 1.1
+(`make signoff RECORD=--record` from a clean checkout of commit d70b2b4,
+whose databases equal run a0_r8's), signed off again with the configuration
+of commit 90b07fa, which gave the same figures as run a0_r9's own sign-offs.
+The sign-off reports are in `build/signoff/ide_tx` and
+`build/signoff/ide_tx_b0`, and the own checks in `build/own`. B0's ECO counts
 come from that run's reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`,
 `b0_vt_fix.txt` and `b0_round2_counts.txt`), and the hold-buffer shares from
 `scripts/own/targets.tcl` in its own checks.
@@ -104,6 +105,7 @@ come from that run's reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`,
 | Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps |
 | Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps |
 | Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) |
+| Scan modes, port paths (tester model, budgets from the mean arrival; sign-offs at 90b07fa) | no negative slack | inputs setup +1.364 ns, hold +0.739 ns; outputs setup +2.519 ns, hold +0.300 ns | inputs +1.362 / +0.734 ns; outputs +2.519 / +0.295 ns |
 | Max transition | 120 ps (B0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) |
 | Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps |
 | Port-register skew | 50 ps | 34.3 ps at SS | 34.0 ps at SS |
