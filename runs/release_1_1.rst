@@ -322,7 +322,9 @@ files. The SPEF files differ only in their ``*DATE`` line, and the GDS files
 in 1,074 bytes, which were not examined further (the flow's stream writes
 date records). ``make views`` no longer writes ``ide_tx.sdc`` and
 ``ide_tx_<mode>.sdc`` but the constraint files of each mode and corner.
-``.ci/run`` passed on a clean clone of commit 16a3e32 in 19 min.
+``.ci/run`` passed on a clean clone of commit 16a3e32 in 19 min, but that
+clone lay outside the folder beside the locked specification, so its lock
+check did not apply (Lock check, below).
 
 Lock check
 ----------
@@ -396,3 +398,8 @@ The views equal run a0_r9's in their LEF, netlists, Liberty files and the
 functional mode's constraint files. The scan modes' constraint files differ,
 since they now carry the clock arrivals (``clk`` at 351.6 ps early and
 407.4 ps late at SS on A0, 355.7 and 410.8 ps on B0).
+
+``.ci/run`` passed on a clean clone of commit de6278e, made beside the
+locked specification as CI's own checkout is and run with an empty ``HOME``,
+in 18 min, with the lock check passed in both its function checks and its
+early run.
