@@ -254,12 +254,77 @@ incremental route then started on the 2,753 nets (2,748 of them from
 ``eco/access_risk.py``). At four threads it reached 40% of its first pass
 with 840 violations after 31 minutes, holding 29 GB, and was stopped at 12:12,
 because a second route of that size does not fit beside the release run's
-own routes (about 30 GB) on this 47 GB machine. The route, the flavor swaps
-after it and the sign-off of the result were therefore not run, and this
-finding stays open: the second round's repairs are now shown to mend the
-misses that the swaps used to mend (five buffers and one resize in place of
-four swaps), but its route on such a design has not finished. The delivered
-B0 is release 1.0's.
+own routes (about 30 GB) on this 47 GB machine. A later start at four threads
+(17:22) ended with the session at 60% of the second pass.
+
+It ran to the end on 27 December from 21:17 UTC, alone on the machine but for
+the CI check of this release, at eight threads (``ECO_THREADS=8``; the
+release stages use 12), from the same start. The repairs were the same as
+above (five buffers in four nets, ``place33861`` from ``BUFx4`` to ``BUFx5``,
+one further driver swap, 2,753 nets rewired) and took 6 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - repairs, legalization, wires removed
+     - 21:17 to 21:23 (6 min)
+     - 5 cells added, 1 resized, 1 start cell moved
+   * - pin access and track assignment
+     - 21:23 to 21:30 (7 min)
+     -
+   * - detailed route
+     - 21:30 to 22:39 (69 min; peak 31.8 GB)
+     - 3,474, 475, 238 and 0 violations over four passes
+   * - extraction and the second round's report
+     - 22:39 to 22:41
+     - slew violations 5 -> 1, hold WNS 4.1 -> 3.6 ps, setup WNS 11.3 ->
+       11.2 ps, nothing failing
+   * - flavor swaps (``eco/vt_fix.tcl``)
+     - 22:41 to 22:42
+     - none: the one pin left is the clock tree's root input, which the
+       swaps leave alone
+   * - GDS
+     - 22:42 to 22:43
+     -
+
+.. code-block:: text
+
+   max slew (the second round's own extraction, SS)
+   Pin                                    Limit    Slew   Slack
+   clkbuf_0_clk/A                         90.00   90.30   -0.30 (VIOLATED)
+
+The round mended the five pins that it set out to mend, but after its route
+of 2,753 nets (three clock-gate nets among them) the slew at the tree's root
+input, on the clock port's net, rose from 89.3 ps in the delivered B0
+(sign-off, SS) to 90.30 ps in the round's own report, 0.3 ps over B0's 90 ps
+limit. Which of the rerouted wires raised it was not examined. The round had no means
+left to mend it: the clock port's buffer is the only clock cell that stage b0
+may resize, and its repairs ran before the route.
+
+The sign-off of the result (``signoff run signoff/ide_tx_b0.toml -D
+run=round2`` at commit 90b07fa in the scratch copy, 22:46 to 23:14) agrees:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 426 s
+           fail slew/func/SS: 1 pins over; worst clkbuf_0_clk/A 0.0903 ns (at most 0.09)
+           fail slew/shift/SS: 1 pins over; worst clkbuf_0_clk/A 0.0903 ns (at most 0.09)
+           fail slew/capture/SS: 1 pins over; worst clkbuf_0_clk/A 0.0903 ns (at most 0.09)
+   SIGNOFF FAIL ide_tx_b0 (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every other check passed, frozen, routing, DRC, LVS, equivalence and
+gate-level simulation among them, with setup +18.4 ps and hold +3.6 ps
+(B0's 10 ps hold uncertainty in).
+
+The delivered B0 is release 1.0's, and this result stays in the scratch
+copy. The finding stays open in one respect: the second round has now
+mended misses and routed clean, but it can leave a new edge on a net that its
+own route disturbs, and nothing after the route can mend the clock port's
+net. A next revision built from RTL should give the clock root's wire
+margin under the 90 ps limit (the tree's root at 89.3 ps left 0.7 ps).
 
 Run a0_r9
 ---------

@@ -77,10 +77,12 @@ Changes since release 1.0, each recorded in *Release 1.1*:
   counter-log mutant on bit 18, a `MASK_LATE` expectation that follows the
   interface, with seeds 5, 6, 27 and 39 as runs, and a mid-flit reset placed
   after beat 5 and checked to act inside the flit.
-- B0's second round ran its repairs on a B0 with misses (run a0_r8's
-  first-round result with its flavor swaps taken back): five buffers and one
-  resize mended the five edges over 90 ps. Its route was stopped for lack of
-  memory beside the release run, so that item stays open.
+- B0's second round ran on a B0 with misses (run a0_r8's first-round result
+  with its flavor swaps taken back): five buffers and one resize mended the
+  five edges over 90 ps, and its route of 2,753 nets finished clean in 69
+  minutes, but left the clock tree's root input 0.3 ps over B0's 90 ps slew
+  limit, so the sign-off of that scratch result fails (electrical) and the
+  item stays open.
 - The README shows the placed design by unit, and the hold-buffer row gives
   each revision's share of standard-cell area.
 
@@ -201,13 +203,15 @@ pytest. `build/` is a scratch folder and is never committed.
   nothing else can stop it. A
   stop still falls back to a route of the whole block. Stage a0 still routes
   the whole block (54 min).
-- B0's second round has not finished a route on a design with misses. Run
-  once on run a0_r8's first-round result with its flavor swaps taken back
-  (*Release 1.1*), its repairs mended the five edges over 90 ps with five
-  buffers and one resize, but its incremental route holds 29 GB at four
-  threads and was stopped at 40% of its first pass, since it does not fit
-  beside the release run's own routes. Its route, its flavor swaps and the
-  sign-off of such a result have not run.
+- B0's second round, run to the end once on run a0_r8's first-round result
+  with its flavor swaps taken back (*Release 1.1*), mended the five edges
+  over 90 ps with five buffers and one resize and routed 2,753 nets clean in
+  69 minutes at eight threads (31.8 GB), but its route pushed the tree's
+  root input `clkbuf_0_clk/A` from 89.3 to 90.3 ps at SS, and its sign-off
+  fails electrical there by 0.3 ps. Nothing after the route can mend that
+  pin, since the flavor swaps leave clock cells alone. The delivered B0 never
+  ran that route and is unaffected; a next revision should leave the clock
+  root's wire margin under 90 ps.
 - B0's first round leaves a few edges over 90 ps on wires that it did not
   touch: a wire that B0 adds beside one couples 3.7 to 5.1 fF onto it, which
   its estimates before the route cannot foresee (*Run a0_r8*). Flavor swaps
