@@ -417,7 +417,9 @@ insertion delay shortens (Scan modes, above; specification, Port budgets).
 the line above and passes on 90b07fa, as does the same run of
 ``signoff/ide_tx_b0.toml``, from the working folder beside the locked
 specification. The release runs below ran from such a clone too, so that
-their lock check applies.
+their lock check applies. The tag ``v1.1``, set at b880593 for the first
+submission, which never landed, now stands at the closing commit of the
+second.
 
 Sign-offs at the closing configuration
 --------------------------------------
