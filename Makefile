@@ -114,3 +114,57 @@ signoff-b0:
 
 clean:
 	rm -rf build/flow build/eco build/own build/views build/signoff build/bench
+
+# Revision C0, the 1.1 GHz grade: its own flow (flow/c0.mk), closing stage
+# (eco/c0.mk) and sign-off. make signoff-c0 builds it from RTL to its sign-off
+# and writes each step's start and end to build/signoff/c0_times.txt.
+C0_FLOW := $(MAKE) --no-print-directory -j1 -f flow/c0.mk
+C0_ODB := $(CURDIR)/build/eco/ide_tx_c0/c0/results/6_final.odb
+C0_TIMES := $(CURDIR)/build/signoff/c0_times.txt
+c0_stamp = mkdir -p $(dir $(C0_TIMES)) && echo "$(1) $$(date -u +%FT%TZ)" >>$(C0_TIMES)
+
+.PHONY: c0-synth c0-floorplan c0-place c0-cts c0-route c0-final c0-ci-place c0-early c0-dropin \
+	eco-c0 signoff-c0 signoff-c0-checks
+
+c0-synth c0-floorplan c0-place c0-cts c0-route c0-final:
+	$(C0_FLOW) $(patsubst c0-%,%,$@)
+
+# Global placement with the CI checks, the early sign-off and the drop-in check
+c0-ci-place:
+	$(C0_FLOW) ci-place
+	$(MAKE) --no-print-directory c0-early
+	$(MAKE) --no-print-directory c0-dropin ODB=build/flow/ide_tx_c0/results/3_3_place_gp.odb
+
+c0-early:
+	signoff run signoff/ide_tx_c0.toml -j $(SIGNOFF_CORES) --early build/flow/ide_tx_c0/results/3_3_place_gp.odb \
+	  --out build/signoff/c0_early
+
+c0-dropin:
+	ODB=$(abspath $(or $(ODB),$(C0_ODB))) openroad -no_init -exit -threads 1 scripts/c0_dropin.tcl
+
+eco-c0:
+	$(MAKE) --no-print-directory -j1 -f eco/c0.mk eco
+
+# From RTL through the sign-off of revision C0
+signoff-c0:
+	$(call c0_stamp,flow start)
+	$(C0_FLOW) final
+	$(call c0_stamp,flow end)
+	$(call c0_stamp,eco-c0 start)
+	$(MAKE) --no-print-directory eco-c0
+	$(call c0_stamp,eco-c0 end)
+	$(MAKE) --no-print-directory signoff-c0-checks
+
+signoff-c0-checks:
+	$(call c0_stamp,signoff-c0 start)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks ODB=$(C0_ODB) OWN_BUILD=$(CURDIR)/build/own/c0 \
+	  SDC="$(CURDIR)/constraints/ide_tx_c0.sdc" || status=1; \
+	for mode in shift capture; do \
+	  SIGNOFF_MODE=$$mode $(MAKE) --no-print-directory own-targets ODB=$(C0_ODB) OWN_BUILD=$(CURDIR)/build/own/c0_$$mode \
+	    SDC="$(CURDIR)/constraints/ide_tx_scan.sdc $(CURDIR)/constraints/ide_tx_c0_scan.sdc" || status=1; \
+	done; \
+	$(MAKE) --no-print-directory c0-dropin ODB=$(C0_ODB) || status=1; \
+	signoff run signoff/ide_tx_c0.toml -j 6 $(RECORD) --out build/signoff/ide_tx_c0 || status=1; \
+	$(call c0_stamp,signoff-c0 end); \
+	exit $$status

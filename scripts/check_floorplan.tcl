@@ -82,7 +82,11 @@ if {$property eq "NULL"} {
   set start [expr {100 * ([$property getValue] + $macro_area) / $notched_core}]
   note [format "starting utilization %.2f%% (cells %.1f um2, macros %.1f um2, notched core %.1f um2)" \
     $start [$property getValue] $macro_area $notched_core]
-  if {abs($start - 46.0) > 0.5} {
+  # Revision C0 takes A0's outline for its drop-in, so its own netlist sets
+  # its utilization and only A0's is held to 46%.
+  if {[info exists ::env(IDE_TX_OUTLINE)] && $::env(IDE_TX_OUTLINE) eq "a0"} {
+    note "utilization: the outline is A0's, so the 46% start is not held"
+  } elseif {abs($start - 46.0) > 0.5} {
     fail [format "utilization: starting utilization %.2f%% is not 46%%" $start]
   }
 }

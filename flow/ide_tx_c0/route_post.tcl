@@ -1,0 +1,19 @@
+# ide_tx C0 after global routing
+
+# Mend the clock wires on global-route estimates
+# The tree's pins are held to 76 ps here, which leaves 4 ps of the tree's
+# 80 ps for detailed routing and extraction.
+source [file join [file dirname [info script]] clock_mend.tcl]
+global_route -start_incremental
+clock_mend::run 76 {estimate_parasitics -global_routing}
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_mend.rpt
+
+# Buffer the output ports and repair transitions as in A0
+source [file join [file dirname [info script]] .. ide_tx route_post.tcl]
+estimate_parasitics -global_routing
+puts [format "clock_mend: before detailed routing, worst clock pin %.1f ps" [clock_mend::worst]]
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_grt_paths.rpt
