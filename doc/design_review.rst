@@ -356,3 +356,85 @@ in placement. Two findings changed that run before its clock tree was built
      - note
      - Covered by the SRAMs' 10 ps early target; not measured.
 
+
+Revision C0 review
+------------------
+
+The plan of revision C0, the 1.1 GHz grade, was reviewed from the
+requirements and the plan alone, working concrete cases against its budgets,
+its limits and its mode changes. The scaled port budgets, the 91 ps that
+every register-to-register path loses, the SRAM power figure, the SLVT cap,
+IR drop, hold at FF and the scan modes showed no fault. The four faults below
+are fixed in the plan (*Specification of ide_tx*, Revision C0). Each row
+stays open until the run that it names is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 33 8 33 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Settled by
+   * - C1, clock-tree margin
+     - The tree was to be built to 90 ps, with a margin at its root only. A
+       leaf at 89.5 ps after the tree rises to 90.5 ps with extraction and
+       with the coupling of the closing stage's incremental route, as B0's
+       second round raised the tree's root input from 89.3 to 90.3 ps. After
+       the route only clock-buffer resizing can mend it, which moves skew
+       against 10 ps of hold uncertainty.
+     - serious
+     - The tree is built at SS to 80 ps at every clock pin, the root and the
+       SRAM clock inputs included, and each clock port's wire is buffered,
+       before detailed routing. Every clock pin is measured again after each
+       route.
+     - The own clock-slew check (``scripts/own/targets.tcl`` with C0's
+       constraints of each mode, at the slow and fast corners) on the routed
+       database of C0's closing stage, in ``make signoff-c0``, and the
+       closing stage's list of clock pins over 80 ps at SS after its
+       incremental route
+   * - C2, two baselines
+     - The plan built C0 from the RTL and testbench of release 1.1 and
+       required A0 and B0 to rebuild equal to release 1.0. Had the RTL of
+       the two releases differed, A0 rebuilt from it could not equal release
+       1.0, and with no record of the released files the equality could not
+       be checked.
+     - serious
+     - C0 is built from the RTL that A0 and B0 were built from, which
+       releases 1.0 and 1.1 share. The DEF and netlist of A0 and of B0 from
+       a clean ``make signoff`` are each compared with digests of that
+       revision's own files in release 1.0, recorded with the runs.
+     - The digest comparison of A0's and B0's DEF and netlist in *Release
+       1.2*
+   * - C3, figures across the clocks
+     - A figure that involves ``clk_csr`` does not shrink with the ``clk``
+       period. Counted in ``clk`` cycles, a register read of 3 ``clk`` and 3
+       ``clk_csr`` cycles would go from 15.0 to 14.7 ns, a minimum reset of
+       12 ``clk`` cycles sized to three ``clk_csr`` periods would last only
+       10.9 ns, and a bench at 1.0 ns sees one phase between the clocks where
+       C0 has five.
+     - minor
+     - *Interface of ide_tx* gives C0's register access times and minimum
+       reset lengths in ns and ``clk_csr`` cycles, worked out from the RTL
+       for every phase and for crossings up to the 909 ps bound. Working them
+       out showed that ``rst_n`` must last until an acknowledge already on
+       its way to the front end has completed: 10.908 ns (12 ``clk`` cycles)
+       on C0, and 12 ``clk`` cycles at 1.0 ns as well, which is more than the
+       four cycles given for A0 and B0. The bench runs at the 0.909 ns
+       period.
+     - The bench and gate-level runs of C0 at ``+period_ns=0.909`` in the
+       sign-off of ``signoff/ide_tx_c0.toml``, whose design file sets
+       ``clk`` to 0.909 ns. The bench holds ``rst_n`` low for 4, 5, 6 or 48
+       ``clk`` cycles, and ``test=random`` for 4 to 12 drawn at random, so
+       C0's minimum is reached only by chance. The sweep of a core reset
+       over a register access uses 4 cycles, below it
+   * - C4, starting paths
+     - The plan took its starting slacks from A0, timed with 5 ps of hold
+       uncertainty and 120 ps of transition. B0's repairs for its own limits
+       cost setup slack, so an endpoint at +120 ps in A0 and +60 ps in B0
+       fails by 31 ps at 909 ps and is missing from A0's list.
+     - minor
+     - C0's starting list of paths comes from timing B0's signed-off database
+       with C0's clocks and budgets.
+     - The timing of B0's database at 0.909 ns in *C0 starting paths*

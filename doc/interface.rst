@@ -12,6 +12,11 @@ which runs on ``clk_csr`` (250 MHz, asynchronous). Every port but ``clk_csr``,
 ``rst_csr_n`` and the ``csr_`` group belongs to ``clk``. Inputs are sampled and
 outputs change on the rising edge.
 
+Revision C0 runs ``clk`` at 1.1 GHz (0.909 ns) and keeps ``clk_csr`` at
+250 MHz. Every figure in ``clk`` cycles holds for it as stated. The figures
+that involve both clocks are given for C0 in ns or ``clk_csr`` cycles under
+Register port and Resets.
+
 Ports
 -----
 
@@ -384,6 +389,28 @@ until the next ``csr_ack``. A new access may start in the cycle after
 ``csr_ack``. Each access crosses to ``clk`` and back, and takes about six
 ``clk_csr`` cycles. Only ``csr_addr[7:2]`` is decoded.
 
+On revision C0 the access is taken on the first ``clk_csr`` edge (E) that
+finds ``csr_req`` high once the previous access has been released, and the
+times below hold at any phase between the clocks.
+
+.. list-table:: Register access timing of revision C0
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Time
+   * - The core samples a read or applies a write
+     - 1.82 to 3.64 ns after E
+   * - ``csr_ack`` rises
+     - on the third ``clk_csr`` edge after E (12 ns), or on the fourth
+       (16 ns) on a layout whose two crossings take more than 1.27 ns
+       together
+   * - The next access is taken, with ``csr_req`` held high or raised again
+     - on the fourth ``clk_csr`` edge after ``csr_ack`` rose (16 ns), or on
+       the fifth (20 ns) in the same case
+   * - Accesses back to back
+     - one every 7 ``clk_csr`` cycles (28 ns), at most 9 (36 ns)
+
 .. list-table:: Registers
    :header-rows: 1
 
@@ -476,16 +503,24 @@ transfer before the first reset ends.
    :header-rows: 1
 
    * - Reset
-     - Minimum low time
+     - Minimum low time, A0 and B0
+     - Minimum low time, C0
      - Clears
    * - ``rst_n``
      - 4 ``clk`` cycles
+     - 10.908 ns (12 ``clk`` cycles)
      - everything on ``clk``: pipelines, hold line, output buffer, logs'
        pointers and tag-written bits, counters, registers; then a clear walk
        of 128 cycles sets every stream's counter to 0 and clears its keyed bit
    * - ``rst_csr_n``
      - 4 ``clk_csr`` cycles
+     - 16 ns (4 ``clk_csr`` cycles)
      - the register-port front end
+
+C0's core reset is longer than its synchronizer needs, because it must last
+until a register-port acknowledge that is already on its way to the front end
+has completed (*Specification of ide_tx*, Revision C0). On C0 the clear walk
+takes 116.4 ns, about 29 ``clk_csr`` cycles.
 
 While ``rst_n`` is low and until the clear walk ends, the ready outputs
 ``ing_tready``, ``rty_ready`` and ``rky_ready``, the valid outputs

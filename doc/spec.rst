@@ -14,7 +14,8 @@ The block is one flat partition in the ASAP7 kit with 11 SRAM macros and
 about 64,000 standard cells at the hold depth that is built (see Budgets). This page describes how the block
 works inside and how it is placed and clocked. What can be seen at the ports
 and registers is specified in *Interface of ide_tx*, which you should read
-first. Revision A0 is described first and revision B0 at the end.
+first. Revision A0 is described first, and revisions B0 and C0 (the 1.1 GHz
+grade) at the end.
 
 The RTL is frozen at commit 9b920e2. At that commit all twelve bench runs,
 coverage and the mutant bars pass. A later RTL change needs a reason from a
@@ -1206,6 +1207,277 @@ Revision A0 prepares for it in three ways. The clock tree is already built to
 90 ps. The channels beside the macro input pins keep room for hold buffers,
 as derived under Channels. The multiplier region stays near 40% density, so
 drivers can be upsized and buffers added where the transition limit tightens.
+
+Revision C0
+-----------
+
+Revision C0 is the 1.1 GHz speed grade of ``ide_tx``. Its chiplet runs the
+die-to-die links at 17.6 GT/s, so each copy serves a 140.8 Gb/s slice, which
+is one 128-bit beat per cycle at 1.1 GHz. C0 is built from the RTL that A0
+and B0 were built from, unchanged in releases 1.0 and 1.1, at ``HOLD_DEPTH``
+12, so its function and every figure in ``clk`` cycles are A0's: 64 beats in
+at most 66 cycles, the first beat within ``HOLD_DEPTH`` + 6 cycles, and masks
+within 20 cycles. Its layout is new and is made from the RTL by the flow with
+C0's own constraints and block files. C0 drops into A0's slot on the chiplet,
+and A0 and B0 stay as released.
+
+Clocks and limits
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - C0
+     - A0, and B0 where it differs
+   * - ``clk`` in ``func``
+     - 0.909 ns (1.1 GHz)
+     - 1.000 ns
+   * - ``clk_csr`` in ``func``
+     - 4.0 ns, asynchronous
+     - the same
+   * - Both clocks in ``shift`` and ``capture``
+     - 5 ns, ``clk_csr`` 1 ns after ``clk``
+     - the same
+   * - Setup uncertainty
+     - 30 ps
+     - the same
+   * - Hold uncertainty
+     - 10 ps in every mode
+     - 5 ps (B0 10 ps)
+   * - Maximum transition, data and clock paths
+     - 90 ps in every mode
+     - 120 ps (B0 90 ps)
+   * - Paths between the clocks, and the reset pins, in ``func``
+     - at most 909 ps, no hold check
+     - at most 1,000 ps
+   * - Corners
+     - SS (0.63 V, 100 C), TT and FF, 5% OCV, 10% derate on the typical-only
+       SRAM views
+     - the same
+   * - SLVT
+     - at most 35% of cells
+     - the same
+   * - Hold buffers
+     - under 8% of the standard-cell area
+     - the same
+   * - Static IR drop
+     - 3% of the supply on each rail, with 5.5 mW for each SRAM
+     - 3%, with 5 mW
+
+The package correlation that set B0's hold uncertainty and transition limit
+holds for every later revision, so C0 takes both limits in the functional and
+the scan modes. In the scan modes ``constraints/ide_tx_c0_scan.sdc`` is read
+after the scan modes' own constraints and changes nothing else. The bound on
+the paths between the clocks stays one core cycle, as in A0.
+
+Port budgets
+~~~~~~~~~~~~
+
+The protocol layer, the adapter and the AES engine move to the same grade and
+keep their share of the cycle, so each external delay of A0 is scaled by
+0.909 and rounded to the ps. The register port keeps its 1.8 ns, because
+``clk_csr`` keeps 250 MHz. As for A0, the share inside the block is what
+remains of the period after the external delay, and the 30 ps setup
+uncertainty comes out of that share.
+
+=================== ============ ========== =========== ============= =============
+Interface           Clock        External   Inside      Inside, after A0, inside
+                                 delay (ps) (ps)        uncertainty   after
+                                                        (ps)          uncertainty
+                                                                      (ps)
+=================== ============ ========== =========== ============= =============
+Ingress and replay  ``clk``      500        409         379           420
+Egress and retry    ``clk``      364        545         515           570
+Mask link           ``clk``      318        591         561           620
+Rekey link          ``clk``      318        591         561           620
+Register port       ``clk_csr``  1,800      2,200       2,170         2,170
+=================== ============ ========== =========== ============= =============
+
+A register-to-register path loses 91 ps against A0, and a port path 41 to
+59 ps, because its inside share shrinks with the period as well. An output
+from a register next to its pin needs about 160 ps (Port budgets), which still
+fits the 379 ps of ingress. In ``func`` the test ports take 364 ps against the
+clock of their chain and are held by case analysis. The scan modes keep A0's
+tester model and budgets (Port budgets), because they follow the tester's
+5 ns cycle and not the speed grade.
+
+The accumulate loop keeps less room than in A0. With the cell figures of the
+Accumulate loop section:
+
+==================================================== ========== ==========
+Stage budget                                         A0 (ps)    C0 (ps)
+==================================================== ========== ==========
+Period                                               1,000      909
+Setup uncertainty, setup of ``SDFHx1``, local skew   -65        -65
+Data path after the 5% late derate                   890        804
+Clock to QN of ``SDFHx1`` at 6 fF                    -95        -95
+Logic and wire per stage                             795        709
+Logic and wire over the two-cycle loop               1,590      1,418
+Loop estimate                                        860        860
+Left for wire detours and placement                  730 (46%)  558 (39%)
+==================================================== ========== ==========
+
+The paths that decide C0's closure are taken from B0's signed-off database
+timed with C0's clocks and budgets (*C0 starting paths*), because B0's repairs
+for its limits used setup slack that A0's figures do not show.
+
+Footprint
+~~~~~~~~~
+
+C0 fits A0's slot with no change to the slot. Three things are therefore
+A0's and must stay exactly so:
+
+* the outline, a die of 201.312 x 176.040 um (a 35,439 um2 bounding box) with
+  the 66.528 x 69.120 um notch at its north-east corner and the re-entrant
+  corner at (134.784, 106.920),
+* every signal pin, with A0's name, layer and rectangle (875 pins, listed in
+  the integration notes), and
+* the M8 and M9 mesh of 2 um straps on a 6 um pitch for each rail, and the
+  bump points at which the sign-off feeds it.
+
+The macro placement, the regions, the grid below M8, the clock tree and the
+netlist are C0's own. The first C0 flow places the macros and builds the
+grid with A0's scripts, and either can change without touching the slot.
+
+The notched core is 30,030 um2 (199.152 x 173.880 um less the 66.528 x
+69.120 um notch). A0's netlist at RTL freeze, 8,494 um2 of cells with
+5,276.8 um2 of macros, fills 45.9% of it. C0's netlist is synthesized for
+909 ps and comes out larger, and every 300 um2 of cells raises the starting
+utilization by 1%. The floorplan step of C0's flow reports the figure for its
+own netlist.
+
+``make c0-dropin`` (``scripts/c0_dropin.tcl``) checks the slot. It writes a
+table of the outline, the signal pins, the M8 and M9 straps and the bump
+points from C0's database and compares it with the same table written from
+A0's released database (``flow/ide_tx_c0/a0_footprint.txt``). Any difference
+fails it. It runs after C0's global placement (``make c0-ci-place``) and on
+the final database in ``make signoff-c0``. Given an abstract (``LEF=``) in
+place of a database, it compares everything but the bump points, which an
+abstract does not carry.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+A0 closes with RVT and LVT cells only. At 909 ps some cones will need SLVT,
+and the share must stay within 35% of the cells, so SLVT is kept to the paths
+that fail without it. Synthesis maps to RVT and LVT only. The SLVT libraries
+are loaded for timing repair alone, and sizing keeps each cell's flavor
+(``set_opt_config -keep_sizing_vt``), so a cell becomes SLVT only through a
+flavor swap of the repair on a failing path. The share is counted after each
+step that can add SLVT: the timing repairs after placement, after the clock
+tree and after global routing, and the closing stage on the routed database.
+The own check of the final database (``scripts/own/targets.tcl``) fails above
+35%.
+
+Power
+~~~~~
+
+The sign-off adds 5.5 mW to the power of each SRAM for the IR limit, which is
+the 5 mW of A0 scaled with the access rate. The limit stays 3% of the supply
+on each rail, 21 mV at 0.7 V. A0's sign-off measured 14.0 mV (2.01%) on the
+worse rail. With A0's netlist the switching power and the SRAM allowance
+grow in proportion to the clock, which gives about 15.4 mV (2.2%) on A0's
+mesh and bumps. C0's larger netlist and its faster cells add to that, so the
+figure is an estimate until C0's own ir check.
+
+Clock tree
+~~~~~~~~~~
+
+The 90 ps limit holds at every clock pin from the first route on, and after
+that only the closing stage on the routed database can still change the
+tree. The tree is therefore built at SS to 80 ps at every clock pin, the
+tree's root and the SRAM clock inputs included, and its wires are mended
+before detailed routing, so that no later stage has to route the whole block.
+A0's flow left the clock port's wire unbuffered after the tree, so its routed
+database had a 200 ps edge at the tree's root and slow SRAM clock buffer
+inputs, and stage a0 mended them with 13 clock buffers at the cost of a route
+of the whole block.
+
+=================================== ========== ===============================
+Step                                Target at  Work
+                                    SS (ps)
+=================================== ========== ===============================
+After the tree, placement estimates 72         Each clock port's wire gets a
+                                               buffer beside its pin. Long
+                                               wires to slow clock pins are
+                                               split and tree buffers sized up
+After global routing, its estimates 76         Long wires split and tree
+                                               buffers sized up again, inside
+                                               an incremental global route
+After detailed routing              80         The tree's target
+After the closing stage's route     90         The limit
+=================================== ========== ===============================
+
+The 10 ps between the tree's 80 ps and the limit cover extraction and the
+coupling that the closing stage's incremental route adds beside clock wires.
+B0's second round raised the tree's root input by 1.0 ps in that way (89.3
+to 90.3 ps, *Release 1.1*). Every clock pin is measured again after each
+route. The closing stage lists every clock pin over 80 ps at SS after its
+route, and ``make signoff-c0`` runs the own check on the final database with
+C0's constraints of each mode. The check reads every clock-tree pin at the
+slow and fast corners and fails on a pin over 90 ps.
+
+Register port and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in ``clk`` cycles holds for C0. A figure that involves both
+clocks does not, because ``clk_csr`` keeps 4.0 ns and the two clocks meet at
+other phases. The testbench's 1 ps precision rounds the half period, so
+its core clock runs at 0.910 ns. A ``clk`` edge then follows each ``clk_csr``
+edge by one of five offsets (725, 365, 5, 555 and 195 ps), which drift by
+20 ps every five ``clk_csr`` cycles, whereas at 1.0 ns it follows every one
+by 130 ps. *Interface of
+ide_tx* therefore gives these figures for C0 in ns or in ``clk_csr`` cycles
+(Register port, Resets). They are worked out below from the RTL for every
+phase, with each crossing taking up to the 909 ps that the constraints allow
+(d for the request, d' for the acknowledge) and each synchronizer taking its
+input one edge late when it samples during a change.
+
+The front end (``ide_csr_front``) takes an access on the ``clk_csr`` edge
+that finds ``csr_req`` high, its state idle and its synchronized acknowledge
+low, and raises ``req_q`` on that edge (E). In the core (``ide_csr_regs``)
+the request passes the two stages of ``u_sync_req``, whose first stage takes
+it at most one ``clk`` cycle after it arrives, and on the next edge
+``access`` loads ``rdata_q``, writes ``SCRATCH`` or clears a counter, and
+raises ``ack_q``. The core therefore acts between 2 x 0.909 + d and
+3 x 0.909 + d after E, which is 1.82 to 3.64 ns.
+
+``ack_q`` passes the two stages of ``u_sync_ack``, and the front end raises
+``csr_ack`` on the next edge. ``ack_q`` reaches the front end at most
+3 x 0.909 + d + d' = 4.55 ns after E. When it arrives before the first
+``clk_csr`` edge after E, which needs d + d' below 4.0 - 2.727 = 1.27 ns,
+``csr_ack`` rises on the third edge after E (12 ns). Otherwise it rises on the
+fourth (16 ns). The edge that raises ``csr_ack`` drops ``req_q``. The core
+sees the request fall and drops ``ack_q`` by the same arithmetic, the front
+end needs two edges to see that and one more to go idle, and it takes the
+next access on the fourth edge after ``csr_ack`` rose (16 ns), or on the
+fifth (20 ns) under the same condition.
+
+``rst_csr_n`` forces ``req_q`` low. Once released, the front end can take a
+new access on the first edge without reset, with its acknowledge synchronizer
+cleared. ``ack_q`` of the old access must be low by then, or it would answer
+the new access. The core drops it at most d + 3 x 0.909 + d' = 4.55 ns after
+the first edge on which the reset acts, so the reset must act on two edges
+(8 ns). A pin low for four ``clk_csr`` cycles acts on at least three edges
+(12 ns), so the minimum stays four ``clk_csr`` cycles (16 ns).
+
+``rst_n`` clears ``ack_q`` and ``u_sync_req``, and here the handshake sets the
+length. The front end may have taken ``ack_q`` into its synchronizer just
+before the reset cleared it. It then raises ``csr_ack`` two ``clk_csr`` edges
+later, takes ``rdata_q`` on that edge, and only then drops ``req_q``. A core
+that leaves reset while ``req_q`` is still high carries the access out a
+second time. A write is then applied after the reset that should have cleared
+it, ``rdata_q`` can change on the edge at which the front end takes it, and
+the second acknowledge can reach the front end after it has gone idle and
+answer the next access with this one's data. The reset must therefore act
+until the fall of ``req_q`` has reached the core, which is up to
+d' + 2 x 4.0 + d = 9.82 ns after the first edge on which it acts. At 0.909 ns
+that takes 11 edges (10.0 ns), and a pin low for 12 ``clk`` cycles acts on
+at least 11, so the minimum for C0 is 10.908 ns. The same case at
+1.0 ns needs 12 ``clk`` cycles as well, more than the four cycles given for
+A0 and B0, which count only the synchronizer.
 
 Protocol models
 ---------------
