@@ -17,7 +17,7 @@ include scripts/own/own.mk
 
 # Continuous integration: what README names as the test command
 test ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 ci-function ci-layout c0-ci-place
 	@echo "ci: every step passed"
 
 # Sources alone: lock, design, bench, mutants, coverage, the reference model and the bench from random starts

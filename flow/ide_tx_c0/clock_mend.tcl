@@ -9,6 +9,8 @@ namespace eval clock_mend {
 # Each entry is the pin's odb term, its net and its slew in ps.
 proc clock_mend::pins_over {limit} {
   variable block
+  # Bring the slews up to date, which reading a pin's property alone does not
+  sta::find_delays
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -37,9 +39,9 @@ proc clock_mend::worst {} {
 proc clock_mend::insert {net cell x y args} {
   variable block
   variable count
-  set name clkmend_$count
+  set name clkbuf_mend_${count}_
   insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] {*}$args \
-    -location [list $x $y] -buffer_name $name -net_name clknet_mend_$count
+    -location [list $x $y] -buffer_name $name -net_name clknet_mend_${count}_
   # insert_buffer may append a number to the name that it is given
   set cells [get_cells -quiet ${name}*]
   if {[llength $cells] != 1} { error "clock_mend: no single buffer named $name" }

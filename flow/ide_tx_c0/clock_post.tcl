@@ -1,5 +1,19 @@
 # ide_tx C0 clock tree, after the tree is built
 
+# Name the clock port's wire buffers as tree buffers
+# The tree builder's long-wire repair buffers the wire from the clk port to
+# the tree's root, and names those buffers wire* and load_slew*. A0's SRAM
+# hookup below walks the tree by its clkbuf_ names, so these get such names.
+set port_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(wire|load_slew)\d+$} [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  $inst rename clkbuf_port_$port_buffers
+  incr port_buffers
+}
+puts "clock: $port_buffers buffers of the tree builder's long-wire repair named clkbuf_port_*"
+
 # Hang the SRAMs on the tree and balance the clock gates as in A0
 # Its timing repair waits until the clock wires below are mended.
 set ::env(IDE_TX_SKIP_CTS_REPAIR) 1
