@@ -54,6 +54,14 @@ views: final
 	    VIEW_CONFIG=$(CURDIR)/signoff/$$config.toml VIEW_SIGNOFF=$(CURDIR)/build/signoff/$$config \
 	    VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx/$$revision/results VIEW_DIR=$(CURDIR)/build/views/$$revision || exit 1; \
 	done
+	$(MAKE) --no-print-directory views-c0
+
+# Hand-off views of revision C0, after make signoff-c0
+views-c0:
+	$(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx_c0 \
+	  VIEW_DESIGN_CONFIG=$(CURDIR)/flow/ide_tx_c0/config.mk \
+	  VIEW_CONFIG=$(CURDIR)/signoff/ide_tx_c0.toml VIEW_SIGNOFF=$(CURDIR)/build/signoff/ide_tx_c0 \
+	  VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx_c0/c0/results VIEW_DIR=$(CURDIR)/build/views/c0
 
 # Placed cells by RTL unit, with macros and pin edges, of revision A0 or of PICTURE_ODB=
 PICTURE_ODB ?= $(A0_ODB)
@@ -124,7 +132,7 @@ C0_TIMES := $(CURDIR)/build/signoff/c0_times.txt
 c0_stamp = mkdir -p $(dir $(C0_TIMES)) && echo "$(1) $$(date -u +%FT%TZ)" >>$(C0_TIMES)
 
 .PHONY: c0-synth c0-floorplan c0-place c0-cts c0-route c0-final c0-ci-place c0-early c0-dropin \
-	eco-c0 signoff-c0 signoff-c0-checks
+	eco-c0 signoff-c0 signoff-c0-checks views-c0
 
 c0-synth c0-floorplan c0-place c0-cts c0-route c0-final:
 	$(C0_FLOW) $(patsubst c0-%,%,$@)

@@ -24,11 +24,14 @@ VIEW_CONFIG ?= $(VIEW_ROOT)/signoff/ide_tx.toml
 VIEW_SIGNOFF ?= $(VIEW_ROOT)/build/signoff/$(basename $(notdir $(VIEW_CONFIG)))
 
 # One OpenROAD session a corner, two threads each
+# VIEW_DESIGN_CONFIG names the revision's flow settings, whose libraries the
+# sessions load (C0's include SLVT).
 # Each corner has a session of its own because write_timing_model with several
 # corners loaded gives every model the slow delays.
 VIEW_TIME = /usr/bin/time -f "views: $(1) took %e s, peak memory %M kB" env
+VIEW_DESIGN_CONFIG ?= $(VIEW_ROOT)/flow/config.mk
 VIEW_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(VIEW_ROOT)/flow/config.mk WORK_HOME=$(VIEW_DIR)/work RESULTS_DIR=$(VIEW_DIR)/work \
+	DESIGN_CONFIG=$(VIEW_DESIGN_CONFIG) WORK_HOME=$(VIEW_DIR)/work RESULTS_DIR=$(VIEW_DIR)/work \
 	LOG_DIR=$(VIEW_DIR)/logs REPORTS_DIR=$(VIEW_DIR)/work OBJECTS_DIR=$(VIEW_DIR)/work NUM_CORES=2
 VIEW_ORFS = VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) \
 	$(VIEW_FLOW) RUN_SCRIPT=$(VIEW_ROOT)/flow/lib/views.tcl run

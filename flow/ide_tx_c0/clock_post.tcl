@@ -29,6 +29,7 @@ clock_mend::buffer_ports
 detailed_placement
 clock_mend::run 72 {estimate_parasitics -placement}
 global_connect
+estimate_parasitics -placement
 
 # Repair setup and hold against the built tree
 repair_timing_helper

@@ -10,6 +10,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_mend.rpt
+estimate_parasitics -global_routing
 
 # Buffer the output ports and repair transitions as in A0
 source [file join [file dirname [info script]] .. ide_tx route_post.tcl]

@@ -66,7 +66,7 @@ sta::set_gated_clk_checks_enabled 1
 # which the constraints read after them do not reach.
 read_spef $spef_file
 
-# Classify paths
+# Classify endpoints
 set limits {0 50 100 150}
 set search_limit [lindex $limits end]
 
@@ -128,6 +128,7 @@ proc write_table {channel title rows} {
   puts $channel ""
 }
 
+# Time setup at SS and hold at FF
 if {$corner eq "SS"} {
   set side max
   set check setup
@@ -196,6 +197,7 @@ dict for {name slack} $end_slack {
 }
 puts "start_paths: every endpoint under $search_limit ps falls in a path class"
 
+# Write the tables
 set counts_file $out_dir/${check}_counts_$corner.tsv
 set channel [open $counts_file w]
 write_table $channel "$check endpoints by unit, $corner" $by_unit
