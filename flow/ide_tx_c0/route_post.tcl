@@ -2,15 +2,13 @@
 
 # Mend the clock wires on global-route estimates
 # The tree's pins are held to 76 ps here, which leaves 4 ps of the tree's
-# 80 ps for detailed routing and extraction.
+# 80 ps for detailed routing and extraction. The changes are made outside an
+# incremental routing session, as the flow's own repairs are, because
+# estimating parasitics inside one stops the session with EST-0104. A0's
+# steps below then route every changed net in their incremental session.
 source [file join [file dirname [info script]] clock_mend.tcl]
-global_route -start_incremental
 clock_mend::run 76 {estimate_parasitics -global_routing}
 global_connect
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_mend.rpt
-estimate_parasitics -global_routing
 
 # Buffer the output ports and repair transitions as in A0
 source [file join [file dirname [info script]] .. ide_tx route_post.tcl]
