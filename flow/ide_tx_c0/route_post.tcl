@@ -3,12 +3,12 @@
 # Mend the clock wires on global-route estimates
 # The tree's pins are held to 76 ps here, which leaves 4 ps of the tree's
 # 80 ps for detailed routing and extraction. The changes are made outside an
-# incremental routing session, as the flow's own repairs are, because
-# estimating parasitics inside one stops the session with EST-0104. A0's
-# steps below then route every changed net in their incremental session.
+# incremental routing session, as the flow's own repairs are. The supplies of
+# any new buffer are joined by A0's steps below, which also route every
+# changed net in their incremental session. A global_connect here, with
+# global-route parasitics, makes their repair_design stop with EST-0104.
 source [file join [file dirname [info script]] clock_mend.tcl]
 clock_mend::run 76 {estimate_parasitics -global_routing}
-global_connect
 
 # Buffer the output ports and repair transitions as in A0
 source [file join [file dirname [info script]] .. ide_tx route_post.tcl]

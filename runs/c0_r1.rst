@@ -1,0 +1,62 @@
+Run c0_r1: revision C0 from RTL at 909 ps
+=========================================
+
+Run c0_r1 is the first layout of revision C0, the 1.1 GHz grade. It runs the
+flow of ``flow/c0.mk`` stage by stage into ``build/flow/ide_tx_c0``, at 10
+threads, from the RTL of A0 and B0 (HOLD_DEPTH 12) with
+``constraints/ide_tx_c0.sdc``. The outline, macros, pins and grid are A0's.
+
+Synthesis and placement
+-----------------------
+
+Synthesis at 909 ps, with SLVT barred, gave 64,059 cells and 8,520.9 um2
+(A0's netlist at 1.0 ns: 63,923 cells, 8,512.9 um2). In A0's outline that is
+45.95% of the notched core. The floorplan put every macro where A0 has it
+and placed the 875 pins on the same edges and tracks; ``make c0-dropin`` on
+the placed database passes (*Drop-in check of revision C0*).
+
+Placed timing at SS, with scan flops, clock gates, OCV and 30 ps of
+uncertainty (``reports/3_3_place_gp_ends.rpt``), missed at two endpoints:
+
+.. code-block:: text
+
+   u_egress.spare_q[0]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  737.8  750.3  -12.4 (VIOLATED)
+   u_ing_skid.mark_q[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)  837.8  838.0   -0.2 (VIOLATED)
+
+The first is the unbuffered wire from ``scan_in[6]`` on the north edge to the
+first flop of its chain at the east edge, which the flow leaves timed in
+``func`` because it keeps ``scan_en`` free, and which repair buffers. The
+worst functional path, ``ing_tuser[6]`` into the skid buffer's marks, is
+0.2 ps short. Both are well within the 45 ps (5% of the period) aimed at
+before the tree. The key-copy select of ``u_ghash`` (``op_q`` through
+``issue_length`` to the 512 key-copy registers), which fails by 34.1 ps in
+B0's layout at 909 ps (*C0 starting paths*), has +95.6 ps here with ideal
+clocks at its worst endpoint (``g_copy[3].key_copy_q[108]``), and the
+egress outputs of ``u_egress.out_data`` +99.0 ps.
+
+Clock tree
+----------
+
+The first two attempts at the tree stage stopped in C0's own hook scripts:
+
+- The tree builder's long-wire repair buffered the wire from the ``clk`` port
+  to the tree's root (``RSZ-0048 Inserted 8 buffers in 1 nets``, which A0's
+  run did not need) and named the buffers ``wire*`` and ``load_slew*``. A0's
+  SRAM hookup walks the tree by its ``clkbuf_`` names, found no leaf, and
+  hung the twelve SRAM clock pins on the port's own net (805 ps edges, every
+  register 1.2 ns late). C0's hook now names those buffers ``clkbuf_port_*``
+  first.
+- After the clock wires were mended, ``repair_timing`` stopped with
+  ``EST-0104 inconsistent parasitics state``: the parasitics must be
+  estimated again after ``global_connect``.
+
+With both fixed, the tree reached the registers at 507 ps on average (A0:
+485 ps). The SRAM clock buffers' inputs (up to 122 ps), four clock-gate
+balancing buffers and nine register clock pins on far leaves (78 to 90 ps)
+were over 72 ps on placement estimates, and one round put a buffer halfway
+along each of those 17 wires, which left the worst clock pin at 69.8 ps.
+Repair then closed setup to -1.1 ps (``rky_valid`` into the rekey clock
+gate's enable, whose clock pin arrives 190 ps before the mean) and hold to
++9.7 ps against its 10 ps margin, with 6,135 hold buffers (2.8% more area).
+The SLVT share after the tree was 180 of 81,570 cells (0.2%), all from the
+repair's flavor swaps.
