@@ -60,3 +60,47 @@ gate's enable, whose clock pin arrives 190 ps before the mean) and hold to
 +9.7 ps against its 10 ps margin, with 6,135 hold buffers (2.8% more area).
 The SLVT share after the tree was 180 of 81,570 cells (0.2%), all from the
 repair's flavor swaps.
+
+.. image:: pictures/c0_r1_cts_units.png
+   :alt: Cells of run c0_r1 after the clock tree, shaded by RTL unit
+
+Global route
+------------
+
+Two attempts stopped at the end of the stage, in C0's ``route_post.tcl``,
+with ``EST-0104 inconsistent parasitics state``: first when the clock wires
+were measured inside an incremental routing session, then when
+``global_connect`` ran with global-route parasitics ahead of A0's
+``repair_design``. A scratch session (global route of ``4_cts.odb`` and the
+hook alone) showed that ``global_connect`` followed by ``repair_design`` stops
+there, and that reading slews with ``sta::find_delays`` does not. The hook now
+mends the clock outside a session and leaves the supply connections to A0's
+steps, which make them after their port buffers as in A0.
+
+The third attempt routed with no overflow. The flow's repair took setup to
++10.1 ps against its 10 ps margin and hold to +10.0 ps with 262 more hold
+buffers. The hook then found the worst clock pin at 72.9 ps, under its 76 ps
+bound, and changed nothing on the tree; A0's steps gave 63 output ports a
+buffer beside their pin and mended 25 slow nets. Before detailed routing:
+
+.. code-block:: text
+
+   worst slack max -8.1
+   worst slack min 9.9
+   tns max -8.1
+   clock_mend: before detailed routing, worst clock pin 72.9 ps
+
+The one failing endpoint is ``scan_in[6]`` into ``u_egress.spare_q[0]/SI``,
+the wire from the north edge to the first flop of chain 6 at the east edge,
+which the flow times at 909 ps only because it leaves ``scan_en`` free. In
+``func`` the sign-off holds ``scan_en`` at 0, and in ``shift`` the path has
+5 ns. Track use on M2 to M7 is 22% at the median and 62% at the peak, in the
+channel of the rekey pins along the notch (``5_1_grt_congestion.png``
+below; ``make -f flow/c0.mk map``). The SLVT share was 194 of 82,641 cells
+(0.2%).
+
+.. image:: pictures/c0_r1_grt_congestion.png
+   :alt: Global-route track use of run c0_r1
+
+Stage times at 10 threads: synthesis 4 min, floorplan 2 min, placement
+10 min, clock tree 8 min, global route 20 min.
