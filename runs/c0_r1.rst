@@ -104,3 +104,57 @@ below; ``make -f flow/c0.mk map``). The SLVT share was 194 of 82,641 cells
 
 Stage times at 10 threads: synthesis 4 min, floorplan 2 min, placement
 10 min, clock tree 8 min, global route 20 min.
+
+Detailed route and closing stage
+--------------------------------
+
+The flow routed the block in 1 h 7 min at 10 threads (9,365, 804, 273 and
+then 4 violations, 0 after the sixth pass; peak 32.0 GB). Its final report
+took 6 min. ``make eco-c0`` then ran the closing stage on that database with
+the flow's SPEF:
+
+.. code-block:: text
+
+   eco: before slew violations 5, hold WNS 3.1 ps (0 failing), setup WNS 17.4 ps (0 failing)
+   eco: 0 clock pins over 80 ps
+   eco: 0 clock gates delayed
+   eco: 2939 nets listed in build/eco/ide_tx_c0/c0/access_risk.txt
+   eco: 1 start cells changed, wires of 2947 nets removed
+   eco: 6 new cells
+   eco: after  slew violations 0, hold WNS 3.9 ps (0 failing), setup WNS 17.3 ps (0 failing)
+   clock pins: worst 71.8 ps at the slow corner, 0 over the tree's 80 ps
+
+The five slow edges (105.1 ps at ``_066814_/A`` the worst, as the sign-off of
+the flow's own database read them) took four buffers and one resize, and
+two hold buffers came with them. The incremental route of 2,947 nets (8
+changed and the 2,939 that ``eco/access_risk.py`` lists) went 3,649, 662,
+394, 14, 7, 7, 4 and 0 violations, with no DRT-1231 stop. The flavor swaps
+found nothing to do. The stage took 83 min, its route most of it, while a
+sign-off of the flow's database ran beside it. The SLVT share of the closed
+database is 194 of 82,647 cells (0.2%).
+
+Sign-off of the flow's own database
+-----------------------------------
+
+Before the closing stage had finished, ``signoff run signoff/ide_tx_c0.toml
+-j 3 -D layout=flow/ide_tx_c0`` judged the flow's routed database. It failed
+on the five edges above (electrical), on the record (no C0 row yet), and on
+routing, whose DRC-route tool the kernel stopped for memory while the
+closing stage's route held 32 GB; every other check passed, among them
+setup (+21.2 ps at SS), hold (+3.1 ps at FF), clocks (48.2 ps at TT), IR
+drop (2.20%), DRC (0 violations), gate-level simulation at 0.909 ns (24 of
+24) and mutants (96.7%, control 90%).
+
+.. image:: pictures/c0_r1_final_units.png
+   :alt: Cells of revision C0 after the closing stage, shaded by RTL unit
+
+Stage times
+-----------
+
+At 10 threads, from the stage logs: synthesis 2 min 51 s, floorplan 1 min
+51 s, placement 9 min 44 s, clock tree 7 min 51 s, global route 20 min 9 s,
+detailed route 1 h 7 min 26 s, fill and final report 7 min 1 s: 1 h 57 min
+for the flow. Closing stage 83 min on a shared machine. The stages ran one
+by one with the fixes above between them, and the failed attempts (two of
+the tree, three of the global route) are not counted. A single
+``make signoff-c0`` from a clean checkout was not run.
