@@ -108,8 +108,8 @@ Stage times at 10 threads: synthesis 4 min, floorplan 2 min, placement
 Detailed route and closing stage
 --------------------------------
 
-The flow routed the block in 1 h 7 min at 10 threads (9,365, 804, 273 and
-then 4 violations, 0 after the sixth pass; peak 32.0 GB). Its final report
+The flow routed the block in 1 h 7 min at 10 threads (9,365, 804, 273, 16,
+4, 4, 4 and 0 violations over eight passes; peak 32.0 GB). Its final report
 took 6 min. ``make eco-c0`` then ran the closing stage on that database with
 the flow's SPEF:
 

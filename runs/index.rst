@@ -178,6 +178,11 @@ Records
    a0_r8
    a0_r8_sdc
    release_1_1
+   c0_start
+   c0_function
+   c0_dropin
+   c0_r1
+   release_1_2
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

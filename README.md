@@ -139,7 +139,9 @@ It runs the reference model's tests, `signoff run signoff/ide_tx.toml --only
 lock,design,bench,coverage,mutants`, the bench on the RTL from random and
 all-ones register states (`tb/run.sh --random-start`), the flow through global
 placement with its checks, `signoff run --early` on the placed database and the
-floorplan check. The random starts are Verilator seeds 1 to 3 and all ones, as
+floorplan check, and the same for revision C0 (`make c0-ci-place`: C0's flow
+through global placement, `signoff run signoff/ide_tx_c0.toml --early` and the
+drop-in check against A0's footprint). The random starts are Verilator seeds 1 to 3 and all ones, as
 in the sign-off's gate-level simulation. You can start a single bench run from
 one of them by name, for example `tb/run.sh registers@seed2` or
 `tb/run.sh resets@ones`. Other targets:
@@ -154,6 +156,10 @@ one of them by name, for example `tb/run.sh registers@seed2` or
 | `make signoff` | rebuilds the design to GDS, runs the a0 repair stage and the B0 ECO, then the sign-offs of A0 and B0 side by side, each with the own checks; `RECORD=--record` renews `runs/signoff.csv`, and each step's times go to `build/signoff/times.txt` |
 | `make views` | writes the hand-off views of both revisions: GDS, the abstract LEF cut to the notched outline (checked in an empty parent), Liberty and SPEF at three corners, netlist, and the SDC of each mode and corner with its port delays written as numbers (checked against the sign-off's port slacks, so run `make signoff` first) |
 | `make -f eco/eco.mk eco STAGE=a0` or `STAGE=b0` | one repair stage on the routed database of `RUN` (default `ide_tx`) |
+| `make signoff-c0` | builds revision C0 from RTL (`flow/c0.mk`, 10 threads, into `build/flow/ide_tx_c0`), runs its closing stage (`eco/c0.mk`), its own checks in each mode, the drop-in check and `signoff run signoff/ide_tx_c0.toml`; each step's times go to `build/signoff/c0_times.txt` |
+| `make c0-synth`, `c0-place`, `c0-cts`, `c0-route`, `c0-final`, `eco-c0` | C0's flow stage by stage, and its closing stage |
+| `make c0-dropin ODB=...` | compares a C0 database with A0's outline, pins, M8 and M9 straps and bump points (`flow/ide_tx_c0/a0_footprint.txt`) |
+| `make views-c0` | C0's hand-off views, as `make views` writes A0's and B0's (it also runs at the end of `make views`) |
 
 The project needs the installed `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD with the OpenROAD flow scripts in
