@@ -147,8 +147,11 @@ c0-early:
 	signoff run signoff/ide_tx_c0.toml -j $(SIGNOFF_CORES) --early build/flow/ide_tx_c0/results/3_3_place_gp.odb \
 	  --out build/signoff/c0_early
 
+# ODB names another database on the command line; scripts/own/own.mk gives
+# it a default of A0's, so only a value from the command line is taken.
 c0-dropin:
-	ODB=$(abspath $(or $(ODB),$(C0_ODB))) openroad -no_init -exit -threads 1 scripts/c0_dropin.tcl
+	ODB=$(abspath $(if $(filter command line,$(origin ODB)),$(ODB),$(C0_ODB))) \
+	  openroad -no_init -exit -threads 1 scripts/c0_dropin.tcl
 
 eco-c0:
 	$(MAKE) --no-print-directory -j1 -f eco/c0.mk eco

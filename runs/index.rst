@@ -1,7 +1,8 @@
 Runs of ide_tx
 ==============
 
-Each row is one run of the flow on the full design at 1.0 GHz. Slack is at the
+Each row is one run of the flow on the full design at 1.0 GHz, or at 909 ps
+for the runs of revision C0 (c0_*). Slack is at the
 slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and 30 ps
 setup uncertainty in, as the flow's own timer reports it at that stage. A dash
 means the stage was not reached or the figure was not measured. The records
@@ -156,6 +157,19 @@ below the table give cause and fix for each run that decided something.
      - as run a0_r9 (no stage rerun)
      - 78,066 placed (A0); B0 adds 1,362
      - 10,663 (A0)
+   * - c0_r1
+     - commit 4543898 onward, depth 12, revision C0 at 909 ps, stage by
+       stage (``flow/c0.mk``), closing stage ``eco/c0.mk``
+     - flow to GDS, closing stage, sign-off
+     - -8.1 at global route (a scan-in wire timed in func only); +17.3 after
+       the closing stage (its own timer)
+     - -0.0081 at global route
+     - +9.9 at global route; +3.9 after the closing stage (10 ps uncertainty)
+     - 0
+     - 0 router violations (flow: 8 passes, 1 h 7 min; closing stage: 8
+       passes, 2,947 nets)
+     - 64,059 synthesized, 82,647 after the closing stage
+     - 8,521 synthesized, 11,112 closed
 
 Records
 -------

@@ -34,3 +34,22 @@ release run of release 1.0), are:
 Run a0_r9 (release 1.1) rebuilt the same four files; their digests are
 equal to these. You can compare a rebuild with ``sha256sum`` on the four
 paths after ``make signoff``.
+
+Revision C0
+-----------
+
+C0 is built by ``flow/c0.mk`` (C0's settings in ``flow/ide_tx_c0/``, its
+constraints ``constraints/ide_tx_c0.sdc``) and closed by ``eco/c0.mk``. The
+runs of this release, each in its own record:
+
+- *C0 starting paths*: B0's signed-off database timed with C0's clock and
+  budgets, the list that C0's placement was read against (row C4).
+- *C0 function checks at 0.909 ns*: the bench, coverage and mutants at the
+  0.909 ns period, and the 81 runs of ``make bench`` from zeros and random
+  starts there (row C3).
+- *Drop-in check of revision C0*: the footprint check and the runs that show
+  it passing on A0 and C0 and failing on a moved pin.
+- *Run c0_r1*: the layout, its failed attempts, the closing stage and its
+  times (row C1).
+
+@C0_SIGNOFF@

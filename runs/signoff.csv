@@ -33,3 +33,20 @@ ide_tx_b0,setup_slack_ns,0.019029
 ide_tx_b0,synth_cells,63923
 ide_tx_b0,timed_endpoints,56138
 ide_tx_b0,wire_length_um,546801
+ide_tx_c0,bench_cycles_per_64_beats,64
+ide_tx_c0,bench_first_beat_latency,16
+ide_tx_c0,bench_hold_depth,12
+ide_tx_c0,cell_area_um2,11114.6
+ide_tx_c0,core_area_um2,34628.5
+ide_tx_c0,die_area_um2,35439
+ide_tx_c0,excepted_endpoints,524
+ide_tx_c0,exceptions,11
+ide_tx_c0,first_beat_latency_over_depth,4
+ide_tx_c0,hold_slack_ns,0.00395
+ide_tx_c0,max_delays_ns,0.909
+ide_tx_c0,period_ns,0.909
+ide_tx_c0,power_mw,136.82
+ide_tx_c0,setup_slack_ns,0.020016
+ide_tx_c0,synth_cells,64061
+ide_tx_c0,timed_endpoints,56138
+ide_tx_c0,wire_length_um,550411
