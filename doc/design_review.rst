@@ -365,8 +365,12 @@ requirements and the plan alone, working concrete cases against its budgets,
 its limits and its mode changes. The scaled port budgets, the 91 ps that
 every register-to-register path loses, the SRAM power figure, the SLVT cap,
 IR drop, hold at FF and the scan modes showed no fault. The four faults below
-are fixed in the plan (*Specification of ide_tx*, Revision C0). Each row
-stays open until the run that it names is recorded.
+are fixed in the plan (*Specification of ide_tx*, Revision C0). Rows C1,
+C3 and C4 are settled by the runs that they name (*Run c0_r1*, *C0 function
+checks at 0.909 ns* and the sign-off of run c0_r1, *C0 starting paths*).
+Row C2's digests are recorded in *Release 1.2*; its comparison waits for the
+next clean ``make signoff``, because no input of A0's or B0's stages changed
+in that release.
 
 .. list-table::
    :header-rows: 1

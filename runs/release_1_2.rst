@@ -52,4 +52,55 @@ runs of this release, each in its own record:
 - *Run c0_r1*: the layout, its failed attempts, the closing stage and its
   times (row C1).
 
-@C0_SIGNOFF@
+Sign-off of C0
+~~~~~~~~~~~~~~
+
+On run c0_r1's closed database, built by the flow and closing-stage scripts
+of commit c795995, ``signoff run signoff/ide_tx_c0.toml -j 8 --record``
+with the configuration of commit 9302cbf (unchanged since; the record it
+wrote is committed at 56b2dc4) gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 457 s
+   PASS  slack        54 of 54 items passed, 461 s
+   PASS  clocks       24 of 24 items passed, 1553 s
+   PASS  routing      5 of 5 items passed, 1567 s
+   PASS  gatesim      24 of 24 items passed, 1570 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ide_tx_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures: setup +20.0 ps at SS (the scan-in wire of chain 6; the
+functional ports +27.0 ps from ``ing_tvalid``), hold +3.9 ps at FF with 10 ps
+of uncertainty, shift and capture +267.4 ps setup and +3.9 ps hold with no
+exception between the clocks, worst transition 86.6 ps against 90, clock
+pins 48.1 ps at TT, port-register skew 29.9 ps, IR drop 2.20% with 5.5 mW
+for each SRAM, 136.8 mW on the workload at 1.1 GHz, DRC 0, and 24 of 24
+gate-level runs at 0.909 ns.
+
+The own checks on the same database (``make own-checks`` with C0's
+constraints, ``own-targets`` with the scan constraints in ``shift`` and
+``capture``, and ``make c0-dropin``) pass:
+
+.. code-block:: text
+
+   targets: SLVT 194 of 82719 standard cells (0.23%, 0.19% of their area), limit 35%
+   targets: hold buffers 6399, 466.9 um2 of 11114.6 um2 standard-cell area (4.20%), limit under 8%
+   targets: slow corner: worst clock-tree slew 45.3 ps at clkbuf_macro_10/Y
+   targets: fast corner: worst clock-tree slew 22.9 ps at clkbuf_macro_10/Y
+   dropin: 875 of 875 signal pins match A0's, 875 in the input
+   dropin: PASS
+
+The closing stage's own reading of every clock input pin, with the stage's
+SPEF, gives 71.8 ps at SS at worst (``clkbuf_4_6_0_u_hold_line...``, an input
+of a tree buffer), where ``scripts/own/targets.tcl`` reads 45.3 ps at worst
+over the tree's pins. Both are under the tree's 80 ps and the 90 ps limit.
+Why the two readings differ was not examined.
+
+These runs were made in the working checkout, on databases built stage by
+stage as *Run c0_r1* records. A single ``make signoff-c0`` from a clean
+checkout was not run; the flow's stages took 1 h 57 min at 10 threads and
+the closing stage 83 min on a shared machine, and the sign-off 32 min at
+``-j 8``.
+
+@C0_RELEASE@

@@ -8,7 +8,7 @@ over every four flits of a stream in the fourth flit's trailer, logs counter
 and tag per sequence number so that replayed flits keep them, and passes the
 flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
-copies.
+copies. Revision C0 is its 1.1 GHz speed grade, a drop-in for revision A0.
 
 ![Placed cells of revision A0 by unit](runs/pictures/a0_r8_placed.png)
 
@@ -19,72 +19,44 @@ hatched, and the signal pins are marked on their edges by interface. A gate
 without a unit in its name is drawn in the unit whose registers or SRAMs it
 feeds, or else in its drivers' unit. GHASH takes 60% of the standard-cell
 area. The routed layout of the same revision is in
-`runs/pictures/a0_r6_close_routed.png`.
+`runs/pictures/a0_r6_close_routed.png`, and revision C0's cells by unit in
+`runs/pictures/c0_r1_final_units.png`.
 
-**Status: release 1.1 (tag `v1.1`) signs off revisions A0 and B0 again,
-with the scan modes' own constraints, self-contained hand-off constraints and
-the new bench runs. Both layouts are release 1.0's.** On run a0_r9 (see
-*Release 1.1* in `runs/release_1_1.rst`), `make signoff RECORD=--record` ran
-from a clean checkout of commit d70b2b4 (a fresh clone, empty `build/` and
-`HOME`). The flow, the a0 stage and the B0 ECO rebuilt the DEF and netlist of
-release 1.0 (run a0_r8) exactly.
+**Status: release 1.2 adds revision C0, the 1.1 GHz speed grade, built from
+A0's RTL by its own flow settings, constraints and closing stage, as a drop-in
+for A0's slot. Revisions A0 and B0 are release 1.0's layouts, as signed off
+again in release 1.1.** `signoff run signoff/ide_tx_c0.toml` gives SIGNOFF
+PASS for C0 (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record, written by that run, do not apply), and the own checks pass: scan
+flush, reset X-check, SLVT and hold-buffer shares and clock-tree slew in func,
+shift and capture, and the drop-in check.
 
-The first submission of this release (commit b880593) failed CI: the
-sign-off's lock check refuses `timing.port.against` in a configuration that
-is not locked, and the scan budgets had set it to `"pin"`. The scan budgets
-now count from the mean clock arrival like every other budget, with the
-tester's windows at the pins widened by 500 ps on the side that the
-insertion delay shortens (commit 90b07fa). That changes no input of the flow
-or of the repair stages: from d70b2b4 to 90b07fa, `rtl/`, `flow/ide_tx/`,
-`flow/config.mk`, `flow/Makefile`, `constraints/ide_tx.sdc`, `sim/`,
-`scripts/`, `design.json`, the `signoff` recipe of the Makefile and every
-file of `eco/` but the new `eco/vt_undo.tcl`, which runs in no stage, are
-unchanged, so the
-sign-offs were run again on run a0_r9's databases with the configuration of
-commit 90b07fa (*Sign-offs at the closing configuration*); the 6-hour
-`make signoff` was not repeated. `signoff run signoff/ide_tx.toml` gives
-SIGNOFF PASS with 27 checks passed, and `signoff run signoff/ide_tx_b0.toml`
-SIGNOFF PASS with 28, frozen among them; lock (run outside the working
-folder), antenna, rebuilt, levels, faults and record (written by that run)
-do not apply, and A0 has no frozen table. The record they wrote equals
-`runs/signoff.csv`. The project's own checks (scan flush, reset X-check,
-targets) pass on both databases. From a clone beside the locked
-specification, `signoff run --release` then gave SIGNOFF PASS for both (29
-and 30 checks passed, lock and record among them), and
-`make views` wrote the views of both revisions: all 18 constraint files match
-the sign-off's port paths within 0.01 ps and both abstracts pass the notch
-check.
+Revision C0 (run c0_r1, `runs/c0_r1.rst`) keeps A0's outline, notch, the
+875 signal pins on their layers and tracks, the M8 and M9 mesh and its bump
+points, all checked against a table taken from A0's database (`make
+c0-dropin`). Its constraints scale every external delay of A0 by 0.909 and
+carry B0's 10 ps of hold uncertainty and 90 ps transition limit. Timing B0's
+signed-off database with them first (*C0 starting paths*) showed 185
+endpoints failing by up to 34.1 ps, 169 of them from the mask, egress and
+ingress ports. C0's own placement met within 12.4 ps before the tree, the tree
+was built to 80 ps at SS at every clock pin with the clock port's wire
+buffered (worst 72.9 ps before detailed routing, 71.8 ps after the closing
+stage), and the flow routed the block clean. The closing stage then mended
+five edges over 90 ps with six cells and an incremental route of 2,947 nets.
+SLVT entered only through the repair's flavor swaps: 194 of 82,719
+standard cells (0.23%). The bench, coverage and mutants pass at the 0.909 ns period
+(*C0 function checks at 0.909 ns*).
 
-Changes since release 1.0, each recorded in *Release 1.1*:
-
-- The scan modes read `constraints/ide_tx_scan.sdc` alone. In release 1.0
-  they inherited the functional mode's bounds between the clocks, so hold
-  between `clk` and `clk_csr` was never timed in test. With both clocks
-  rising together it misses by 223.7 ps at SS, so the specification now has
-  the tester pulse `clk_csr` 1 ns after `clk` in shift and capture, and every
-  crossing is timed for setup and hold with no exception (worst +365.5 ps
-  setup and +767.6 ps hold, B0 at SS).
-- The scan modes' port budgets come from a stated tester model (inputs at the
-  start of a 5 ns cycle, outputs strobed at 2.0 ns, each within 0.25 ns),
-  counted from the mean clock arrival with each window widened by 500 ps on
-  the side that the insertion delay shortens, in the specification, the scan
-  SDC and both sign-off configurations.
-- `make views` writes one SDC for each mode and corner of each revision, with
-  every external delay resolved to a number against that revision's clock
-  arrival, and checks each in a plain `sta` session against the sign-off's
-  port slacks within 0.01 ps. The arrivals are in the integration notes.
-- The bench gains `long_counter` (in `make bench`), which catches the
-  counter-log mutant on bit 18, a `MASK_LATE` expectation that follows the
-  interface, with seeds 5, 6, 27 and 39 as runs, and a mid-flit reset placed
-  after beat 5 and checked to act inside the flit.
-- B0's second round ran on a B0 with misses (run a0_r8's first-round result
-  with its flavor swaps taken back): five buffers and one resize mended the
-  five edges over 90 ps, and its route of 2,753 nets finished clean in 69
-  minutes, but left the clock tree's root input 0.3 ps over B0's 90 ps slew
-  limit, so the sign-off of that scratch result fails (electrical) and the
-  item stays open.
-- The README shows the placed design by unit, and the hold-buffer row gives
-  each revision's share of standard-cell area.
+No input of A0's or B0's stages changed in this release (`rtl/`, `sim/`,
+`flow/ide_tx/`, `flow/config.mk`, `flow/Makefile`, `flow/lib/`,
+`constraints/ide_tx.sdc`, `constraints/ide_tx_scan.sdc`, `eco/` but the new
+`eco/c0.mk`, `scripts/own/`, `design.json`, both configurations and the
+`signoff`, `signoff-a0`, `eco-b0` and `signoff-b0` recipes: `git diff
+0e37cad` shows none). Their databases are therefore not rebuilt here, and
+their sign-offs were not run again for this release; the digests of
+release 1.0's DEF and netlist of each are recorded in *Release 1.2*
+(`runs/release_1_2.rst`) for the next rebuild. Release 1.1 is described in
+`runs/release_1_1.rst`.
 
 The RTL was frozen at commit 9b920e2 and changed once since, at commit
 7731566, for the reason recorded in *Power-up starts and the ingress gate
@@ -92,42 +64,48 @@ enable* (`runs/a0_rtlfix.rst`).
 
 ## Targets and results
 
-Figures are from the databases of run a0_r9, the release run of release 1.1
-(`make signoff RECORD=--record` from a clean checkout of commit d70b2b4,
-whose databases equal run a0_r8's), signed off again with the configuration
-of commit 90b07fa, which gave the same figures as run a0_r9's own sign-offs.
-The sign-off reports are in `build/signoff/ide_tx` and
-`build/signoff/ide_tx_b0`, and the own checks in `build/own`. B0's ECO counts
-come from that run's reports (`build/eco/ide_tx/b0/reports/b0_counts.txt`,
-`b0_vt_fix.txt` and `b0_round2_counts.txt`), and the hold-buffer shares from
+Figures for A0 and B0 are from the databases of run a0_r9, the release run
+of release 1.1 (`make signoff RECORD=--record` from a clean checkout of
+commit d70b2b4, whose databases equal run a0_r8's), signed off again with
+the configuration of commit 90b07fa, which gave the same figures as run
+a0_r9's own sign-offs. B0's ECO counts come from that run's reports
+(`build/eco/ide_tx/b0/reports/b0_counts.txt`, `b0_vt_fix.txt` and
+`b0_round2_counts.txt`), and the hold-buffer shares from
 `scripts/own/targets.tcl` in its own checks.
 
-| Target | Limit | A0 | B0 |
-| --- | --- | --- | --- |
-| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps |
-| Hold in every mode and corner | no negative slack (B0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps |
-| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) |
-| Scan modes, port paths (tester model, budgets from the mean arrival; sign-offs at 90b07fa) | no negative slack | inputs setup +1.364 ns, hold +0.739 ns; outputs setup +2.519 ns, hold +0.300 ns | inputs +1.362 / +0.734 ns; outputs +2.519 / +0.295 ns |
-| Max transition | 120 ps (B0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) |
-| Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps |
-| Port-register skew | 50 ps | 34.3 ps at SS | 34.0 ps at SS |
-| Static IR drop, 5 mW per SRAM | 3% per rail | 2.01% on the worse rail | 2.01% |
-| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass |
-| Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) |
-| DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations |
-| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) |
-| Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% |
-| Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW |
-| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL |
-| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL |
-| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) |
-| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen |
-| Starting utilization | 46% | 45.9% | frozen |
-| SLVT share | at most 35% | 0% | 0% |
-| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) |
-| Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers |
-| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) |
+Figures for C0 are from run c0_r1 at commit 56b2dc4: its sign-off
+(`signoff run signoff/ide_tx_c0.toml -j 8 --record`, report in
+`build/signoff/ide_tx_c0`), its own checks (`build/own/c0`,
+`build/own/c0_shift`, `build/own/c0_capture`), the closing stage's counts
+(`build/eco/ide_tx_c0/c0/reports/c0_counts.txt`) and *C0 function checks at
+0.909 ns*. C0's limits differ where the Limit column says so.
+
+| Target | Limit | A0 | B0 | C0 |
+| --- | --- | --- | --- | --- |
+| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps | met, worst +20.0 ps (`scan_in[6]` to `u_egress.spare_q[0]`, func, SS); functional ports +27.0 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`) |
+| Hold in every mode and corner | no negative slack (B0, C0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps | met, worst +3.9 ps (FF, `u_hold_line.g_stage[1]` to `g_stage[2]`, 10 ps uncertainty) |
+| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) | not run by the project's target for C0; the sign-off times shift and capture with no exception between the clocks: setup +267.4 ps (SS), hold +3.9 ps (FF) over all paths |
+| Scan modes, port paths (tester model, budgets from the mean arrival; sign-offs at 90b07fa) | no negative slack | inputs setup +1.364 ns, hold +0.739 ns; outputs setup +2.519 ns, hold +0.300 ns | inputs +1.362 / +0.734 ns; outputs +2.519 / +0.295 ns | within the sign-off's shift and capture slack above |
+| Max transition | 120 ps (B0, C0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) | met, worst 86.6 ps at SS (`wire59093/A`) |
+| Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps | 48.1 ps |
+| Port-register skew | 5% of the period | 34.3 ps at SS | 34.0 ps at SS | 29.9 ps at SS (limit 45.5 ps at 909 ps) |
+| Static IR drop, 5 mW per SRAM (C0: 5.5 mW) | 3% per rail | 2.01% on the worse rail | 2.01% | 2.20% with 5.5 mW per SRAM |
+| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass | pass |
+| Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) | - (a new layout) |
+| DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations | pass, 0 violations |
+| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) | 0 after 8 passes, 67 min (flow); 0 after 8 passes, 2,947 nets (closing stage) |
+| Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass | 24 of 24 pass at 0.909 ns |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% | pass at 0.909 ns; mutants 96.7%, control 90% |
+| Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW | 136.8 (SRAMs 97.5) mW at 1.1 GHz |
+| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL | 64 cycles at 0.909 ns |
+| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL | 16 |
+| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 |
+| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` |
+| Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) |
+| SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) |
+| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) | 4.20% (6,399 buffers, 466.9 of 11,114.6 um2) |
+| Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers | closing stage: 6 (0.01%), 4 transition buffers and 2 hold buffers |
+| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) | closing stage: 1 (no clock buffer) |
 
 ## Using the repository
 
@@ -185,6 +163,34 @@ pytest. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
+- Revision C0 was built stage by stage in run c0_r1, with fixes to its own
+  hook scripts between the stages (*Run c0_r1*). The flow's stages took
+  1 h 57 min at 10 threads, the closing stage 83 min and the sign-off 32 min,
+  but a single `make signoff-c0` from a clean checkout has not been run, so
+  the five hours aimed at for it are an estimate from those stage times.
+- C0's clock-tree slews are read two ways on its closed database: the
+  closing stage's reading of every clock input pin gives 71.8 ps at SS at
+  worst (a tree buffer's input on a hold-line leaf), while
+  `scripts/own/targets.tcl` gives 45.3 ps at worst. Both are under the
+  tree's 80 ps and the 90 ps limit; why they differ was not examined.
+- In `func` the sign-off times the scan-in wire of chain 6 (`scan_in[6]` to
+  `u_egress.spare_q[0]/SI`) at 909 ps against a 364 ps budget, although
+  `scan_en` holds that path off; it is C0's worst setup path (+20.0 ps).
+- Working out C0's reset lengths showed that `rst_n` must outlast a
+  register-port acknowledge already on its way to the front end, which
+  takes 12 `clk` cycles at 1.0 ns as well, while the interface gives A0 and
+  B0 a minimum of four (*Interface of ide_tx*, Resets). The locked bench
+  holds `rst_n` low for 4 to 12 and 48 cycles, and is zero-delay, so it
+  cannot show the hazard; A0's and B0's figure is left as released.
+- C0's bench runs at 0.910 ns in simulation, since the bench's 1 ps
+  precision rounds the half period of 0.909 ns (*C0 function checks at
+  0.909 ns*).
+- The scan-crossings target of `flow/views.mk` was not run on C0; the
+  sign-off's shift and capture slacks cover those paths with no exception.
+- A0 and B0 were not rebuilt or signed off again for release 1.2, because no
+  input of their stages changed; their release 1.0 digests are recorded for
+  the next clean `make signoff`.
+
 - Three mutants survive the sign-off's bench within the bars. The counter-log
   write of counter bit 18 shows only on a counter above 2^18, because the
   interface never loads a starting counter. The run `long_counter` takes one
@@ -201,7 +207,7 @@ pytest. `build/` is a scratch folder and is never committed.
   the tree's root, slow SRAM clock buffer inputs and a few register clock pins
   over 60 ps at TT. The a0 stage mends them with 13 clock buffers, which costs
   it a route of the whole block. The flow should do that itself before its
-  detailed route.
+  detailed route, as C0's flow files now do (*Run c0_r1*).
 - Stage b0 routes incrementally once the wires that `eco/access_risk.py`
   lists are dropped (2,834 nets on runs a0_r7 and a0_r8). The list follows
   the router's source and the two pins that stopped it before, and both runs
