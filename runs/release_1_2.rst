@@ -103,4 +103,36 @@ checkout was not run; the flow's stages took 1 h 57 min at 10 threads and
 the closing stage 83 min on a shared machine, and the sign-off 32 min at
 ``-j 8``.
 
-@C0_RELEASE@
+Views of C0
+~~~~~~~~~~~
+
+``make views-c0`` wrote C0's views from the closed database into
+``build/views/c0``: GDS, the abstract cut to the notched outline, Liberty and
+SPEF at the three corners, netlist, and one SDC for each mode and corner.
+The notch check rejected the uncut abstract and passed the cut one, and the
+constraint check gave:
+
+.. code-block:: text
+
+   views_sdc: all 9 constraint files match the sign-off within 0.01 ps
+
+The drop-in check on the cut abstract (``LEF=build/views/c0/ide_tx.lef
+openroad -no_init -exit -threads 1 scripts/c0_dropin.tcl``) passed: the
+outline, 875 of 875 signal pins and 124 of 124 straps match A0's; an
+abstract carries no bump points.
+
+Release run
+~~~~~~~~~~~
+
+From a clone of commit 56b2dc4 beside the locked specification, with
+hard links to run c0_r1's databases, ``signoff run signoff/ide_tx_c0.toml
+-j 10 --release`` gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ide_tx_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 is tagged ``v1.2``.
+

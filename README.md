@@ -27,9 +27,11 @@ A0's RTL by its own flow settings, constraints and closing stage, as a drop-in
 for A0's slot. Revisions A0 and B0 are release 1.0's layouts, as signed off
 again in release 1.1.** `signoff run signoff/ide_tx_c0.toml` gives SIGNOFF
 PASS for C0 (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record, written by that run, do not apply), and the own checks pass: scan
-flush, reset X-check, SLVT and hold-buffer shares and clock-tree slew in func,
-shift and capture, and the drop-in check.
+record, written by that run, do not apply), and from a clone beside the locked
+specification `signoff run --release` gives SIGNOFF PASS with 29 checks
+passed, lock and record among them. The own checks pass: scan flush, reset
+X-check, SLVT and hold-buffer shares and clock-tree slew in func, shift and
+capture, and the drop-in check.
 
 Revision C0 (run c0_r1, `runs/c0_r1.rst`) keeps A0's outline, notch, the
 875 signal pins on their layers and tracks, the M8 and M9 mesh and its bump
@@ -44,7 +46,9 @@ buffered (worst 72.9 ps before detailed routing, 71.8 ps after the closing
 stage), and the flow routed the block clean. The closing stage then mended
 five edges over 90 ps with six cells and an incremental route of 2,947 nets.
 SLVT entered only through the repair's flavor swaps: 194 of 82,719
-standard cells (0.23%). The bench, coverage and mutants pass at the 0.909 ns period
+standard cells (0.23%). `make views-c0` wrote C0's views: all 9 constraint
+files match the sign-off within 0.01 ps, and the cut abstract passes the
+notch check and the drop-in check. The bench, coverage and mutants pass at the 0.909 ns period
 (*C0 function checks at 0.909 ns*).
 
 No input of A0's or B0's stages changed in this release (`rtl/`, `sim/`,
