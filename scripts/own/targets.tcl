@@ -3,9 +3,11 @@
 # Usage: ODB=db.odb SDC=constraints/ide_tx.sdc openroad -no_init -exit scripts/own/targets.tcl
 # Judges the SLVT share of the standard cells (at most 35%) and the hold-buffer
 # area (under 8% of the standard-cell area), and the slew at every clock-tree pin
-# where the SDC sets set_max_transition -clock_path. Reports the starting
-# utilization, which scripts/check_floorplan.tcl holds to 46%. Ends with
-# "targets: PASS" or "targets: FAIL" and a non-zero exit.
+# at SS, TT and FF where the SDC sets set_max_transition -clock_path. Reports the
+# starting utilization, which scripts/check_floorplan.tcl holds to 46%. Writes
+# the extracted SPEF and clock_slew.txt, every tree pin's slew at each corner,
+# to the current folder. Ends with "targets: PASS" or "targets: FAIL" and a
+# non-zero exit.
 
 set slvt_limit_pct 35.0
 set hold_limit_pct 8.0
@@ -118,21 +120,27 @@ if {$property eq "NULL"} {
 note [format "present utilization %.2f%% (standard cells %.1f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area]
 
-# Load the slow and fast corners
+# Load the slow, typical and fast corners
+# The SRAMs have a typical view only, so the same file is read at each corner.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
   foreach flavor {RVT LVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      set lib [lindex [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_${release}.lib*] 0]
+      set lib [lindex [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${release}.lib*] 0]
       if {$lib eq ""} {
-        puts "targets: FAIL, no $group $flavor $process library in $lib_dir"
+        puts "targets: FAIL, no $group $flavor $corner library in $lib_dir"
         exit 1
       }
       read_liberty -corner $corner $lib
     }
   }
   foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64 fakeram_256x128} {
+    if {![file exists $lib_dir/$macro.lib]} {
+      puts "targets: FAIL, no $macro library in $lib_dir"
+      exit 1
+    }
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
 }
@@ -163,10 +171,23 @@ foreach net [$block getNets] {
     break
   }
 }
+# The timer sees no wire that extract_parasitics finds until it is written to a
+# SPEF and read back, so the wires go through a SPEF as in the flow's final report.
 if {$routed} {
   note "extracting parasitics from the routed wires"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file join [pwd] [file rootname [file tail $::env(ODB)]].spef]
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    puts "targets: FAIL, no SPEF written to $spef"
+    exit 1
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  note "read $spef at [join $corners {, }]"
 } else {
   note "estimating parasitics from placement"
   estimate_parasitics -placement
@@ -186,6 +207,7 @@ set tree_pins {}
 set tree_cells 0
 set tree_buffers 0
 set leaves 0
+set tree_drivers $clock_ports
 set pending {}
 foreach port $clock_ports {
   lappend pending [[$block findBTerm $port] getNet]
@@ -215,6 +237,9 @@ while {[llength $pending]} {
     }
     incr tree_cells
     lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_drivers "[$inst getName]/[[$output getMTerm] getName]"
+    }
     lappend pending [$output getNet]
   }
 }
@@ -224,6 +249,31 @@ if {$leaves == 0} {
 }
 if {$tree_buffers == 0} {
   note "no clock buffers: the database is from before clock tree synthesis, so the slews are those of unbuffered nets"
+}
+
+# Check that every tree net has its wires at each corner
+# A tree net without parasitics would be timed on its pin loads alone.
+if {$routed} {
+  foreach corner $corners {
+    sta::redirect_string_begin
+    set status [catch {report_parasitic_annotation -name $corner -report_unannotated} message]
+    set unannotated [sta::redirect_string_end]
+    if {$status} {
+      fail "$corner corner: no parasitics read ($message)"
+      continue
+    }
+    set bare 0
+    foreach line [split $unannotated \n] {
+      if {[string trim $line] in $tree_drivers} {
+        incr bare
+      }
+    }
+    if {$bare} {
+      fail "$corner corner: $bare clock-tree nets have no parasitics"
+    } else {
+      note "$corner corner: parasitics on all [llength [lsort -unique $tree_drivers]] clock-tree nets"
+    }
+  }
 }
 
 # Read the worst slew at each corner
@@ -236,7 +286,8 @@ if {[llength $clock_path_limits]} {
 } else {
   note "the SDC sets no set_max_transition -clock_path, so the clock-tree slews below are for information"
 }
-foreach corner {slow fast} {
+set slews [dict create]
+foreach corner $corners {
   array set keys [list -scenes $corner]
   set scenes [sta::parse_scenes_or_all keys]
   set worst 0.0
@@ -260,6 +311,7 @@ foreach corner {slow fast} {
       fail "no slew at $name"
       continue
     }
+    dict set slews $name $corner $slew
     if {$slew > $worst} {
       set worst $slew
       set worst_pin $name
@@ -268,11 +320,33 @@ foreach corner {slow fast} {
       incr over
     }
   }
-  note [format "%s corner: worst clock-tree slew %.1f ps at %s" $corner $worst $worst_pin]
+  if {$limit eq ""} {
+    note [format "%s corner: worst clock-tree slew %.1f ps at %s" $corner $worst $worst_pin]
+  } else {
+    note [format "%s corner: worst clock-tree slew %.1f ps at %s, %d pins over %s ps" $corner $worst $worst_pin $over $limit]
+  }
   if {$over} {
-    fail [format "%s corner: %d clock-tree pins over the %s ps clock-path limit" $corner $over $limit]
+    fail [format "%s corner: %d clock-tree pins over the %s ps clock-path limit, worst %.1f ps at %s" \
+      $corner $over $limit $worst $worst_pin]
   }
 }
+
+# Write every tree pin's slew, slowest first at SS
+set rows {}
+dict for {name values} $slews {
+  set row [list $name]
+  foreach corner $corners {
+    lappend row [expr {[dict exists $values $corner] ? [dict get $values $corner] : -1}]
+  }
+  lappend rows $row
+}
+set report [open clock_slew.txt w]
+puts $report [format "%-72s %7s %7s %7s" pin {*}$corners]
+foreach row [lsort -real -decreasing -index 1 $rows] {
+  puts $report [format "%-72s %7.2f %7.2f %7.2f" {*}$row]
+}
+close $report
+note "every tree pin's slew is in [file join [pwd] clock_slew.txt]"
 
 note "[expr {[clock seconds] - $start_time}] s"
 if {$failures} {
