@@ -102,6 +102,10 @@ signoff-a0:
 	$(call stamp,signoff-a0 start)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks ODB=$(A0_ODB) OWN_BUILD=$(CURDIR)/build/own/a0 || status=1; \
+	for mode in shift capture; do \
+	  SIGNOFF_MODE=$$mode $(MAKE) --no-print-directory own-targets ODB=$(A0_ODB) OWN_BUILD=$(CURDIR)/build/own/a0_$$mode \
+	    SDC="$(CURDIR)/constraints/ide_tx_scan.sdc" || status=1; \
+	done; \
 	signoff run $(CONFIG) -j 6 $(RECORD) --out build/signoff/ide_tx || status=1; \
 	$(call stamp,signoff-a0 end); \
 	exit $$status
@@ -116,6 +120,10 @@ signoff-b0:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks ODB=$(B0_ODB) OWN_BUILD=$(CURDIR)/build/own/b0 \
 	  SDC="$(CURDIR)/constraints/ide_tx.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	for mode in shift capture; do \
+	  SIGNOFF_MODE=$$mode $(MAKE) --no-print-directory own-targets ODB=$(B0_ODB) OWN_BUILD=$(CURDIR)/build/own/b0_$$mode \
+	    SDC="$(CURDIR)/constraints/ide_tx_scan.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	done; \
 	signoff run signoff/ide_tx_b0.toml -j 6 $(RECORD) --out build/signoff/ide_tx_b0 || status=1; \
 	$(call stamp,signoff-b0 end); \
 	exit $$status
