@@ -394,9 +394,9 @@ in that release.
        before detailed routing. Every clock pin is measured again after each
        route.
      - The own clock-slew check (``scripts/own/targets.tcl`` with C0's
-       constraints of each mode, at the slow and fast corners) on the routed
-       database of C0's closing stage, in ``make signoff-c0``, and the
-       closing stage's list of clock pins over 80 ps at SS after its
+       constraints of each mode, at SS, TT and FF with the extracted wires)
+       on the routed database of C0's closing stage, in ``make signoff-c0``,
+       and the closing stage's list of clock pins over 80 ps at SS after its
        incremental route
    * - C2, two baselines
      - The plan built C0 from the RTL and testbench of release 1.1 and

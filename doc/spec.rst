@@ -1416,8 +1416,8 @@ B0's second round raised the tree's root input by 1.0 ps in that way (89.3
 to 90.3 ps, *Release 1.1*). Every clock pin is measured again after each
 route. The closing stage lists every clock pin over 80 ps at SS after its
 route, and ``make signoff-c0`` runs the own check on the final database with
-C0's constraints of each mode. The check reads every clock-tree pin at the
-slow and fast corners and fails on a pin over 90 ps.
+C0's constraints of each mode. The check reads every clock-tree pin at SS,
+TT and FF with the extracted wires and fails on a pin over 90 ps.
 
 Register port and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -170,6 +170,18 @@ below the table give cause and fix for each run that decided something.
        passes, 2,947 nets)
      - 64,059 synthesized, 82,647 after the closing stage
      - 8,521 synthesized, 11,112 closed
+   * - clock_slew_reading
+     - run a0_r9's databases of A0 and B0, run c0_r1's of C0
+     - own clock-slew check with the routed wires at SS, TT and FF, in func,
+       shift and capture; worst tree pin 91.4 ps (A0, no clock-path limit),
+       89.2 ps (B0), 71.8 ps (C0), all at SS
+     - -
+     - -
+     - -
+     - -
+     - as runs a0_r9 and c0_r1 (no stage rerun)
+     - -
+     - -
 
 Records
 -------
@@ -197,6 +209,7 @@ Records
    c0_dropin
    c0_r1
    release_1_2
+   clock_slew_reading
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

@@ -172,11 +172,10 @@ pytest. `build/` is a scratch folder and is never committed.
   1 h 57 min at 10 threads, the closing stage 83 min and the sign-off 32 min,
   but a single `make signoff-c0` from a clean checkout has not been run, so
   the five hours aimed at for it are an estimate from those stage times.
-- C0's clock-tree slews are read two ways on its closed database: the
-  closing stage's reading of every clock input pin gives 71.8 ps at SS at
-  worst (a tree buffer's input on a hold-line leaf), while
-  `scripts/own/targets.tcl` gives 45.3 ps at worst. Both are under the
-  tree's 80 ps and the 90 ps limit; why they differ was not examined.
+- B0's clock-tree root input `clkbuf_0_clk/A` is at 89.2 ps at SS against
+  the 90 ps limit, read the same by the sign-off and by
+  `scripts/own/targets.tcl` (*Clock-tree slews with the routed wires*).
+  B0 is frozen, so the margin stays as it is.
 - In `func` the sign-off times the scan-in wire of chain 6 (`scan_in[6]` to
   `u_egress.spare_q[0]/SI`) at 909 ps against a 364 ps budget, although
   `scan_en` holds that path off; it is C0's worst setup path (+20.0 ps).
