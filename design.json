@@ -61,6 +61,7 @@
       "tests/cases/aggregate_vectors.txt"
     ],
     "seconds": 40,
+    "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
