@@ -386,30 +386,37 @@ An access starts when ``csr_req`` is high. You keep ``csr_req``, ``csr_we``,
 ``csr_addr`` and ``csr_wdata`` stable until ``csr_ack``, which is high for one
 ``clk_csr`` cycle. ``csr_rdata`` is valid in that cycle and holds its value
 until the next ``csr_ack``. A new access may start in the cycle after
-``csr_ack``. Each access crosses to ``clk`` and back, and takes about six
-``clk_csr`` cycles. Only ``csr_addr[7:2]`` is decoded.
+``csr_ack``. Each access crosses to ``clk`` and back. Only ``csr_addr[7:2]``
+is decoded.
 
-On revision C0 the access is taken on the first ``clk_csr`` edge (E) that
-finds ``csr_req`` high once the previous access has been released, and the
-times below hold at any phase between the clocks.
+The access is taken on the first ``clk_csr`` edge (E) that finds ``csr_req``
+high once the previous access has been released. The times below hold at any
+phase between the clocks, with each crossing taking up to one ``clk`` period.
 
-.. list-table:: Register access timing of revision C0
+.. list-table:: Register access timing
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 35 35
 
    * - Event
-     - Time
+     - A0 and B0 (``clk`` 1.0 ns)
+     - C0 (``clk`` 0.909 ns)
    * - The core samples a read or applies a write
+     - 2.0 to 4.0 ns after E
      - 1.82 to 3.64 ns after E
    * - ``csr_ack`` rises
+     - on the third ``clk_csr`` edge after E (12 ns), or on the fourth
+       (16 ns) on a layout whose two crossings take more than 1.0 ns
+       together
      - on the third ``clk_csr`` edge after E (12 ns), or on the fourth
        (16 ns) on a layout whose two crossings take more than 1.27 ns
        together
    * - The next access is taken, with ``csr_req`` held high or raised again
      - on the fourth ``clk_csr`` edge after ``csr_ack`` rose (16 ns), or on
        the fifth (20 ns) in the same case
+     - the same
    * - Accesses back to back
      - one every 7 ``clk_csr`` cycles (28 ns), at most 9 (36 ns)
+     - the same
 
 .. list-table:: Registers
    :header-rows: 1
@@ -507,7 +514,7 @@ transfer before the first reset ends.
      - Minimum low time, C0
      - Clears
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 12 ``clk`` cycles (erratum, see below)
      - 10.908 ns (12 ``clk`` cycles)
      - everything on ``clk``: pipelines, hold line, output buffer, logs'
        pointers and tag-written bits, counters, registers; then a clear walk
@@ -517,10 +524,24 @@ transfer before the first reset ends.
      - 16 ns (4 ``clk_csr`` cycles)
      - the register-port front end
 
-C0's core reset is longer than its synchronizer needs, because it must last
-until a register-port acknowledge that is already on its way to the front end
-has completed (*Specification of ide_tx*, Revision C0). On C0 the clear walk
-takes 116.4 ns, about 29 ``clk_csr`` cycles.
+The core reset is longer than its synchronizer needs on every revision,
+because it must last until a register-port acknowledge that is already on its
+way to the front end has completed (*Specification of ide_tx*, Revision C0,
+Register port and resets). On C0 the clear walk takes 116.4 ns, about 29
+``clk_csr`` cycles. The register port takes accesses during the clear walk,
+and bit 0 of ``STATUS`` shows when the walk has ended.
+
+This is an erratum to the interface documents released with A0 and B0
+(releases 1.0 and 1.1), which gave 4 ``clk`` cycles as the minimum low time of
+``rst_n``. That length covers only the synchronizer. A core reset of 4 to 7
+``clk`` cycles that starts while an acknowledge is on its way to the front end
+lets the core carry the access out again after the reset, so a write stays
+applied although its acknowledge belongs to the write before the reset (run
+record *Reset length*, commit 1755c87). The RTL and the layouts of A0 and B0
+stay as released. Only the length of the reset that you apply changes. The
+erratum also adds the A0 and B0 column of the register access timing (Register
+port), in place of the approximate six ``clk_csr`` cycles that the released
+documents gave for an access.
 
 While ``rst_n`` is low and until the clear walk ends, the ready outputs
 ``ing_tready``, ``rty_ready`` and ``rky_ready``, the valid outputs
@@ -530,12 +551,23 @@ the end of the reset, during the walk too. Flits in flight are lost. Egress rest
 flit boundary, so its next beat has the first-beat bit. A mask response that
 was outstanding at the reset counts as stray.
 
-A core reset alone leaves the register-port front end running. An access that
-is waiting when the core reset starts is carried out after it ends, and is
-then acknowledged. An access that the core had already carried out is
-acknowledged with its result, and a write's effect is then cleared by the
-reset. Which of the two happens depends on the cycle, and either is correct.
+A core reset alone leaves the register-port front end running. An access in
+flight when the core reset starts is acknowledged once, and its result and
+its effect come from the same execution. If the core had carried the access
+out and the front end had taken its acknowledge before the reset acted, the
+access is acknowledged with its result, and a write's effect is then cleared
+by the reset. Otherwise the access is carried out after the reset ends and is
+then acknowledged, and anything that the core did for it before the reset is
+cleared. Which of the two happens depends on the cycle, and either is
+correct. An access carried out after the reset is acknowledged at least two
+``clk_csr`` cycles after the core leaves reset, so an earlier acknowledge
+always carries the result from before the reset.
 
 A register-port reset alone leaves the core running. An access in flight is
 not acknowledged, and may or may not have been carried out in the core. The
 front end takes a new access only once the core has seen the old one end.
+
+When both resets start together, the access is not acknowledged once the
+register-port reset acts, and the core reset clears what the core did for it
+before. The core carries it out after its reset only if the front end still
+held the access when the core reset ended.

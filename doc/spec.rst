@@ -404,15 +404,20 @@ release of each reset therefore pass through a two-stage synchronizer of the
 domain's own clock. Every flop with a reset is cleared on a single edge.
 Data-path registers carry no reset and are qualified by valid bits that do.
 
-The minimum length of four cycles of the domain's clock follows from the
-synchronizer. A reset that is low for four rising edges reaches the logic on
-four edges, or on three if the synchronizer samples the fall one edge late.
-That is two more than the logic needs. The synchronizer delays the assertion
-as well. Its output is asserted after the second rising edge after the pin
-falls, or after the third if the fall is sampled late, and the flops take
-their reset values on the next edge. Until then the block runs normally and
-may complete transfers. The registered ready and valid outputs fall on that
-edge and stay low until the clear walk has ended.
+Four cycles of the domain's clock cover the synchronizer. A reset that is low
+for four rising edges reaches the logic on four edges, or on three if the
+synchronizer samples the fall one edge late. That is two more than the logic
+needs, and it is the minimum of ``rst_csr_n``. ``rst_n`` must last 12 ``clk``
+cycles on every revision, because it must outlast a register-port acknowledge
+that is already on its way to the front end (Revision C0, Register port and
+resets). The documents released with A0 and B0 gave four cycles for ``rst_n``
+as well, and the Resets section of *Interface of ide_tx* corrects that as an
+erratum. The synchronizer delays the assertion as well. Its output is asserted
+after the second rising edge after the pin falls, or after the third if the
+fall is sampled late, and the flops take their reset values on the next edge.
+Until then the block runs normally and may complete transfers. The registered
+ready and valid outputs fall on that edge and stay low until the clear walk
+has ended.
 
 After ``rst_n`` the engine walks all 128 counter-file entries in 128 cycles,
 writing counter 0 and clearing the keyed bit. The hash state rows and the logs
@@ -1424,11 +1429,12 @@ Register port and resets
 
 Every figure in ``clk`` cycles holds for C0. A figure that involves both
 clocks does not, because ``clk_csr`` keeps 4.0 ns and the two clocks meet at
-other phases. The testbench's 1 ps precision rounds the half period, so
-its core clock runs at 0.910 ns. A ``clk`` edge then follows each ``clk_csr``
-edge by one of five offsets (725, 365, 5, 555 and 195 ps), which drift by
-20 ps every five ``clk_csr`` cycles, whereas at 1.0 ns it follows every one
-by 130 ps. *Interface of
+other phases. The testbench's time precision is 100 fs, so its core clock
+runs at exactly 0.909 ns. A ``clk`` edge then follows the ``clk_csr`` edges
+by five offsets in turn (720, 356, 901, 537 and 173 ps after the start), and
+each moves 2 ps earlier every five ``clk_csr`` cycles, so the offset passes
+through all 909 values on a 1 ps grid every 3.64 us. At 1.0 ns a ``clk`` edge
+follows every ``clk_csr`` edge by 130 ps. *Interface of
 ide_tx* therefore gives these figures for C0 in ns or in ``clk_csr`` cycles
 (Register port, Resets). They are worked out below from the RTL for every
 phase, with each crossing taking up to the 909 ps that the constraints allow
@@ -1476,8 +1482,21 @@ until the fall of ``req_q`` has reached the core, which is up to
 d' + 2 x 4.0 + d = 9.82 ns after the first edge on which it acts. At 0.909 ns
 that takes 11 edges (10.0 ns), and a pin low for 12 ``clk`` cycles acts on
 at least 11, so the minimum for C0 is 10.908 ns. The same case at
-1.0 ns needs 12 ``clk`` cycles as well, more than the four cycles given for
-A0 and B0, which count only the synchronizer.
+1.0 ns needs 12 ``clk`` cycles as well. The four cycles that the documents
+released with A0 and B0 gave count only the synchronizer, and *Interface of
+ide_tx* (Resets) now gives 12 for A0 and B0 as an erratum.
+
+The run ``test=resets`` holds ``rst_n`` low from each ``clk`` cycle of a
+register access and starts the next access in the first cycle after the reset.
+Its crossings take no time and its synchronizers never sample late, so the
+fall of ``req_q`` reaches the core up to 8.0 ns after the first edge on which
+the reset acts, and the arithmetic above asks for 8 ``clk`` cycles at 1.0 ns
+and 9 at 0.909 ns. The bench agrees. It fails at 4 to 7 cycles at 1.0 ns and
+at 4 to 8 cycles at 0.909 ns, and passes from 8 and from 9 (run record *Reset
+length*, commit 1755c87). The minimum of 12 cycles keeps 4 cycles at 1.0 ns
+and 3 at 0.909 ns over the bench's shortest length, for crossing delays of up
+to one ``clk`` period each and a fall sampled one edge late, which the bench
+does not model.
 
 Protocol models
 ---------------
