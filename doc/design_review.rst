@@ -365,7 +365,9 @@ requirements and the plan alone, working concrete cases against its budgets,
 its limits and its mode changes. The scaled port budgets, the 91 ps that
 every register-to-register path loses, the SRAM power figure, the SLVT cap,
 IR drop, hold at FF and the scan modes showed no fault. The four faults below
-are fixed in the plan (*Specification of ide_tx*, Revision C0). Rows C1,
+are fixed in the plan (*Specification of ide_tx*, Revision C0). Row C5
+came later from the bench cases that row C3 called for, and its fix applies
+to A0 and B0 as well. Rows C1,
 C3 and C4 are settled by the runs that they name (*Run c0_r1*, *C0 function
 checks at 0.909 ns* and the sign-off of run c0_r1, *C0 starting paths*).
 Row C2's digests are recorded in *Release 1.2*; its comparison waits for the
@@ -429,10 +431,9 @@ in that release.
        period.
      - The bench and gate-level runs of C0 at ``+period_ns=0.909`` in the
        sign-off of ``signoff/ide_tx_c0.toml``, whose design file sets
-       ``clk`` to 0.909 ns. The bench holds ``rst_n`` low for 4, 5, 6 or 48
-       ``clk`` cycles, and ``test=random`` for 4 to 12 drawn at random, so
-       C0's minimum is reached only by chance. The sweep of a core reset
-       over a register access uses 4 cycles, below it
+       ``clk`` to 0.909 ns, which the bench applies exactly since its
+       precision is 100 fs. ``test=resets`` holds ``rst_n`` low for C0's
+       minimum from each ``clk`` cycle of a register access (row C5)
    * - C4, starting paths
      - The plan took its starting slacks from A0, timed with 5 ps of hold
        uncertainty and 120 ps of transition. B0's repairs for its own limits
@@ -442,3 +443,25 @@ in that release.
      - C0's starting list of paths comes from timing B0's signed-off database
        with C0's clocks and budgets.
      - The timing of B0's database at 0.909 ns in *C0 starting paths*
+   * - C5, core reset across a register access
+     - A core reset of the four ``clk`` cycles that A0 and B0 were given
+       starts after the front end has taken the core's acknowledge of a
+       register access into its synchronizer. The reset clears ``ack_q`` but
+       ends before the fall of ``req_q`` reaches the core, so the core
+       carries the access out again. At 1.0 ns a write of ``SCRATCH`` from
+       ``clk`` cycle 3 of the access stays applied although its acknowledge
+       came 4.1 ns before any access carried out after the reset could be
+       acknowledged, and a read then returns the value from after the
+       reset. The old sweep accepted either value of ``SCRATCH`` and waited
+       for the clear walk before the next access, so it could not show this.
+     - serious
+     - The minimum of ``rst_n`` is 12 ``clk`` cycles on every revision, as
+       an erratum to the documents released with A0 and B0 (*Interface of
+       ide_tx*, Resets). Their RTL and layouts stay as released. The
+       interface states the outcomes of a reset during an access exactly
+       and gives A0's and B0's access timing.
+     - ``test=resets`` (resets across a register access, each reset alone
+       and both together, over writes, reads and counter clears) at the
+       minimum lengths in the sign-offs of A0 and C0 and from every start of
+       ``tb/run.sh``. *Reset length* shows it failing at 4 to 7 cycles at
+       1.0 ns and at 4 to 8 at 0.909 ns

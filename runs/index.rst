@@ -2,7 +2,8 @@ Runs of ide_tx
 ==============
 
 Each row is one run of the flow on the full design at 1.0 GHz, or at 909 ps
-for the runs of revision C0 (c0_*). Slack is at the
+for the runs of revision C0 (c0_*). The row reset_length is a run of the
+bench alone, with no flow stage. Slack is at the
 slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and 30 ps
 setup uncertainty in, as the flow's own timer reports it at that stage. A dash
 means the stage was not reached or the figure was not measured. The records
@@ -170,6 +171,18 @@ below the table give cause and fix for each run that decided something.
        passes, 2,947 nets)
      - 64,059 synthesized, 82,647 after the closing stage
      - 8,521 synthesized, 11,112 closed
+   * - reset_length
+     - commit 1755c87, depth 12, bench and function checks only
+     - ``test=resets`` at ``rst_n`` of 4 to 12 ``clk`` cycles at 1.0 and
+       0.909 ns; fails at 4 to 7 (1.0 ns) and 4 to 8 (0.909 ns), passes at
+       12 from every start
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -197,6 +210,7 @@ Records
    c0_dropin
    c0_r1
    release_1_2
+   reset_length
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

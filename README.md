@@ -180,15 +180,16 @@ pytest. `build/` is a scratch folder and is never committed.
 - In `func` the sign-off times the scan-in wire of chain 6 (`scan_in[6]` to
   `u_egress.spare_q[0]/SI`) at 909 ps against a 364 ps budget, although
   `scan_en` holds that path off; it is C0's worst setup path (+20.0 ps).
-- Working out C0's reset lengths showed that `rst_n` must outlast a
-  register-port acknowledge already on its way to the front end, which
-  takes 12 `clk` cycles at 1.0 ns as well, while the interface gives A0 and
-  B0 a minimum of four (*Interface of ide_tx*, Resets). The locked bench
-  holds `rst_n` low for 4 to 12 and 48 cycles, and is zero-delay, so it
-  cannot show the hazard; A0's and B0's figure is left as released.
-- C0's bench runs at 0.910 ns in simulation, since the bench's 1 ps
-  precision rounds the half period of 0.909 ns (*C0 function checks at
-  0.909 ns*).
+- The minimum low time of `rst_n` on A0 and B0 is 12 `clk` cycles, not the
+  four that their released documents gave (*Interface of ide_tx*, Resets,
+  erratum). A shorter core reset during a register access can leave a write
+  applied that the reset should clear, clear a counter again after the
+  reset, or answer a read with the value from after the reset through an
+  acknowledge that came too early for that (*Reset length*).
+  The released parts are unchanged and nothing in them detects a short
+  reset, so the longer reset rests on the chip's reset controller. The bench
+  shows the hazard from 4 to 7 cycles at 1.0 ns and from 4 to 8 at 0.909 ns
+  with its zero-delay crossings, and passes from 8 and 9.
 - The scan-crossings target of `flow/views.mk` was not run on C0; the
   sign-off's shift and capture slacks cover those paths with no exception.
 - A0 and B0 were not rebuilt or signed off again for release 1.2, because no
