@@ -182,6 +182,18 @@ below the table give cause and fix for each run that decided something.
      - as runs a0_r9 and c0_r1 (no stage rerun)
      - -
      - -
+   * - reset_length
+     - commit 1755c87, depth 12, bench and function checks only
+     - ``test=resets`` at ``rst_n`` of 4 to 12 ``clk`` cycles at 1.0 and
+       0.909 ns; fails at 4 to 7 (1.0 ns) and 4 to 8 (0.909 ns), passes at
+       12 from every start
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -210,6 +222,7 @@ Records
    c0_r1
    release_1_2
    clock_slew_reading
+   reset_length
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
