@@ -221,6 +221,7 @@ Records
    c0_dropin
    c0_r1
    release_1_2
+   release_1_3
    clock_slew_reading
    reset_length
 

@@ -22,7 +22,7 @@ area. The routed layout of the same revision is in
 `runs/pictures/a0_r6_close_routed.png`, and revision C0's cells by unit in
 `runs/pictures/c0_r1_final_units.png`.
 
-**Status: release 1.2 adds revision C0, the 1.1 GHz speed grade, built from
+**Status: release 1.3 corrects the own clock-slew check and the core reset length of A0 and B0 (erratum) and rebuilds C0 from a clean checkout, equal to run c0_r1. Release 1.2 added revision C0, the 1.1 GHz speed grade, built from
 A0's RTL by its own flow settings, constraints and closing stage, as a drop-in
 for A0's slot. Revisions A0 and B0 are release 1.0's layouts, as signed off
 again in release 1.1.** `signoff run signoff/ide_tx_c0.toml` gives SIGNOFF
@@ -167,11 +167,12 @@ pytest. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
-- Revision C0 was built stage by stage in run c0_r1, with fixes to its own
-  hook scripts between the stages (*Run c0_r1*). The flow's stages took
-  1 h 57 min at 10 threads, the closing stage 83 min and the sign-off 32 min,
-  but a single `make signoff-c0` from a clean checkout has not been run, so
-  the five hours aimed at for it are an estimate from those stage times.
+- Release 1.3 (*Release 1.3*) built C0 once from a clean checkout with
+  `make signoff-c0` in 4 h 28 min, equal to run c0_r1 byte for byte, with
+  SIGNOFF PASS; its own checks there predate the corrected slew check. A0
+  and B0 gave SIGNOFF PASS from a release run at commit a4c4e63. C0's release
+  run at the release 1.3 commit and the own scan-flush and reset checks at
+  it were not run.
 - B0's clock-tree root input `clkbuf_0_clk/A` is at 89.2 ps at SS against
   the 90 ps limit, read the same by the sign-off and by
   `scripts/own/targets.tcl` (*Clock-tree slews with the routed wires*).
@@ -189,11 +190,6 @@ pytest. `build/` is a scratch folder and is never committed.
   reset, so the longer reset rests on the chip's reset controller. The bench
   shows the hazard from 4 to 7 cycles at 1.0 ns and from 4 to 8 at 0.909 ns
   with its zero-delay crossings, and passes from 8 and 9.
-- The scan-crossings target of `flow/views.mk` was not run on C0; the
-  sign-off's shift and capture slacks cover those paths with no exception.
-- A0 and B0 were not rebuilt or signed off again for release 1.2, because no
-  input of their stages changed; their release 1.0 digests are recorded for
-  the next clean `make signoff`.
 
 - Three mutants survive the sign-off's bench within the bars. The counter-log
   write of counter bit 18 shows only on a counter above 2^18, because the
