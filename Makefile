@@ -13,6 +13,7 @@ PYTHON ?= python3
 	early check-floorplan views unit-picture signoff signoff-a0 eco-b0 signoff-b0 clean
 
 include scripts/own/own.mk
+include eco/d0/d0.mk
 .DEFAULT_GOAL := ci
 
 # Continuous integration: what README names as the test command
