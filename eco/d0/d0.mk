@@ -32,3 +32,52 @@ d0-tb:
 # equivalence check of the ECO's netlist
 d0-synth: d0-rtl
 	$(FLOW) synth RTL_DIR=$(D0_BUILD)/rtl BUILD=$(CURDIR)/build/flow/$(D0_RUN) NUM_CORES=4
+
+# The ECO stage, then a check that it rewired only the nets that it touched
+# and left the clock root's wires as they were
+D0_RESULTS := $(CURDIR)/build/eco/ide_tx/d0/results
+D0_ODB := $(D0_RESULTS)/6_final.odb
+D0_REPORTS := $(CURDIR)/build/eco/ide_tx/d0/reports
+D0_HELD_NETS := clk eco_clock_port_net48123 clknet_0_clk
+D0_TIMES := $(CURDIR)/build/signoff/d0_times.txt
+d0_stamp = mkdir -p $(dir $(D0_TIMES)) && echo "$(1) $$(date -u +%FT%TZ)" >>$(D0_TIMES)
+
+.PHONY: eco-d0 d0-wires signoff-d0 signoff-d0-checks views-d0
+
+eco-d0:
+	$(MAKE) --no-print-directory -j1 -f eco/d0/eco_d0.mk eco RUN=ide_tx
+	$(MAKE) --no-print-directory d0-wires
+
+d0-wires:
+	$(PYTHON) eco/d0/wires.py build/eco/ide_tx/b0/results/6_final.def $(D0_RESULTS)/6_final.def \
+	  --touched $(D0_REPORTS)/d0_touched_nets.txt $(foreach net,$(D0_HELD_NETS),--keep $(net)) \
+	  --report $(D0_REPORTS)/d0_wires.txt
+
+# From B0's database (built by make signoff's steps when missing) through
+# the sign-off of revision D0
+signoff-d0:
+	$(call d0_stamp,eco-d0 start)
+	$(MAKE) --no-print-directory eco-d0
+	$(call d0_stamp,eco-d0 end)
+	$(MAKE) --no-print-directory signoff-d0-checks
+
+signoff-d0-checks:
+	$(call d0_stamp,signoff-d0 start)
+	@status=0; \
+	$(MAKE) --no-print-directory d0-sources d0-synth || status=1; \
+	$(MAKE) --no-print-directory own-checks ODB=$(D0_ODB) OWN_BUILD=$(CURDIR)/build/own/d0 \
+	  SDC="$(CURDIR)/constraints/ide_tx.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	for mode in shift capture; do \
+	  SIGNOFF_MODE=$$mode $(MAKE) --no-print-directory own-targets ODB=$(D0_ODB) OWN_BUILD=$(CURDIR)/build/own/d0_$$mode \
+	    SDC="$(CURDIR)/constraints/ide_tx_scan.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	done; \
+	$(MAKE) --no-print-directory d0-wires || status=1; \
+	signoff run signoff/ide_tx_d0.toml -j 6 $(RECORD) --out build/signoff/ide_tx_d0 || status=1; \
+	$(call d0_stamp,signoff-d0 end); \
+	exit $$status
+
+# Hand-off views of revision D0, after make signoff-d0
+views-d0:
+	$(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx \
+	  VIEW_CONFIG=$(CURDIR)/signoff/ide_tx_d0.toml VIEW_SIGNOFF=$(CURDIR)/build/signoff/ide_tx_d0 \
+	  VIEW_RESULTS=$(D0_RESULTS) VIEW_DIR=$(CURDIR)/build/views/d0
