@@ -14,8 +14,8 @@ The block is one flat partition in the ASAP7 kit with 11 SRAM macros and
 about 64,000 standard cells at the hold depth that is built (see Budgets). This page describes how the block
 works inside and how it is placed and clocked. What can be seen at the ports
 and registers is specified in *Interface of ide_tx*, which you should read
-first. Revision A0 is described first, and revisions B0 and C0 (the 1.1 GHz
-grade) at the end.
+first. Revision A0 is described first, and revisions B0, C0 (the 1.1 GHz
+grade) and D0 (the register port safe at a 4-cycle core reset) at the end.
 
 The RTL is frozen at commit 9b920e2. At that commit all twelve bench runs,
 coverage and the mutant bars pass. A later RTL change needs a reason from a
@@ -408,13 +408,15 @@ Four cycles of the domain's clock cover the synchronizer. A reset that is low
 for four rising edges reaches the logic on four edges, or on three if the
 synchronizer samples the fall one edge late. That is two more than the logic
 needs, and it is the minimum of ``rst_csr_n``. ``rst_n`` must last 12 ``clk``
-cycles on every revision, because it must outlast a register-port acknowledge
+cycles on A0, B0 and C0, because it must outlast a register-port acknowledge
 that is already on its way to the front end (Revision C0, Register port and
 resets). The documents released with A0 and B0 gave four cycles for ``rst_n``
 as well, and the Resets section of *Interface of ide_tx* corrects that as an
-erratum. The synchronizer delays the assertion as well. Its output is asserted
-after the second rising edge after the pin falls, or after the third if the
-fall is sampled late, and the flops take their reset values on the next edge.
+erratum. Revision D0 changes the handshake so that four cycles suffice again
+(Revision D0). The synchronizer delays the assertion as well. Its output is
+asserted after the second rising edge after the pin falls, or after the third
+if the fall is sampled late, and the flops take their reset values on the next
+edge.
 Until then the block runs normally and may complete transfers. The registered
 ready and valid outputs fall on that edge and stay low until the clear walk
 has ended.
@@ -1497,6 +1499,342 @@ length*, commit 1755c87). The minimum of 12 cycles keeps 4 cycles at 1.0 ns
 and 3 at 0.909 ns over the bench's shortest length, for crossing delays of up
 to one ``clk`` period each and a fall sampled one edge late, which the bench
 does not model.
+
+Revision D0
+-----------
+
+Revision D0 is revision B0 with the core side of the register-port handshake
+changed, so that the core reset again needs only the four ``clk`` cycles that
+its synchronizer needs. It runs at 1.0 GHz with B0's limits. Its function and
+every other figure are B0's: 64 beats in at most 66 cycles, the first beat
+within ``HOLD_DEPTH`` + 6 cycles, the register access times and the clear
+walk. D0 is made by a functional ECO on B0's signed-off database and keeps
+B0's slot. A0, B0 and C0 stay as released.
+
+The RTL is frozen, so the change needs a reason from a failing test or a
+review. The bench run ``test=resets`` fails with a core reset of 4 ``clk``
+cycles across a register access, at 1.0 ns and at 0.909 ns and from every
+start (run record *Reset length*, commit 1755c87). Review row C5 (*Design
+review of ide_tx*, Revision C0 review) turned that into the erratum that gives
+``rst_n`` a minimum of 12 ``clk`` cycles on A0, B0 and C0. With the erratum,
+every source of ``rst_n`` on the chiplet must guarantee a pulse of 12 cycles.
+D0 removes the hazard from the design instead.
+
+The released RTL, bench and scripts stay byte for byte as they are, so no
+stage of A0, B0 or C0 runs again. D0's RTL change is ``eco/d0/rtl.patch`` and
+its bench change ``eco/d0/tb.patch``. ``make d0-sources`` applies them to
+copies in ``build/d0``, and D0's design file names those copies.
+
+Handshake
+~~~~~~~~~
+
+As released, the front end raises ``req_q`` for an access and holds its
+address, write enable and data. In the core, ``u_sync_req`` gives
+``req_sync``, and ``access = req_sync && !ack_q`` loads ``rdata_q``, writes
+``SCRATCH`` or clears a counter, and sets ``ack_q``. ``ack_q`` falls when
+``req_sync`` falls. The core reset clears ``ack_q`` and both stages of
+``u_sync_req``, which is what forces the 12 cycles of the erratum (Revision
+C0, Register port and resets). D0 changes only the core side, in two parts.
+
+.. list-table:: Core side of the handshake (``ide_csr_regs``)
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - B0, as released
+     - D0
+   * - ``u_sync_req``
+     - cleared by the core reset
+     - not reset
+   * - ``ack_q``
+     - cleared by the core reset, set by ``access``, cleared when
+       ``req_sync`` is low
+     - not reset, set by ``access``, cleared when ``req_sync`` is low, also
+       while a reset acts
+   * - ``access``
+     - ``req_sync && !ack_q``
+     - ``req_sync && !ack_q && !(rst || csr_rst)``
+   * - ``rdata_q``
+     - loaded by ``access``, no reset
+     - the same, so it keeps the last result through a reset
+   * - Register-port reset
+     - not seen by the core
+     - ``u_rst_sync_csr_core``, an ``ide_reset_sync`` on ``clk`` fed by
+       ``rst_csr_n`` and bypassed in test mode, gives ``rst_csr_core``
+       (``csr_rst`` inside ``ide_csr_regs``)
+
+First, the core keeps through its own reset the fact that it has answered an
+access whose request has not fallen yet. While the core reset acts,
+``ack_q`` can follow ``req_sync`` down but cannot rise, and no access is
+carried out. An access that the core carried out before the reset stays
+answered until the front end drops ``req_q``, so it is acknowledged once
+with the result of that execution and never carried out again. The reset
+itself then clears whatever a write or a counter clear changed. An access
+that the core had not carried out waits in ``req_sync`` and is carried out
+on the first edge without reset, and then acknowledged.
+
+Second, the core sees the register-port reset. Without it, a core reset that
+ends before the front end's own reset has cleared ``req_q`` lets the core
+carry out an access that the front end then abandons, after the core reset
+that should have cleared it (review row D1, worked below). With
+``rst_csr_core`` the core carries out nothing while either reset acts, and
+the register-port reset acts in the core until the fall of ``req_q`` has
+reached ``req_sync``.
+
+The front end, every other unit and the handshake's timing outside a reset
+are B0's. No port accepts a transfer while the logic behind it is in reset.
+
+Resets as the ports see them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every revision uses one model of its resets. Each reset enters its domain
+through two flops of its own clock, on assertion and on release, and "in
+reset" at the ports means the synchronized reset. On D0 ``rst_csr_n`` enters
+two domains, ``clk_csr`` through ``u_rst_sync_csr`` for the front end and
+``clk`` through ``u_rst_sync_csr_core`` for the core side of the handshake.
+The two copies act at different times, because they count different edges.
+
+A synchronized reset acts on a flop at a rising edge of its clock. It acts
+from the third edge after the pin falls, or the fourth if the fall is
+sampled late, through the second edge after the pin rises, or the third if
+the rise is sampled late. The logic runs again from the next edge. A pin that
+is low for n cycles therefore acts on n edges, or n - 1 if the fall is
+sampled late.
+
+Whether two resets overlap is decided by their synchronized copies in
+``clk``. They overlap when they act on a common edge or on consecutive ones,
+so that no ``clk`` edge lies between them on which neither acts. Pins that
+overlap by less than one ``clk`` cycle can reach the core one after the
+other. When ``rst_n`` comes first, the core may then carry out a held access
+on the edge between them, and that access has one of the outcomes of a
+register-port reset alone.
+
+Timelines at the minimum lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below use the phase of the testbench at 1.0 ns, where a ``clk``
+edge follows every ``clk_csr`` edge by 130 ps. ``clk_csr`` rises at every
+multiple of 4 ns and ``clk`` at 0.13, 1.13, 2.13 ns and so on. Each pin
+changes at the time given, just before the edges that follow, so every
+synchronizer samples it on time, and the crossings take no time. ``rst_n``
+is low for 4 ``clk`` cycles and ``rst_csr_n`` for 4 ``clk_csr`` cycles.
+
+.. list-table:: Edges on which each synchronized reset acts (ns)
+   :header-rows: 1
+   :widths: 24 14 16 16 15 15
+
+   * - Pins low
+     - ``rst`` (core)
+     - ``rst_csr_core`` (core side of the handshake)
+     - ``rst_csr`` (front end)
+     - Core side runs again
+     - Front end runs again
+   * - ``rst_n`` 0 to 4
+     - 2.13 to 5.13
+     - none
+     - none
+     - 6.13
+     - running
+   * - ``rst_csr_n`` 0 to 16
+     - none
+     - 2.13 to 17.13
+     - 8 to 20
+     - 18.13
+     - 24
+   * - both, ``rst_n`` 0 to 4 and ``rst_csr_n`` 0 to 16
+     - 2.13 to 5.13
+     - 2.13 to 17.13
+     - 8 to 20
+     - 18.13
+     - 24
+   * - ``rst_n`` first, ``rst_n`` 0 to 4 and ``rst_csr_n`` 2 to 18
+     - 2.13 to 5.13
+     - 4.13 to 19.13
+     - 12 to 24
+     - 20.13
+     - 28
+   * - ``rst_csr_n`` first, ``rst_csr_n`` 0 to 16 and ``rst_n`` 8 to 12
+     - 10.13 to 13.13
+     - 2.13 to 17.13
+     - 8 to 20
+     - 18.13
+     - 24
+
+Two accesses show every outcome. Access A is taken by the front end at
+-4 ns, reaches ``req_sync`` at -2.87 ns and is carried out at -1.87 ns, before
+any reset acts. Its ``ack_q`` is taken into ``u_sync_ack`` at 0 and 4 ns, so
+``csr_ack`` is due at 8 ns. Access B is taken at 0 ns and reaches
+``req_sync`` at 1.13 ns, one edge before a reset that falls at 0 ns acts. In
+each row one of them is in flight.
+
+.. list-table:: Outcome of an access in flight on D0
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pins low
+     - Access A, carried out at -1.87 ns
+     - Access B, taken at 0 ns
+   * - ``rst_n`` 0 to 4
+     - ``ack_q`` stays high through the reset. ``csr_ack`` rises at 8 ns
+       with A's result, ``req_q`` falls, and ``ack_q`` falls at 10.13 ns. A
+       write of A is cleared at 2.13 ns
+     - Held from 2.13 ns, carried out at 6.13 ns, ``csr_ack`` at 16 ns with
+       the result from after the reset
+   * - ``rst_csr_n`` 0 to 16
+     - Not acknowledged, because the front end's reset acts at 8 ns. Carried
+       out once, and its effect stays
+     - Held from 2.13 ns. ``req_q`` is cleared at 8 ns and ``req_sync`` is
+       low after 9.13 ns, so B is never carried out
+   * - both
+     - Not acknowledged. A write of A is cleared at 2.13 ns
+     - Never carried out, as for ``rst_csr_n`` alone
+   * - ``rst_n`` first
+     - ``csr_ack`` at 8 ns with A's result, before the front end's reset
+       acts at 12 ns. A write of A is cleared at 2.13 ns
+     - Held from 2.13 ns. ``req_q`` is cleared at 12 ns, ``req_sync`` is
+       low after 13.13 ns, and B is never carried out
+   * - ``rst_csr_n`` first
+     - Not acknowledged. A write of A is cleared at 10.13 ns
+     - Never carried out
+
+The released handshake fails two of these rows at 4 cycles. Under ``rst_n``
+alone it clears ``ack_q`` and ``u_sync_req`` at 2.13 ns, refills
+``u_sync_req`` at 6.13 and 7.13 ns and carries A out again at 8.13 ns. The
+acknowledge at 8 ns then belongs to the first execution, whose write the
+reset cleared, while the second execution writes ``SCRATCH`` again (review
+row C5). With both resets it carries B out at 8.13 ns, after the core reset,
+and B is never acknowledged. The first part of D0's change alone would carry
+B out at 6.13 ns, as soon as the core reset ends (review row D1). The
+first part of the change closes the first case, and ``rst_csr_core``, which
+acts until 17.13 ns, closes the second.
+
+After a register-port reset the next access can be taken on the first edge
+on which the front end runs again. Its request reaches ``req_sync`` two ``clk``
+edges later, when ``ack_q`` of the old access has long fallen, and it is
+answered by its own acknowledge only.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The tables hold one phase and no crossing delay. The bounds below hold at any
+phase, with each crossing taking up to the 1.0 ns that the constraints allow
+(d for the request, d' for the acknowledge) and any synchronizer sampling a
+change one edge late.
+
+``rst_n`` needs 4 ``clk`` cycles on D0. The core reset no longer clears any
+flop of the handshake, so it no longer has to last until the fall of
+``req_q`` has reached the core, up to d' + 2 x 4.0 + d = 10.0 ns after the
+first edge on which it acts on the released handshake. What remains is what every other flop on ``clk`` needs.
+Each is cleared on a single edge, and a pin low for 4 cycles acts on at
+least 3. The clear walk follows the reset as before.
+
+``rst_csr_n`` keeps its 4 ``clk_csr`` cycles (16 ns), which must now cover two
+things.
+
+* In the front end, ``ack_q`` of an abandoned access must be low before the
+  front end runs again, because its acknowledge synchronizer restarts from
+  zero. The fall of ``ack_q`` reaches the front end at most
+  d + 3 x 1.0 + d' = 5.0 ns after the first ``clk_csr`` edge on which the
+  reset acts. A pin low for 4 cycles acts
+  on at least 3 edges, so the front end runs again at least 12 ns after that
+  edge.
+* In the core, ``rst_csr_core`` must act until ``req_sync`` has fallen. The
+  front end clears ``req_q`` on the third ``clk_csr`` edge after the pin
+  falls, or the fourth if the fall is sampled late, at most 12 ns after the
+  fall. The low request reaches the core within d, the first stage of
+  ``u_sync_req`` takes it within one ``clk`` cycle, late sample included,
+  and ``req_sync`` is low after the next edge, at most
+  12 + 1.0 + 2 x 1.0 = 15.0 ns after the fall. ``rst_csr_core`` acts through
+  the second ``clk`` edge after the pin rises, at least 17 ns after the fall,
+  so the core can carry out an access again only from 18 ns. Three ``clk``
+  cycles are left.
+
+Neither bound depends on the other reset, so each reset needs only its own
+minimum, alone, together with the other or overlapping it in either order.
+A core reset of 12 cycles, as given for A0, B0 and C0, also works on D0.
+
+Power-up
+~~~~~~~~
+
+Every flop holds any value at power-up, ``ack_q`` and ``u_sync_req``
+included, and D0's core reset does not clear them. Both clocks must
+therefore run while the resets are low, at power-up too, because each reset
+acts only on its clock's edges. The register-port reset, at least 16 ns, then
+flushes the flops that the core reset leaves alone. The front end clears
+``req_q`` on the first edge on which its reset acts. ``u_sync_req`` takes the
+low request in two ``clk`` edges and ``ack_q`` falls on the next, so the fall
+of ``ack_q`` reaches the front end at most 5.0 ns after that first edge. The
+front end runs again at least 12 ns after it, with ``u_sync_ack`` cleared. ``rdata_q`` is not flushed, but every
+access loads it on the edge that raises ``ack_q``. The reset synchronizers
+fill with the low pin in two edges of their own clock.
+
+No register access may start before both resets have ended. ``SCRATCH`` and
+the counters are undefined until the core reset has acted, and the handshake
+until the register-port reset has flushed it. If ``clk`` were stopped while
+``clk_csr`` runs (review row D3), ``ack_q`` could power up high and stay
+high, and the front end would raise ``csr_ack`` for the first access although
+the core never ran.
+
+Layout and limits
+~~~~~~~~~~~~~~~~~
+
+D0 is built by a functional ECO on B0's signed-off database, whose DEF and
+netlist equal release 1.0's digests. It keeps B0's outline, signal pins,
+macros, power grid, clock tree and the place of every B0 cell. The ECO adds
+and rewires the fewest cells. About ten are expected, the two flops of
+``u_rst_sync_csr_core`` and a few gates, and more than 50 would mean a change
+larger than planned. New cells go on free sites beside their loads without
+moving a B0 cell, and only the nets that the ECO touches are routed again,
+incrementally. The ECO lists every output that it leaves unloaded.
+
+The two new flops are not scan flops, like the other reset synchronizers, so
+the chains are B0's. They take their clock from the nearest existing leaf
+buffer of the ``clk`` tree. No clock buffer is added, moved or removed, and the
+sign-off's frozen comparison against B0's database (ports, pins, outline,
+placement and clock tree) names the two new sinks as its only exception. The
+final netlist is proved equivalent to D0's RTL as synthesized by ``make
+d0-synth``.
+
+D0 is held to B0's limits: ``clk`` at 1.0 GHz and ``clk_csr`` at 250 MHz,
+setup uncertainty 30 ps, hold uncertainty 10 ps, maximum transition 90 ps,
+every port budget, SLVT at most 35% of cells, hold buffers under 8% of the
+standard-cell area, static IR drop within 3% with 5 mW for each SRAM, signal
+routing on M1 to M7, and setup with no new failing endpoint against B0.
+
+The clock tree is where it is tight. B0's root input ``clkbuf_0_clk/A`` reads
+89.2 ps at SS against 90 ps (*Clock-tree slews with the routed wires*), and
+B0's second ECO round, which routed 2,753 nets around it, once raised it by
+1.1 ps (*Release 1.1*). The ECO's route keeps away from the root's wire, and
+every clock-tree pin is read again at SS, TT and FF in every mode after it.
+
+Verification
+~~~~~~~~~~~~
+
+The bench's crossings take no time and see one phase between the clocks, and
+the released handshake's late acknowledge never showed in it (*Reset
+length*). The claims above therefore rest on a formal proof of the handshake,
+the front end, the core side and both synchronizers, with the clocks at any
+phase, 4 or 5 ``clk`` edges between two ``clk_csr`` edges, coinciding edges
+taken in either order, and each reset asserted at any time for at least its
+minimum. It checks these properties:
+
+* no access is carried out twice,
+* an acknowledge answers only an access that was carried out, with that
+  execution's read data, and an acknowledged write's effect comes from that
+  execution,
+* an access that the register-port reset abandons is never acknowledged, and
+  is not carried out after a core reset that overlaps that register-port
+  reset has ended,
+* no access is carried out and ``ack_q`` never rises while the core reset
+  acts, and
+* an access that no reset abandons is acknowledged within 12 ``clk_csr``
+  cycles of the later of its start and the end of the resets.
+
+The proof must fail on the released handshake with a 4-cycle core reset and
+pass on D0's. D0's sign-off runs the bench's reset cases with ``rst_n`` at 4
+``clk`` cycles (``+core_reset_cycles=4``) and every other run as for B0. The
+review table names the proof, bench and ECO runs that check these claims
+(*Design review of ide_tx*, Revision D0 review).
 
 Protocol models
 ---------------
