@@ -17,6 +17,10 @@ Revision C0 runs ``clk`` at 1.1 GHz (0.909 ns) and keeps ``clk_csr`` at
 that involve both clocks are given for C0 in ns or ``clk_csr`` cycles under
 Register port and Resets.
 
+Revision D0 is B0 with a changed register-port handshake, and every figure of
+B0 holds for it. Only the minimum length of ``rst_n`` and the outcome of a
+register access across a reset differ, as given under Resets.
+
 Ports
 -----
 
@@ -398,7 +402,7 @@ phase between the clocks, with each crossing taking up to one ``clk`` period.
    :widths: 30 35 35
 
    * - Event
-     - A0 and B0 (``clk`` 1.0 ns)
+     - A0, B0 and D0 (``clk`` 1.0 ns)
      - C0 (``clk`` 0.909 ns)
    * - The core samples a read or applies a write
      - 2.0 to 4.0 ns after E
@@ -508,23 +512,27 @@ transfer before the first reset ends.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 18 18 18 34
 
    * - Reset
      - Minimum low time, A0 and B0
      - Minimum low time, C0
+     - Minimum low time, D0
      - Clears
    * - ``rst_n``
      - 12 ``clk`` cycles (erratum, see below)
      - 10.908 ns (12 ``clk`` cycles)
+     - 4 ``clk`` cycles
      - everything on ``clk``: pipelines, hold line, output buffer, logs'
        pointers and tag-written bits, counters, registers; then a clear walk
        of 128 cycles sets every stream's counter to 0 and clears its keyed bit
    * - ``rst_csr_n``
      - 4 ``clk_csr`` cycles
      - 16 ns (4 ``clk_csr`` cycles)
+     - 4 ``clk_csr`` cycles
      - the register-port front end
 
-The core reset is longer than its synchronizer needs on every revision,
+On A0, B0 and C0 the core reset is longer than its synchronizer needs,
 because it must last until a register-port acknowledge that is already on its
 way to the front end has completed (*Specification of ide_tx*, Revision C0,
 Register port and resets). On C0 the clear walk takes 116.4 ns, about 29
@@ -551,8 +559,8 @@ the end of the reset, during the walk too. Flits in flight are lost. Egress rest
 flit boundary, so its next beat has the first-beat bit. A mask response that
 was outstanding at the reset counts as stray.
 
-A core reset alone leaves the register-port front end running. An access in
-flight when the core reset starts is acknowledged once, and its result and
+On A0, B0 and C0, a register access meets a reset as follows. A core reset
+alone leaves the register-port front end running. An access in flight when the core reset starts is acknowledged once, and its result and
 its effect come from the same execution. If the core had carried the access
 out and the front end had taken its acknowledge before the reset acted, the
 access is acknowledged with its result, and a write's effect is then cleared
@@ -571,3 +579,61 @@ When both resets start together, the access is not acknowledged once the
 register-port reset acts, and the core reset clears what the core did for it
 before. The core carries it out after its reset only if the front end still
 held the access when the core reset ended.
+
+Resets on revision D0
+~~~~~~~~~~~~~~~~~~~~~
+
+On D0 the register-port reset also reaches the core side of the register
+port, through a two-stage synchronizer of ``clk`` of its own. That copy acts
+from the third ``clk`` edge after ``rst_csr_n`` falls, or the fourth if the
+fall is sampled late, through the second edge after it rises, or the third.
+While it or the core reset acts, the core carries out no register access.
+The core reset no longer clears the handshake's request synchronizer and
+acknowledge flop, so an access that the core has answered stays answered
+through it. That is why 4 ``clk`` cycles suffice for ``rst_n`` (*Specification
+of ide_tx*, Revision D0). A core reset of 12 cycles, as on A0, B0 and C0,
+also works on D0.
+
+Both clocks must run while either reset is low, at power-up too, because
+each reset acts only on its clock's edges and the register-port reset must
+flush the handshake in both domains. After power-up, start no register access
+before both resets have ended.
+
+.. list-table:: Outcome of a register access in flight on D0
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Resets
+     - The core carried the access out before a reset held it
+     - The core had not carried it out
+   * - ``rst_n`` alone
+     - Acknowledged once, with that result. The reset then clears whatever
+       the access wrote or cleared
+     - Carried out once after the core reset ends, then acknowledged with
+       that result, at least two ``clk_csr`` cycles after the core leaves
+       reset
+   * - ``rst_csr_n`` alone
+     - Acknowledged with that result if ``csr_ack`` rose before the reset
+       acted on the front end, otherwise never. Its effect stays
+     - Never carried out and never acknowledged
+   * - Both, together or overlapping in either order
+     - Acknowledged with that result if ``csr_ack`` rose before the
+       register-port reset acted on the front end, otherwise never. The core
+       reset clears its effect
+     - Never carried out and never acknowledged
+
+The core can carry out an access at the latest on the second ``clk`` edge
+after the first of the reset pins falls, or on the third if the fall is
+sampled late. Which column applies depends on the cycle, and either outcome
+is correct. An access that the front end takes while the core reset acts
+waits and is carried out after it, and the front end takes no access while
+its own reset acts. No access is carried out twice, and no acknowledge
+answers another access. An access carried out after the core reset is
+acknowledged at least two ``clk_csr`` cycles after the core leaves reset, so
+an earlier acknowledge carries the result from before the reset.
+
+Two resets overlap when their synchronized copies in ``clk`` act on a common
+edge or on consecutive ones. Pins that overlap by less than one ``clk`` cycle
+may not. When ``rst_n`` comes first, the core can then carry out a held access
+on the edge between them, and the access has an outcome of ``rst_csr_n``
+alone.
