@@ -465,3 +465,116 @@ in that release.
        minimum lengths in the sign-offs of A0 and C0 and from every start of
        ``tb/run.sh``. *Reset length* shows it failing at 4 to 7 cycles at
        1.0 ns and at 4 to 8 at 0.909 ns
+
+Revision D0 review
+------------------
+
+The plan of revision D0 was reviewed from the requirements and the plan
+alone, working concrete cases through ordinary operation, resets, power-up
+and mode changes, and the budgets. D0's handshake under a core reset alone
+(at every phase, and with an access carried out as the reset acts), the
+released handshake's failure at 4 cycles, the flit and GHASH figures, the
+outline and notch arithmetic, C0's budgets and the mask port after a 4-cycle
+reset showed no fault. The five faults below are fixed in the plan
+(*Specification of ide_tx*, Revision D0). The rows give no results. Each
+names the check that settles it, and the run record that it names gives the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 33 8 33 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Settled by
+   * - D1, both resets at their minimums
+     - With only the core's handshake flops kept through the core reset,
+       both resets fall together at their minimums (``rst_n`` 4 ``clk``
+       cycles, ``rst_csr_n`` 4 ``clk_csr`` cycles) while a write waits in
+       ``req_sync``. At the phase of the 1.0 ns bench the core leaves its
+       reset at 6.13 ns and carries the write out on that edge, while the
+       front end's reset clears ``req_q`` only at 8 ns. The write is applied
+       after the core reset that should clear it and is never acknowledged.
+       The released handshake does the same at 8.13 ns. B0 with its 12
+       cycles is safe here.
+     - serious
+     - The register-port reset enters ``clk`` through a two-flop
+       synchronizer of its own (``u_rst_sync_csr_core``), and the core
+       carries out no access while it acts. It acts in the core until the
+       fall of ``req_q`` has reached ``req_sync``, with three ``clk`` cycles
+       to spare at the minimum length. Each reset then needs only its own
+       minimum, alone, together or overlapping in either order.
+     - ``make formal-d0``, the handshake proof with each reset asserted at
+       any time for at least its minimum, the two overlapping in either
+       order (*Handshake proof*). ``test=resets`` of D0's bench
+       (``eco/d0/tb.patch``) with ``+core_reset_cycles=4``, each reset
+       alone and both together from every ``clk`` cycle of a register
+       access, in ``make signoff-d0`` (*D0 bench*)
+   * - D2, properties of the proof
+     - The proof's first properties failed on any design. An access that
+       ``rst_csr_n`` abandons is never acknowledged, so "every access is
+       acknowledged once" is false, and with the clocks ticking in any order
+       ``clk`` may stop, so no bounded acknowledge holds. Relaxed without
+       care, they passed D1's trace.
+     - serious
+     - The properties are stated by outcome: at most one execution, an
+       acknowledge only for an access that was carried out and with that
+       execution's data, an abandoned access never acknowledged and never
+       carried out after a core reset that overlaps its register-port
+       reset, nothing carried out and no rise of ``ack_q`` while the core
+       reset acts, and an
+       acknowledge within 12 ``clk_csr`` cycles of the later of the access's
+       start and the end of the resets. The clocks give 4 or 5 ``clk`` edges
+       in each ``clk_csr`` period.
+     - ``make formal-released``, expected to fail on the released handshake
+       with a 4-cycle core reset, and ``make formal-d0``, which must pass on
+       D0's (*Handshake proof*)
+   * - D3, power-up with ``clk`` stopped
+     - ``clk`` is stopped and ``clk_csr`` runs at power-up. ``ack_q``, which
+       the core reset no longer clears, powers up high. The front end
+       leaves its reset, takes the first write, sees the stale acknowledge
+       and raises ``csr_ack``, though the core never ran.
+     - serious
+     - Both clocks run while the resets are low, at power-up too. The
+       register-port reset (at least 16 ns) then flushes ``req_q``,
+       ``u_sync_req`` and ``ack_q``, and no register access starts before
+       both resets have ended. *Interface of ide_tx* (Resets) and the
+       integration notes (Revision D0) state the rule.
+     - The sign-off's gate-level bench of D0's final netlist and the own
+       four-state reset check (``make own-reset-xcheck``, both resets at 4
+       cycles from an all-unknown start) on it (*D0 ECO*). D0's RTL bench
+       from random and all-ones starts with both resets at their minimums
+       (*D0 bench*). ``make formal-d0`` from an
+       unconstrained start state (*Handshake proof*)
+   * - D4, D0's RTL and bench as copies
+     - D0's RTL was to be a file of its own in D0's design file and its
+       bench a changed shared bench. The requirements ask that a change made
+       as an ECO leave the frozen design's RTL and scripts as they are, with
+       any RTL or test change as a patch in ``eco/`` applied to a copy.
+     - minor
+     - D0's RTL change and any change to the bench's expected outcomes are
+       patches (``eco/d0/rtl.patch``, ``eco/d0/tb.patch``) that ``make
+       d0-sources`` applies to copies in ``build/d0``, which D0's design
+       file names.
+     - ``git diff`` of ``rtl/``, ``tb/``, ``sim/``, ``constraints/`` and
+       ``flow/`` from release 1.3 (commit 77bd65a) to D0, which must be
+       empty, and D0's sign-off reading the patched copies (*D0 ECO*)
+   * - D5, one model of resets
+     - The plan's Resets paragraph said each reset is asserted
+       asynchronously, while D0, and the released RTL whose scan flops have
+       no asynchronous reset, enter reset through two flops. Every reset
+       timeline depends on which holds.
+     - minor
+     - One model on every revision. Each reset enters its domain through
+       two flops of its own clock on assertion and on release, and "in
+       reset" at the ports means the synchronized reset. On D0
+       ``rst_csr_n`` also enters ``clk`` through a pair of its own for the
+       core side of the handshake.
+     - *Specification of ide_tx* (Resets, and Revision D0) and *Interface
+       of ide_tx* (Resets), which count every reset timeline in edges of
+       this model. The bench's reset cases, whose windows are counted in
+       clock edges the same way (*Reset length*), at 4 cycles in D0's bench
+       (*D0 bench*). The handshake proof, which models each reset through
+       two flops of its clock (*Handshake proof*)
