@@ -542,9 +542,10 @@ result.
        ``u_sync_req`` and ``ack_q``, and no register access starts before
        both resets have ended. *Interface of ide_tx* (Resets) and the
        integration notes (Revision D0) state the rule.
-     - The sign-off's gate-level bench of D0's final netlist and the own
-       four-state reset check (``make own-reset-xcheck``, both resets at 4
-       cycles from an all-unknown start) on it (*D0 ECO*). D0's RTL bench
+     - The sign-off's gate-level bench of the netlist that ``make eco-d0``
+       writes, in ``make signoff-d0``, and the own four-state reset check
+       (``make own-reset-xcheck``, both resets at 4 cycles from an
+       all-unknown start) on it (*D0 ECO*). D0's RTL bench
        from random and all-ones starts with both resets at their minimums
        (*D0 bench*). ``make formal-d0`` from an
        unconstrained start state (*Handshake proof*)
