@@ -1697,16 +1697,17 @@ each row one of them is in flight.
      - Not acknowledged. A write of A is cleared at 10.13 ns
      - Never carried out
 
-The released handshake fails two of these rows at 4 cycles. Under ``rst_n``
-alone it clears ``ack_q`` and ``u_sync_req`` at 2.13 ns, refills
+The released handshake fails three of these rows at 4 cycles. Under
+``rst_n`` alone it clears ``ack_q`` and ``u_sync_req`` from 2.13 ns, refills
 ``u_sync_req`` at 6.13 and 7.13 ns and carries A out again at 8.13 ns. The
 acknowledge at 8 ns then belongs to the first execution, whose write the
 reset cleared, while the second execution writes ``SCRATCH`` again (review
-row C5). With both resets it carries B out at 8.13 ns, after the core reset,
-and B is never acknowledged. The first part of D0's change alone would carry
-B out at 6.13 ns, as soon as the core reset ends (review row D1). The
-first part of the change closes the first case, and ``rst_csr_core``, which
-acts until 17.13 ns, closes the second.
+row C5). It does the same to A when ``rst_n`` comes first. With both resets,
+and with ``rst_n`` first, it carries B out at 8.13 ns, after the core reset,
+and B is never acknowledged. D0's first part alone closes the case of A, but
+it would still carry B out at 6.13 ns, as soon as the core reset ends
+(review row D1). ``rst_csr_core``, which acts until 17.13 ns or later, closes
+that case.
 
 After a register-port reset the next access can be taken on the first edge
 on which the front end runs again. Its request reaches ``req_sync`` two ``clk``
@@ -1723,10 +1724,11 @@ change one edge late.
 
 ``rst_n`` needs 4 ``clk`` cycles on D0. The core reset no longer clears any
 flop of the handshake, so it no longer has to last until the fall of
-``req_q`` has reached the core, up to d' + 2 x 4.0 + d = 10.0 ns after the
-first edge on which it acts on the released handshake. What remains is what every other flop on ``clk`` needs.
-Each is cleared on a single edge, and a pin low for 4 cycles acts on at
-least 3. The clear walk follows the reset as before.
+``req_q`` has reached the core, which on the released handshake takes up to
+d' + 2 x 4.0 + d = 10.0 ns after the first edge on which the reset acts.
+What remains is what every other flop on ``clk`` needs. Each is cleared on a
+single edge, and a pin low for 4 cycles acts on at least 3. The clear walk
+follows the reset as before.
 
 ``rst_csr_n`` keeps its 4 ``clk_csr`` cycles (16 ns), which must now cover two
 things.
@@ -1735,9 +1737,8 @@ things.
   front end runs again, because its acknowledge synchronizer restarts from
   zero. The fall of ``ack_q`` reaches the front end at most
   d + 3 x 1.0 + d' = 5.0 ns after the first ``clk_csr`` edge on which the
-  reset acts. A pin low for 4 cycles acts
-  on at least 3 edges, so the front end runs again at least 12 ns after that
-  edge.
+  reset acts. A pin low for 4 cycles acts on at least 3 edges, so the front
+  end runs again at least 12 ns after that edge.
 * In the core, ``rst_csr_core`` must act until ``req_sync`` has fallen. The
   front end clears ``req_q`` on the third ``clk_csr`` edge after the pin
   falls, or the fourth if the fall is sampled late, at most 12 ns after the
@@ -1764,9 +1765,10 @@ flushes the flops that the core reset leaves alone. The front end clears
 ``req_q`` on the first edge on which its reset acts. ``u_sync_req`` takes the
 low request in two ``clk`` edges and ``ack_q`` falls on the next, so the fall
 of ``ack_q`` reaches the front end at most 5.0 ns after that first edge. The
-front end runs again at least 12 ns after it, with ``u_sync_ack`` cleared. ``rdata_q`` is not flushed, but every
-access loads it on the edge that raises ``ack_q``. The reset synchronizers
-fill with the low pin in two edges of their own clock.
+front end runs again at least 12 ns after it, with ``u_sync_ack`` cleared.
+``rdata_q`` is not flushed, but every access loads it on the edge that raises
+``ack_q``. The reset synchronizers fill with the low pin in two edges of
+their own clock.
 
 No register access may start before both resets have ended. ``SCRATCH`` and
 the counters are undefined until the core reset has acted, and the handshake
