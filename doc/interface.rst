@@ -560,8 +560,9 @@ flit boundary, so its next beat has the first-beat bit. A mask response that
 was outstanding at the reset counts as stray.
 
 On A0, B0 and C0, a register access meets a reset as follows. A core reset
-alone leaves the register-port front end running. An access in flight when the core reset starts is acknowledged once, and its result and
-its effect come from the same execution. If the core had carried the access
+alone leaves the register-port front end running. An access in flight when
+the core reset starts is acknowledged once, and its result and its effect
+come from the same execution. If the core had carried the access
 out and the front end had taken its acknowledge before the reset acted, the
 access is acknowledged with its result, and a write's effect is then cleared
 by the reset. Otherwise the access is carried out after the reset ends and is
