@@ -404,7 +404,10 @@ module handshake_proof #(
 `ifndef REVISION_D0
   // The released handshake's second execution after a core reset
   always_comb begin
-    scratch_write_answered_after_second_execution: cover (csr_ack && answer_watched && core_we && core_word == 6'h03 && runs_out_of_reset == 2'd2);
+    scratch_write_answered_after_second_execution: cover (
+      csr_ack && answer_watched && core_we && core_word == 6'h03 && core_wdata != 32'd0 &&
+      runs_out_of_reset == 2'd2
+    );
   end
 `endif
 
