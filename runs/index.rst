@@ -194,6 +194,18 @@ below the table give cause and fix for each run that decided something.
      - -
      - -
      - -
+   * - handshake_proof
+     - commit f968174, D0's RTL and the released RTL, register handshake only
+     - formal proof (abc pdr): D0 passes all 9 properties in 51 s; the
+       released RTL fails at 4 cycles, first on an access carried out on the
+       core reset's first edge; no stale acknowledge on either
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -224,6 +236,7 @@ Records
    release_1_3
    clock_slew_reading
    reset_length
+   handshake_proof
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
