@@ -13,6 +13,7 @@ FORMAL_RELEASED_FAILS := no_execution_in_core_reset
 # Prove every property on D0's RTL
 formal-d0: d0-rtl
 	@echo "formal-d0: proving the register handshake on $(FORMAL_D0_RTL)"
+	@mkdir -p $(FORMAL_BUILD)
 	cd formal && HANDSHAKE_RTL=$(FORMAL_D0_RTL) sby -f -d $(FORMAL_BUILD)/d0 handshake.sby d0
 	@echo "formal-d0: every property proved ($$(cut -d' ' -f3 $(FORMAL_BUILD)/d0/status) s)"
 
@@ -24,7 +25,7 @@ formal-released:
 	(cd formal && HANDSHAKE_RTL=$(FORMAL_RELEASED_RTL) sby -f -d $(FORMAL_BUILD)/released handshake.sby released) || code=$$?; \
 	result=$$(cut -d' ' -f1 $(FORMAL_BUILD)/released/status 2>/dev/null || true); \
 	failed=$$(sed -n 's/.*summary: *failed assertion handshake_proof\.\([a-z0-9_]*\) .*/\1/p' \
-	  $(FORMAL_BUILD)/released/logfile.txt 2>/dev/null | sort -u | xargs); \
+	  $(FORMAL_BUILD)/released/logfile.txt 2>/dev/null | sort -u | xargs || true); \
 	echo "formal-released: sby returned $$code (status $${result:-missing}), failing property: $${failed:-none}"; \
 	if [ "$$code" != 2 ] || [ "$$result" != FAIL ] || [ "$$failed" != "$(FORMAL_RELEASED_FAILS)" ]; then \
 	  echo "formal-released: FAIL, expected a counterexample to $(FORMAL_RELEASED_FAILS) alone"; \
