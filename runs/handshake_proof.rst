@@ -122,7 +122,7 @@ with ``read_slang``, SBY v0.68.
    * - ``make formal-d0``
      - abc pdr
      - PASS, all 9 assertions
-     - 51 s (106 s with three other proofs running beside it)
+     - 51 s, 74 s in a later run, 106 s with three other proofs beside it
    * - ``make formal-released``
      - abc pdr
      - FAIL on ``no_execution_in_core_reset`` at step 55, as expected
