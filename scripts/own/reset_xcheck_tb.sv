@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module reset_xcheck_tb;
+module reset_xcheck_tb #(
+  parameter int REGISTER_ACCESS = 0
+);
 
   localparam real CORE_HALF_NS = 0.5;
   localparam real CSR_HALF_NS = 2.0;
@@ -13,6 +15,10 @@ module reset_xcheck_tb;
   localparam int WALK_CYCLES = 128;
   localparam int AFTER_WALK_CYCLES = 50;
   localparam int WALK_LIMIT = 200;
+  localparam int ACCESS_LIMIT = 12;
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [7:0] SCRATCH_ADDRESS = 8'h0C;
+  localparam logic [31:0] ID_VALUE = 32'h4944_5458;
 
   logic         clk = 1'b0;
   logic         clk_csr = 1'b0;
@@ -33,6 +39,10 @@ module reset_xcheck_tb;
   wire  [55:0]  msk_req_counter;
   wire          msk_rsp_ready;
   wire          rky_ready;
+  logic         csr_req = 1'b0;
+  logic         csr_we = 1'b0;
+  logic [7:0]   csr_addr = 8'b0;
+  logic [31:0]  csr_wdata = 32'b0;
   wire          csr_ack;
   wire  [31:0]  csr_rdata;
 
@@ -82,11 +92,11 @@ module reset_xcheck_tb;
     .rky_ready       (rky_ready),
     .rky_stream      (7'b0),
     .rky_data        (256'b0),
-    .csr_req         (1'b0),
+    .csr_req         (csr_req),
     .csr_ack         (csr_ack),
-    .csr_we          (1'b0),
-    .csr_addr        (8'b0),
-    .csr_wdata       (32'b0),
+    .csr_we          (csr_we),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
     .csr_rdata       (csr_rdata)
   );
 
@@ -102,7 +112,9 @@ module reset_xcheck_tb;
   int   walk_end;
   int   last_cycle;
   int   failures;
+  int   access_failures = 0;
   logic csr_released = 1'b0;
+  logic accesses_done = 1'b0;
 
   // Hold the register-port reset for its own minimum
   initial begin
@@ -113,6 +125,56 @@ module reset_xcheck_tb;
     rst_csr_n = 1'b1;
     csr_released = 1'b1;
     $display("reset_xcheck: rst_csr_n released at %0t after %0d clk_csr edges", $realtime, RESET_CYCLES);
+  end
+
+  // Make one register access and check its acknowledge and read data
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] value,
+                                 input logic [31:0] expected, input string what);
+    int waited;
+    logic acked;
+    @(negedge clk_csr);
+    csr_req = 1'b1;
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = value;
+    acked = 1'b0;
+    for (waited = 1; waited <= ACCESS_LIMIT && !acked; waited++) begin
+      @(negedge clk_csr);
+      if (csr_ack === 1'b1) begin
+        acked = 1'b1;
+      end else if (csr_ack !== 1'b0) begin
+        $display("reset_xcheck: csr_ack is %b during the %s", csr_ack, what);
+        access_failures++;
+      end
+    end
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    if (!acked) begin
+      $display("reset_xcheck: %s not acknowledged within %0d clk_csr cycles", what, ACCESS_LIMIT);
+      access_failures++;
+    end else if (!write && csr_rdata !== expected) begin
+      $display("reset_xcheck: %s returned %h, expected %h", what, csr_rdata, expected);
+      access_failures++;
+    end else if (write) begin
+      $display("reset_xcheck: %s acknowledged after %0d clk_csr cycles", what, waited - 1);
+    end else begin
+      $display("reset_xcheck: %s acknowledged after %0d clk_csr cycles, data %h", what, waited - 1, csr_rdata);
+    end
+  endtask
+
+  // Access the register port from the first cycle after both resets
+  // Each access must be acknowledged in time, and SCRATCH must read its reset value first, so an
+  // access that the resets left half done or carried out from unknown inputs shows here.
+  initial begin
+    if (REGISTER_ACCESS != 0) begin
+      wait (csr_released === 1'b1 && rst_n === 1'b1);
+      $display("reset_xcheck: register accesses from %0t", $realtime);
+      register_access(1'b0, SCRATCH_ADDRESS, 32'h0, 32'h0, "read of SCRATCH after reset");
+      register_access(1'b1, SCRATCH_ADDRESS, 32'hA5C3_5A3C, 32'h0, "write of SCRATCH");
+      register_access(1'b0, SCRATCH_ADDRESS, 32'h0, 32'hA5C3_5A3C, "read of SCRATCH after the write");
+      register_access(1'b0, ID_ADDRESS, 32'h0, ID_VALUE, "read of ID");
+      accesses_done = 1'b1;
+    end
   end
 
   initial begin
@@ -164,6 +226,10 @@ module reset_xcheck_tb;
     end
 
     // Report
+    if (REGISTER_ACCESS != 0 && csr_released === 1'b1) begin
+      wait (accesses_done === 1'b1);
+      failures += access_failures;
+    end
     if (!csr_released) begin
       $display("reset_xcheck: rst_csr_n was never released");
       failures++;
