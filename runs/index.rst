@@ -194,6 +194,19 @@ below the table give cause and fix for each run that decided something.
      - -
      - -
      - -
+   * - d0_bench
+     - commit 229e06e, revision D0's RTL and bench patch, bench and function
+       checks only
+     - ``test=resets`` at ``rst_n`` of 4 ``clk`` cycles passes at 1.0 and
+       0.909 ns from every start and fails on the released RTL; D0's function
+       checks pass with ``bench_core_reset_cycles`` 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -224,6 +237,7 @@ Records
    release_1_3
    clock_slew_reading
    reset_length
+   d0_bench
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
