@@ -14,6 +14,7 @@ PYTHON ?= python3
 
 include scripts/own/own.mk
 include eco/d0/d0.mk
+include formal/formal.mk
 .DEFAULT_GOAL := ci
 
 # Continuous integration: what README names as the test command

@@ -125,8 +125,10 @@ with ``read_slang``, SBY v0.68.
      - 51 s, 74 s in a later run, 106 s with three other proofs beside it
    * - ``make formal-released``
      - abc pdr
-     - FAIL on ``no_execution_in_core_reset`` at step 55, as expected
-     - 5 s
+     - FAIL on ``no_execution_in_core_reset`` at step 55 (task ``released``),
+       and FAIL on ``no_second_execution`` at step 69 (task
+       ``released_twice``), both as expected
+     - 5 s and 6 s
    * - ``d0_cover``
      - smtbmc yices
      - PASS, all 7 covers reached by step 74
@@ -326,8 +328,7 @@ Each target was run once on a patched scratch copy of its RTL in
 Running it
 ----------
 
-You can run the proofs with ``make formal-d0`` and ``make formal-released``
-once the Makefile includes ``formal/formal.mk``. To run a task yourself, name
+You can run the proofs with ``make formal-d0`` and ``make formal-released``. To run a task yourself, name
 the RTL folder in ``HANDSHAKE_RTL``:
 
 .. code-block:: text
@@ -337,8 +338,10 @@ the RTL folder in ``HANDSHAKE_RTL``:
    python3 trace_events.py ../build/formal/released/engine_0/trace.vcd
 
 ``trace_events.py`` prints a counterexample as events with their ``clk`` and
-``clk_csr`` edge counts. The tasks ``released_twice``, ``released_stale``,
-``d0_cover`` and ``released_cover`` are not part of the two targets.
+``clk_csr`` edge counts. ``make formal-released`` runs the tasks
+``released`` and ``released_twice`` and fails unless each fails on its named
+property alone. The tasks ``released_stale``, ``d0_cover`` and
+``released_cover`` are not part of the two targets.
 
 Not covered
 -----------
