@@ -19,7 +19,7 @@ include formal/formal.mk
 
 # Continuous integration: what README names as the test command
 test ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-layout c0-ci-place
+	$(MAKE) --no-print-directory -j4 ci-function ci-layout c0-ci-place ci-d0
 	@echo "ci: every step passed"
 
 # Sources alone: lock, design, bench, mutants, coverage, the reference model and the bench from random starts

@@ -8,7 +8,7 @@
 D0_BUILD := $(CURDIR)/build/d0
 D0_RUN := ide_tx_d0
 
-.PHONY: d0-sources d0-rtl d0-tb d0-synth
+.PHONY: d0-sources d0-rtl d0-tb d0-synth ci-d0
 
 d0-sources: d0-rtl d0-tb
 
@@ -32,6 +32,14 @@ d0-tb:
 # equivalence check of the ECO's netlist
 d0-synth: d0-rtl
 	$(FLOW) synth RTL_DIR=$(D0_BUILD)/rtl BUILD=$(CURDIR)/build/flow/$(D0_RUN) NUM_CORES=4
+
+# Sources alone: D0's function checks, its reset cases from the random and
+# all-ones starts, and both handshake proofs
+ci-d0: d0-sources
+	signoff run signoff/ide_tx_d0.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_d0
+	bash build/d0/tb/run.sh --random-start resets
+	$(MAKE) --no-print-directory formal-d0
+	$(MAKE) --no-print-directory formal-released
 
 # The ECO stage, then a check that it rewired only the nets that it touched
 # and left the clock root's wires as they were
@@ -65,6 +73,10 @@ signoff-d0-checks:
 	$(call d0_stamp,signoff-d0 start)
 	@status=0; \
 	$(MAKE) --no-print-directory d0-sources d0-synth || status=1; \
+	bash build/d0/tb/run.sh --random-start resets || status=1; \
+	$(MAKE) --no-print-directory formal-d0 || status=1; \
+	REGISTER_ACCESS=1 $(MAKE) --no-print-directory -f scripts/own/own.mk own-reset-xcheck ODB=$(D0_ODB) \
+	  OWN_BUILD=$(CURDIR)/build/own/d0_minimum || status=1; \
 	$(MAKE) --no-print-directory own-checks ODB=$(D0_ODB) OWN_BUILD=$(CURDIR)/build/own/d0 \
 	  SDC="$(CURDIR)/constraints/ide_tx.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
 	for mode in shift capture; do \
