@@ -47,6 +47,9 @@ D0_RESULTS := $(CURDIR)/build/eco/ide_tx/d0/results
 D0_ODB := $(D0_RESULTS)/6_final.odb
 D0_REPORTS := $(CURDIR)/build/eco/ide_tx/d0/reports
 D0_HELD_NETS := clk eco_clock_port_net48123 clknet_0_clk
+# 15 um around the new cells (x 10.3 to 12.7 um, y 167.9 to 169.8 um), cut
+# at the die's edges; the clock root's wire runs at x = 34.1 um and beyond
+D0_WINDOW := 0 152900 27700 176040
 D0_TIMES := $(CURDIR)/build/signoff/d0_times.txt
 d0_stamp = mkdir -p $(dir $(D0_TIMES)) && echo "$(1) $$(date -u +%FT%TZ)" >>$(D0_TIMES)
 
@@ -59,6 +62,7 @@ eco-d0:
 d0-wires:
 	$(PYTHON) eco/d0/wires.py build/eco/ide_tx/b0/results/6_final.def $(D0_RESULTS)/6_final.def \
 	  --touched $(D0_REPORTS)/d0_touched_nets.txt $(foreach net,$(D0_HELD_NETS),--keep $(net)) \
+	  --window $(D0_WINDOW) \
 	  --report $(D0_REPORTS)/d0_wires.txt
 
 # From B0's database (built by make signoff's steps when missing) through
