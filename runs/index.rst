@@ -199,6 +199,13 @@ below the table give cause and fix for each run that decided something.
      - formal proof (abc pdr): D0 passes all 9 properties in 51 s; the
        released RTL fails at 4 cycles, first on an access carried out on the
        core reset's first edge; no stale acknowledge on either
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - d0_bench
      - commit 229e06e, revision D0's RTL and bench patch, bench and function
        checks only
@@ -211,6 +218,16 @@ below the table give cause and fix for each run that decided something.
      - -
      - -
      - -
+     - -
+   * - d0_r1
+     - commit 19dbb19, D0's patched RTL, ECO on run a0_r9's B0
+     - routed (``make eco-d0``)
+     - +11.3 (stage's own)
+     - 0
+     - +4.1 (stage's own)
+     - -
+     - 0
+     - 79,448
      - -
 
 Records
@@ -244,6 +261,7 @@ Records
    reset_length
    handshake_proof
    d0_bench
+   d0_eco
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

@@ -47,14 +47,16 @@ view.max_hier()
 layout = view.cellview(index).layout()
 top = layout.top_cell()
 mark = layout.layer(*MARK_LAYER)
-boxes = {}
+# Take the instance of the same cell nearest to its DEF place, since a cell's
+# drawing may reach past its placement box
+by_cell = {}
 for instance in top.each_inst():
-    box = instance.dbbox()
-    boxes[(instance.cell.name, round(box.left, 3), round(box.bottom, 3))] = box
+    by_cell.setdefault(instance.cell.name, []).append(instance.dbbox())
 for name, master, x, y in added:
-    box = boxes.get((master, round(x, 3), round(y, 3)))
-    if box is None:
-        sys.exit(f"eco_picture: {name} ({master}) not found in the GDS at {x} {y}")
+    candidates = by_cell.get(master, [])
+    box = min(candidates, key=lambda b: abs(b.left - x) + abs(b.bottom - y), default=None)
+    if box is None or abs(box.left - x) + abs(box.bottom - y) > 0.5:
+        sys.exit(f"eco_picture: {name} ({master}) not found in the GDS near {x} {y}")
     top.shapes(mark).insert(box)
 
 # Show the routing layers and the marks
