@@ -17,16 +17,21 @@ ECO_TCL := $(ROOT)/eco/d0/eco_d0.tcl
 ECO_ENV = ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_START_SPEF=$(START_SPEF) ECO_OVERLAY=$(ECO_SDC) \
 	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS)
 
-.PHONY: eco eco-edits
+.PHONY: eco eco-edits eco-net-names
 .DEFAULT_GOAL := eco
 
 eco: $(RESULTS)/6_final.gds
 	@cat $(BUILD)/reports/d0_counts.txt
 
-$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ECO_SDC)
+$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ECO_SDC) $(ROOT)/eco/d0/net_names.tcl
 	mkdir -p $(RESULTS) $(BUILD)/reports
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
 	$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco_d0 $(ECO_ENV)
+	$(MAKE) --no-print-directory -f $(ROOT)/eco/d0/eco_d0.mk eco-net-names
+
+# Give the new nets names apart from the new cells' (part of the stage above)
+eco-net-names:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/d0/net_names.tcl RUN_LOG_NAME_STEM=6_eco_d0_net_names $(ECO_ENV)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 
