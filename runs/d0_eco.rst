@@ -7,7 +7,10 @@ whose DEF and netlist digests equal release 1.0's (*Release 1.2*). The
 reason for an RTL change after freeze is the failing ``test=resets`` runs at
 a 4-cycle core reset in *Reset length* and review row C5. The change itself
 is ``eco/d0/rtl.patch`` (*Specification of ide_tx*, Revision D0). This record
-is of run d0_r1, made at commit 19dbb19 with 8 threads.
+is of run d0_r1, made with the stage of commit b658330 at 8 threads. The
+stage's last step, which names the new nets apart from the new cells (a net
+and an instance of one name stopped Icarus in the own checks), came at
+commit 688f00a and was run on that result; ``make eco-d0`` runs both.
 
 Edits
 -----
@@ -129,6 +132,37 @@ exactly, but the detailed router wrote their wires back without the rule,
 so D0's DEF marks their segments ``TAPER`` (default rule) where B0's does
 not. The drawn metal is the same, so the sign-off's checks see no change;
 a later ECO on D0 would route near them at default spacing.
+
+Clock-tree slews
+----------------
+
+``scripts/own/targets.tcl`` on D0's database (``make signoff-d0``, in func,
+shift and capture, the same reading in each) against B0's (run a0_r9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - B0
+     - D0
+   * - SS
+     - 89.2 ps at ``clkbuf_0_clk/A``
+     - 89.5 ps at ``clkbuf_0_clk/A``
+   * - TT
+     - 86.8 ps
+     - 87.0 ps
+   * - FF
+     - 86.2 ps
+     - 86.5 ps
+
+The root's wire keeps its shapes, but ``rst_csr_n``'s input-buffer net
+(``net663``), which must take the new synchronizer's load and so is routed
+again, now leaves the buffer on M3 at x = 34.065 um, one M3 track from the
+root wire's M3 stub at x = 34.101 um, and runs south beside its M5 run to
+y = 170.5 um. The coupling raised the root input by 0.3 ps at SS, to 0.5 ps
+under the 90 ps limit. A blockage along the root wire during the route
+would keep that net away; it was not tried, since each run of the stage
+takes 45 minutes.
 
 Picture
 -------

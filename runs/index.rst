@@ -220,7 +220,7 @@ below the table give cause and fix for each run that decided something.
      - -
      - -
    * - d0_r1
-     - commit 19dbb19, D0's patched RTL, ECO on run a0_r9's B0
+     - commit b658330 (net names 688f00a), D0's patched RTL, ECO on run a0_r9's B0
      - routed (``make eco-d0``)
      - +11.3 (stage's own)
      - 0

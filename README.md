@@ -22,16 +22,38 @@ area. The routed layout of the same revision is in
 `runs/pictures/a0_r6_close_routed.png`, and revision C0's cells by unit in
 `runs/pictures/c0_r1_final_units.png`.
 
-**Status: release 1.3 corrects the own clock-slew check and the core reset length of A0 and B0 (erratum) and rebuilds C0 from a clean checkout, equal to run c0_r1. Release 1.2 added revision C0, the 1.1 GHz speed grade, built from
-A0's RTL by its own flow settings, constraints and closing stage, as a drop-in
-for A0's slot. Revisions A0 and B0 are release 1.0's layouts, as signed off
-again in release 1.1.** `signoff run signoff/ide_tx_c0.toml` gives SIGNOFF
-PASS for C0 (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record, written by that run, do not apply), and from a clone beside the locked
-specification `signoff run --release` gives SIGNOFF PASS with 29 checks
-passed, lock and record among them. The own checks pass: scan flush, reset
-X-check, SLVT and hold-buffer shares and clock-tree slew in func, shift and
-capture, and the drop-in check.
+**Status: release 1.4 adds revision D0, B0's layout with the register
+port's handshake changed by a functional ECO so that the core reset again
+needs only 4 `clk` cycles. Revisions A0, B0 and C0 are as released, with
+their inputs unchanged since release 1.3.** D0 (run d0_r1, *D0 ECO*) adds
+nine cells to B0's signed-off database (two synchronizer flops and seven
+gates), moves and removes none, routes the 22 nets whose pins changed, and
+keeps the clock root's wire's shapes. @@D0_SIGNOFF@@ The handshake proof
+(`make formal-d0`, *Handshake proof*) passes on D0's RTL and fails on the
+released RTL (`make formal-released`). D0's bench runs its reset cases with
+a 4-cycle `rst_n` (*D0 bench*). @@RELEASE_RUNS@@
+
+Revision D0 takes B0's slot unchanged (*Integration notes*, Revision D0).
+Its RTL change is `eco/d0/rtl.patch` and its bench change `eco/d0/tb.patch`,
+applied by `make d0-sources` to copies in `build/d0`, so the released RTL,
+bench, constraints and flow are byte for byte those of release 1.3 (`git diff
+77bd65a -- rtl tb sim constraints flow design.json design_c0.json
+signoff/ide_tx.toml signoff/ide_tx_b0.toml signoff/ide_tx_c0.toml` shows
+nothing). The reason for an RTL change after freeze is the failing
+`test=resets` runs at 4 cycles in *Reset length* and review row C5. The ECO
+stage finds the handshake's cells by query, hangs the two new flops on the
+leaf buffers that already clock the handshake, and routes only its own nets,
+but the detailed router also moved four signal nets within 15 um of the new
+cells (`make d0-wires` lists them). A first run that left the clock tree's
+non-default rules in place rerouted 130 untouched nets, the clock root's
+wire among them; run d0_r1 held those rules off the untouched nets while it
+routed.
+
+Release 1.3 corrected the own clock-slew check and the core reset length of
+A0 and B0 (erratum) and rebuilt C0 from a clean checkout, equal to run
+c0_r1. Release 1.2 added revision C0, the 1.1 GHz speed grade, built from
+A0's RTL by its own flow settings, constraints and closing stage, as a
+drop-in for A0's slot. Revisions A0 and B0 are release 1.0's layouts.
 
 Revision C0 (run c0_r1, `runs/c0_r1.rst`) keeps A0's outline, notch, the
 875 signal pins on their layers and tracks, the M8 and M9 mesh and its bump
@@ -51,16 +73,15 @@ files match the sign-off within 0.01 ps, and the cut abstract passes the
 notch check and the drop-in check. The bench, coverage and mutants pass at the 0.909 ns period
 (*C0 function checks at 0.909 ns*).
 
-No input of A0's or B0's stages changed in this release (`rtl/`, `sim/`,
-`flow/ide_tx/`, `flow/config.mk`, `flow/Makefile`, `flow/lib/`,
-`constraints/ide_tx.sdc`, `constraints/ide_tx_scan.sdc`, `eco/` but the new
-`eco/c0.mk`, `scripts/own/`, `design.json`, both configurations and the
-`signoff`, `signoff-a0`, `eco-b0` and `signoff-b0` recipes: `git diff
-0e37cad` shows none). Their databases are therefore not rebuilt here, and
-their sign-offs were not run again for this release; the digests of
-release 1.0's DEF and netlist of each are recorded in *Release 1.2*
-(`runs/release_1_2.rst`) for the next rebuild. Release 1.1 is described in
-`runs/release_1_1.rst`.
+No input of A0's, B0's or C0's stages changed in release 1.4 (`git diff
+77bd65a` over `rtl/`, `tb/`, `sim/`, `constraints/`, `flow/`, `design.json`,
+`design_c0.json`, their three configurations and `eco/` but for the new
+`eco/d0/` shows nothing), so their databases are not rebuilt. The own
+four-state reset check gained an option for D0 (`REGISTER_ACCESS=1`), whose
+default leaves A0's, B0's and C0's check as it was, and the Makefile gained
+D0's targets. The digests of release 1.0's DEF and netlist of A0 and B0 are
+in *Release 1.2* (`runs/release_1_2.rst`), and the databases that this
+release signs off again equal them.
 
 The RTL was frozen at commit 9b920e2 and changed once since, at commit
 7731566, for the reason recorded in *Power-up starts and the ingress gate
@@ -123,7 +144,10 @@ all-ones register states (`tb/run.sh --random-start`), the flow through global
 placement with its checks, `signoff run --early` on the placed database and the
 floorplan check, and the same for revision C0 (`make c0-ci-place`: C0's flow
 through global placement, `signoff run signoff/ide_tx_c0.toml --early` and the
-drop-in check against A0's footprint). The random starts are Verilator seeds 1 to 3 and all ones, as
+drop-in check against A0's footprint), and for revision D0 (`make ci-d0`:
+`signoff run signoff/ide_tx_d0.toml --only lock,design,bench,coverage,mutants`
+on D0's patched copies, D0's reset cases from the random and all-ones
+starts, and both handshake proofs). The random starts are Verilator seeds 1 to 3 and all ones, as
 in the sign-off's gate-level simulation. You can start a single bench run from
 one of them by name, for example `tb/run.sh registers@seed2` or
 `tb/run.sh resets@ones`. Other targets:
@@ -142,10 +166,17 @@ one of them by name, for example `tb/run.sh registers@seed2` or
 | `make c0-synth`, `c0-place`, `c0-cts`, `c0-route`, `c0-final`, `eco-c0` | C0's flow stage by stage, and its closing stage |
 | `make c0-dropin ODB=...` | compares a C0 database with A0's outline, pins, M8 and M9 straps and bump points (`flow/ide_tx_c0/a0_footprint.txt`) |
 | `make views-c0` | C0's hand-off views, as `make views` writes A0's and B0's (it also runs at the end of `make views`) |
+| `make d0-sources` | copies `rtl/` and `tb/` into `build/d0` and applies `eco/d0/rtl.patch` and `eco/d0/tb.patch` (a file whose content is unchanged keeps its date) |
+| `make d0-synth` | synthesizes D0's RTL with the flow's own synthesis into `build/flow/ide_tx_d0`, the netlist that D0's equivalence check reads |
+| `make eco-d0` | the D0 ECO stage on B0's database (`eco/d0/eco_d0.mk`, 8 threads, about 45 minutes), then `make d0-wires` |
+| `make d0-wires` | compares every net's routing in B0's DEF and D0's, and fails on a changed net that the stage did not touch, outside 15 um of the new cells, or on the clock's root nets |
+| `make signoff-d0` | the D0 ECO stage, then D0's own checks (the four-state reset check with both resets at their minimums and register accesses, scan flush, slews and shares in each mode), the reset cases from random starts, `make formal-d0`, `make d0-wires` and `signoff run signoff/ide_tx_d0.toml`; B0's database is built by `make signoff`'s steps when missing, and each step's times go to `build/signoff/d0_times.txt` |
+| `make views-d0` | D0's hand-off views, as `make views` writes B0's |
+| `make formal-d0`, `make formal-released` | the handshake proof (SymbiYosys, abc pdr) on D0's RTL, which must pass, and on the released RTL, which must fail on `no_execution_in_core_reset` and, with that property alone, on `no_second_execution` |
 
 The project needs the installed `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD with the OpenROAD flow scripts in
-`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
+`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, SymbiYosys with ABC, KLayout and Python 3 with
 pytest. `build/` is a scratch folder and is never committed.
 
 ## Layout
@@ -159,7 +190,8 @@ pytest. `build/` is a scratch folder and is never committed.
 | `tests/` | the reference model's tests, unit benches, `cases/` (inputs the project writes) |
 | `constraints/` | SDC for the functional and scan modes |
 | `flow/` | the flow: settings, per-block floorplan, grid, scan, clock, routing scripts, hand-off views |
-| `eco/` | the repair stages on the routed database: A0 closure and the B0 ECO |
+| `eco/` | the repair stages on the routed database: A0 closure, the B0 ECO, C0's closing stage, and in `eco/d0/` revision D0's patches and functional ECO |
+| `formal/` | the proof of the register port's handshake |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `doc/` | specification, interface, integration notes, models, design review |
@@ -167,12 +199,39 @@ pytest. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
-- Release 1.3 (*Release 1.3*) built C0 once from a clean checkout with
-  `make signoff-c0` in 4 h 28 min, equal to run c0_r1 byte for byte, with
-  SIGNOFF PASS; its own checks there predate the corrected slew check. A0
-  and B0 gave SIGNOFF PASS from a release run at commit a4c4e63. C0's release
-  run at the release 1.3 commit and the own scan-flush and reset checks at
-  it were not run.
+@@RELEASE_WEAKNESS@@
+- D0's ECO route moved four signal nets that the stage did not touch
+  (`_001725_`, `_019945_`, `_019946_` and `net83`, all within 15 um of the
+  new cells) to clear shorts with its new wires, so it did not route only
+  its own nets. The 89 clock nets whose non-default rules were held off
+  during the route keep their shapes, but D0's DEF now marks their segments
+  `TAPER` (default rule), and a later ECO on D0 would route beside them at
+  default spacing (*D0 ECO*).
+- D0's ECO leaves the two old clear gates of `u_sync_req` (`_069274_` and
+  `_112943_`) in place with their outputs unloaded, so that no B0 cell moves
+  or goes. Its cell query follows B0's synthesized structure and stops on
+  any other database.
+- The incremental detailed route of 22 nets still runs the router's passes
+  over the whole block (34 of the stage's 43 minutes, 31 GB).
+- The handshake proof models crossings without delay inside a clock period
+  and synchronizers without metastability beyond two flops, and leaves out
+  the scan modes, a stopped clock and the netlist. On the released RTL it
+  fails first on an access carried out on the edge at which the core reset
+  acts (`rdata_q` is loaded there), a few steps ahead of the second execution
+  that the plan expected; `no_second_execution` alone fails as expected. It
+  found no stale acknowledge on the released RTL, and proved that none can
+  occur in its zero-delay model, so the late acknowledge that the erratum
+  describes rests on the crossing delays (*Handshake proof*).
+- On D0 an access that the front end has taken can be dropped, never carried
+  out and never acknowledged, when the register-port reset alone reaches the
+  core first; on B0 the core carried such an access out. The interface allows
+  both outcomes on D0 (*Interface of ide_tx*, Resets on revision D0), and
+  D0's bench patch loosens the released bench's check for that case
+  (*D0 bench*).
+- No mutant of the sign-off's draw falls in D0's changed logic; the changed
+  lines are tested by the bench runs on the released RTL and on D0 without
+  the register-port reset into the core, which both fail (*D0 bench*), and by
+  the proof.
 - B0's clock-tree root input `clkbuf_0_clk/A` is at 89.2 ps at SS against
   the 90 ps limit, read the same by the sign-off and by
   `scripts/own/targets.tcl` (*Clock-tree slews with the routed wires*).
@@ -190,6 +249,7 @@ pytest. `build/` is a scratch folder and is never committed.
   reset, so the longer reset rests on the chip's reset controller. The bench
   shows the hazard from 4 to 7 cycles at 1.0 ns and from 4 to 8 at 0.909 ns
   with its zero-delay crossings, and passes from 8 and 9.
+  Revision D0 takes the hazard out of the design and needs 4 cycles.
 
 - Three mutants survive the sign-off's bench within the bars. The counter-log
   write of counter bit 18 shows only on a counter above 2^18, because the
