@@ -262,6 +262,7 @@ Records
    handshake_proof
    d0_bench
    d0_eco
+   release_1_4
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

@@ -35,7 +35,52 @@ b658330, its new nets named apart by the stage's last step of commit 688f00a:
 Sign-off runs
 -------------
 
-@@SIGNOFF_RUNS@@
+A0, B0 and C0 were run with ``signoff run --release -j 4`` (C0 ``-j 5``)
+from a clone of commit 19dbb19 beside the locked specification, whose build
+folder holds hard links to the databases above. A0 and B0 ran side by side,
+C0 after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Setup, hold (worst, ns)
+   * - A0
+     - SIGNOFF PASS, 29 passed, lock and record among them
+     - +0.0194, +0.0017
+   * - B0
+     - SIGNOFF PASS, 30 passed
+     - +0.0190, +0.0030
+   * - C0
+     - SIGNOFF PASS, 29 passed
+     - +0.0200, +0.0040
+
+No input of theirs changed between commit 19dbb19 and the release commit;
+the later commits change ``eco/d0/``, ``signoff/pending``, ``runs/`` and the
+README.
+
+D0 was run by ``make signoff-d0 RECORD=--record`` at commit 688f00a:
+``signoff run signoff/ide_tx_d0.toml -j 6 --record`` gave SIGNOFF FAIL, with
+28 checks passed and one failed:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 3420 s
+   registers: 509 of 8785 registers' next states are undecided:
+   u_ghash.u_mult.group_node[111], u_ghash.u_mult.group_node[112], ...
+
+D0's layout carries B0's multiplier, mapped by A0's synthesis, while
+``files.synth`` is the flow's synthesis of D0's RTL. The handshake change
+moved ABC's mapping of the whole flattened design (the two synthesized
+netlists differ in most gate counts), and the proof could not match the two
+carry-less multipliers within its conflict limits. The same run's rtl check
+compares those registers with D0's RTL on 20,000 random cycles only. The
+item is listed in ``signoff/pending``. D0's ``--release`` run was not made,
+since it would fail on the same item. The frozen check against B0 passed
+with 0 changes in ports, pins, pin order, outline, placement, clock tree and
+M8, M9 and their vias; 9 cells were added and none resized, moved or
+removed; the worst clock-tree slew is 89.5 ps at SS against 90.
 
 Own checks
 ----------

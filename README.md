@@ -8,7 +8,9 @@ over every four flits of a stream in the fourth flit's trailer, logs counter
 and tag per sequence number so that replayed flits keep them, and passes the
 flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
-copies. Revision C0 is its 1.1 GHz speed grade, a drop-in for revision A0.
+copies. Revision C0 is its 1.1 GHz speed grade, a drop-in for revision A0,
+and revision D0 is B0's layout with a register port that needs only a
+4-cycle core reset.
 
 ![Placed cells of revision A0 by unit](runs/pictures/a0_r8_placed.png)
 
@@ -28,10 +30,17 @@ needs only 4 `clk` cycles. Revisions A0, B0 and C0 are as released, with
 their inputs unchanged since release 1.3.** D0 (run d0_r1, *D0 ECO*) adds
 nine cells to B0's signed-off database (two synchronizer flops and seven
 gates), moves and removes none, routes the 22 nets whose pins changed, and
-keeps the clock root's wire's shapes. @@D0_SIGNOFF@@ The handshake proof
+keeps the clock root's wire's shapes. `signoff run signoff/ide_tx_d0.toml` (in `make signoff-d0`, commit
+688f00a) passes 28 checks, frozen against B0 among them, and fails one:
+equiv leaves 509 registers of the GHASH multiplier undecided between D0's
+layout and a fresh synthesis of D0's RTL, so D0 is not signed off and its
+`--release` run was not made (`signoff/pending`, and *Known weaknesses*). The handshake proof
 (`make formal-d0`, *Handshake proof*) passes on D0's RTL and fails on the
 released RTL (`make formal-released`). D0's bench runs its reset cases with
-a 4-cycle `rst_n` (*D0 bench*). @@RELEASE_RUNS@@
+a 4-cycle `rst_n` (*D0 bench*). From a clone beside the locked
+specification at commit 19dbb19, `signoff run --release` gives SIGNOFF PASS
+for A0 (29 passed), B0 (30) and C0 (29), and their own checks pass at commit
+b658330; no input of theirs changed after those commits (*Release 1.4*).
 
 Revision D0 takes B0's slot unchanged (*Integration notes*, Revision D0).
 Its RTL change is `eco/d0/rtl.patch` and its bench change `eco/d0/tb.patch`,
@@ -98,6 +107,14 @@ a0_r9's own sign-offs. B0's ECO counts come from that run's reports
 `b0_round2_counts.txt`), and the hold-buffer shares from
 `scripts/own/targets.tcl` in its own checks.
 
+Figures for D0 are from run d0_r1 and its sign-off in `make signoff-d0`
+at commit 688f00a (`signoff run signoff/ide_tx_d0.toml -j 6 --record`, report
+in `build/signoff/ide_tx_d0`), its own checks (`build/own/d0`, `d0_shift`,
+`d0_capture`, `d0_minimum`) and the stage's counts
+(`build/eco/ide_tx/d0/reports/d0_counts.txt`). The clock-tree slew row of
+A0, B0 and C0 comes from their own checks at commit b658330 in a clone beside
+the locked specification (*Release 1.4*).
+
 Figures for C0 are from run c0_r1 at commit 56b2dc4: its sign-off
 (`signoff run signoff/ide_tx_c0.toml -j 8 --record`, report in
 `build/signoff/ide_tx_c0`), its own checks (`build/own/c0`,
@@ -105,32 +122,34 @@ Figures for C0 are from run c0_r1 at commit 56b2dc4: its sign-off
 (`build/eco/ide_tx_c0/c0/reports/c0_counts.txt`) and *C0 function checks at
 0.909 ns*. C0's limits differ where the Limit column says so.
 
-| Target | Limit | A0 | B0 | C0 |
-| --- | --- | --- | --- | --- |
-| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps | met, worst +20.0 ps (`scan_in[6]` to `u_egress.spare_q[0]`, func, SS); functional ports +27.0 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`) |
-| Hold in every mode and corner | no negative slack (B0, C0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps | met, worst +3.9 ps (FF, `u_hold_line.g_stage[1]` to `g_stage[2]`, 10 ps uncertainty) |
-| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) | not run by the project's target for C0; the sign-off times shift and capture with no exception between the clocks: setup +267.4 ps (SS), hold +3.9 ps (FF) over all paths |
-| Scan modes, port paths (tester model, budgets from the mean arrival; sign-offs at 90b07fa) | no negative slack | inputs setup +1.364 ns, hold +0.739 ns; outputs setup +2.519 ns, hold +0.300 ns | inputs +1.362 / +0.734 ns; outputs +2.519 / +0.295 ns | within the sign-off's shift and capture slack above |
-| Max transition | 120 ps (B0, C0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) | met, worst 86.6 ps at SS (`wire59093/A`) |
-| Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps | 48.1 ps |
-| Port-register skew | 5% of the period | 34.3 ps at SS | 34.0 ps at SS | 29.9 ps at SS (limit 45.5 ps at 909 ps) |
-| Static IR drop, 5 mW per SRAM (C0: 5.5 mW) | 3% per rail | 2.01% on the worse rail | 2.01% | 2.20% with 5.5 mW per SRAM |
-| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass | pass |
-| Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) | - (a new layout) |
-| DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations | pass, 0 violations |
-| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) | 0 after 8 passes, 67 min (flow); 0 after 8 passes, 2,947 nets (closing stage) |
-| Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass | 24 of 24 pass at 0.909 ns |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% | pass at 0.909 ns; mutants 96.7%, control 90% |
-| Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW | 136.8 (SRAMs 97.5) mW at 1.1 GHz |
-| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL | 64 cycles at 0.909 ns |
-| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL | 16 |
-| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 |
-| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` |
-| Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) |
-| SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) |
-| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) | 4.20% (6,399 buffers, 466.9 of 11,114.6 um2) |
-| Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers | closing stage: 6 (0.01%), 4 transition buffers and 2 hold buffers |
-| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) | closing stage: 1 (no clock buffer) |
+| Target | Limit | A0 | B0 | C0 | D0 |
+| --- | --- | --- | --- | --- | --- |
+| Setup in every mode, SS/TT/FF, extracted, 5% OCV | no negative slack | met, worst +19.4 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`, func, SS) | met, worst +19.0 (same path) ps | met, worst +20.0 ps (`scan_in[6]` to `u_egress.spare_q[0]`, func, SS); functional ports +27.0 ps (`ing_tvalid` to `u_ing_skid.port_count_q[2]`) | met, worst +19.0 ps (B0's path) |
+| Hold in every mode and corner | no negative slack (B0, C0: 10 ps uncertainty) | met, worst +1.7 ps (FF) | met, worst +3.0 (FF, `ing_tuser[10]` to `u_ing_skid.g_entry[0].entry_q[139]`) ps | met, worst +3.9 ps (FF, `u_hold_line.g_stage[1]` to `g_stage[2]`, 10 ps uncertainty) | met, worst +2.8 ps (FF, B0's path) |
+| Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) | setup +267.4 ps, hold +661.5 ps (SS; `scan-crossings` on run c0_r1's database, *Release 1.3*) | not run; the sign-off's shift and capture: setup +364.4 ps (SS), hold +4.1 ps (FF) over all paths |
+| Scan modes, port paths (tester model, budgets from the mean arrival; sign-offs at 90b07fa) | no negative slack | inputs setup +1.364 ns, hold +0.739 ns; outputs setup +2.519 ns, hold +0.300 ns | inputs +1.362 / +0.734 ns; outputs +2.519 / +0.295 ns | within the sign-off's shift and capture slack above | within the sign-off's shift and capture slack |
+| Max transition | 120 ps (B0, C0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) | met, worst 86.6 ps at SS (`wire59093/A`) | met, worst 89.5 ps at SS (`clkbuf_0_clk/A`) |
+| Clock-tree slew, worst tree pin at SS / TT / FF (`scripts/own/targets.tcl`, the same in func, shift and capture) | B0, C0, D0: 90 ps; A0: none on the clock path | 91.4 / 88.0 / 86.9 ps (`clkbuf_0_clk/A`) | 89.2 / 86.8 / 86.2 ps (`clkbuf_0_clk/A`) | 71.8 / 62.9 / 59.7 ps | 89.5 / 87.0 / 86.5 ps (`clkbuf_0_clk/A`) |
+| Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps | 48.1 ps | 55.3 ps |
+| Port-register skew | 5% of the period | 34.3 ps at SS | 34.0 ps at SS | 29.9 ps at SS (limit 45.5 ps at 909 ps) | 34.0 ps at SS |
+| Static IR drop, 5 mW per SRAM (C0: 5.5 mW) | 3% per rail | 2.01% on the worse rail | 2.01% | 2.20% with 5.5 mW per SRAM | 2.01% |
+| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass | pass | routing, LVS, crossings, structure, macros pass; equivalence open (509 multiplier registers undecided) |
+| Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) | - (a new layout) | frozen against B0 (ports, pins, pin order, outline, placement, clock tree, M8 and M9 with their vias): pass, 0 changes |
+| DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations | pass, 0 violations | pass, 0 violations |
+| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) | 0 after 8 passes, 67 min (flow); 0 after 8 passes, 2,947 nets (closing stage) | 0 after 4 passes, 34 min (22 nets; 4 neighbours moved) |
+| Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass | 24 of 24 pass at 0.909 ns | 24 of 24 pass |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% | pass at 0.909 ns; mutants 96.7%, control 90% | pass with the reset cases at 4 cycles; coverage 100%, mutants 96.7%, control 90% |
+| Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW | 136.8 (SRAMs 97.5) mW at 1.1 GHz | 124.2 (SRAMs 88.8) mW |
+| Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL | 64 cycles at 0.909 ns | 64 cycles |
+| First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL | 16 | 16 |
+| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 | 63,784 synthesized from D0's RTL, 79,437 placed (B0's 79,428 + 9) |
+| Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` | B0's (frozen) |
+| Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) | B0's (frozen) |
+| SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) | 0% |
+| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) | 4.20% (6,399 buffers, 466.9 of 11,114.6 um2) | 3.80% (5,610 buffers, 409.4 of 10,779.6 um2) |
+| Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers | closing stage: 6 (0.01%), 4 transition buffers and 2 hold buffers | D0 ECO: 9 (0.01%), two synchronizer flops and seven gates; 2 old gates left unloaded |
+| Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) | closing stage: 1 (no clock buffer) | D0 ECO: 0 |
+| Core reset `rst_n` in the bench reset cases (`FIGURE core_reset_cycles`) | D0: at most 4 `clk` cycles | 12 (erratum) | 12 (erratum) | 12 (erratum) | 4 |
 
 ## Using the repository
 
@@ -199,7 +218,18 @@ pytest. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
-@@RELEASE_WEAKNESS@@
+- D0 is not signed off. Its sign-off's equiv check left 509 registers of
+  the GHASH multiplier (`u_ghash.u_mult.group_node`) undecided after 3,420 s:
+  D0's layout carries B0's multiplier, while `files.synth` is a fresh
+  synthesis of D0's RTL, which ABC mapped differently throughout (the
+  two netlists differ in most gate counts, though only the handshake
+  changed). The rtl check covers those registers on 20,000 random cycles
+  only. Every other check passed. A synthesized netlist that keeps B0's
+  mapping outside the handshake, or more time for the proof, is the next
+  step; neither was tried. D0's `--release` run was therefore not made.
+- A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
+  b658330, before the last commits of this release, which change only D0's
+  files, the records and this file.
 - D0's ECO route moved four signal nets that the stage did not touch
   (`_001725_`, `_019945_`, `_019946_` and `net83`, all within 15 um of the
   new cells) to clear shorts with its new wires, so it did not route only
