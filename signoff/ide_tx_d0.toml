@@ -6,8 +6,11 @@ patience = 4
 [vars]
 run = "ide_tx"
 
+# files.synth is A0's synthesized netlist with the ECO's edits (make -f
+# eco/d0/eco_d0.mk synth-eco), so that the equivalence check matches B0's
+# mapping outside the handshake; the rtl check compares the layout with D0's RTL
 [files]
-synth = "build/flow/ide_tx_d0/results/1_synth.v"
+synth = "build/flow/ide_tx_d0/results/1_synth_eco.v"
 odb = "build/eco/$run/d0/results/6_final.odb"
 gds = "build/eco/$run/d0/results/6_final.gds"
 

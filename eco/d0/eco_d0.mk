@@ -17,7 +17,7 @@ ECO_TCL := $(ROOT)/eco/d0/eco_d0.tcl
 ECO_ENV = ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_START_SPEF=$(START_SPEF) ECO_OVERLAY=$(ECO_SDC) \
 	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS)
 
-.PHONY: eco eco-edits eco-net-names
+.PHONY: eco eco-edits eco-net-names synth-eco
 .DEFAULT_GOAL := eco
 
 eco: $(RESULTS)/6_final.gds
@@ -49,3 +49,16 @@ $(START_SDC) $(START_SPEF): $(START)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/logs $(BUILD)/objects
 	$(ORFS) do-gds
+
+# D0's synthesized netlist: the same edits on A0's synthesized netlist, so
+# that it keeps the mapping of B0's layout outside the handshake
+SYNTH_START ?= $(ROOT)/build/flow/$(RUN)/results/1_synth.odb
+SYNTH_OUT ?= $(ROOT)/build/flow/ide_tx_d0/results/1_synth_eco.v
+synth-eco: $(SYNTH_OUT)
+
+$(SYNTH_OUT): $(SYNTH_START) $(ROOT)/eco/d0/synth_eco.tcl
+	mkdir -p $(dir $@) $(BUILD)/logs
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/d0/synth_eco.tcl RUN_LOG_NAME_STEM=1_synth_eco_d0 SYNTH_START=$(SYNTH_START) SYNTH_OUT=$@
+
+$(SYNTH_START):
+	$(MAKE) --no-print-directory -j1 -f $(ROOT)/flow/Makefile synth BUILD=$(ROOT)/build/flow/$(RUN)
