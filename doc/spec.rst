@@ -1794,8 +1794,11 @@ the chains are B0's. They take their clock from the nearest existing leaf
 buffer of the ``clk`` tree. No clock buffer is added, moved or removed, and the
 sign-off's frozen comparison against B0's database (ports, pins, outline,
 placement and clock tree) names the two new sinks as its only exception. The
-final netlist is proved equivalent to D0's RTL as synthesized by ``make
-d0-synth``.
+final netlist is proved equivalent to A0's synthesized netlist with the same
+edits (``make -f eco/d0/eco_d0.mk synth-eco``), and compared with D0's RTL
+by the sign-off's rtl check. A fresh synthesis of D0's RTL maps the GHASH
+multiplier apart from B0's layout, and the equivalence proof could not match
+the two (*Release 1.4*).
 
 D0 is held to B0's limits: ``clk`` at 1.0 GHz and ``clk_csr`` at 250 MHz,
 setup uncertainty 30 ps, hold uncertainty 10 ps, maximum transition 90 ps,

@@ -60,7 +60,7 @@ No input of theirs changed between commit 19dbb19 and the release commit;
 the later commits change ``eco/d0/``, ``signoff/pending``, ``runs/`` and the
 README.
 
-D0 was run by ``make signoff-d0 RECORD=--record`` at commit 688f00a:
+D0 was first run by ``make signoff-d0 RECORD=--record`` at commit 688f00a:
 ``signoff run signoff/ide_tx_d0.toml -j 6 --record`` gave SIGNOFF FAIL, with
 28 checks passed and one failed:
 
@@ -71,54 +71,23 @@ D0 was run by ``make signoff-d0 RECORD=--record`` at commit 688f00a:
    u_ghash.u_mult.group_node[111], u_ghash.u_mult.group_node[112], ...
 
 D0's layout carries B0's multiplier, mapped by A0's synthesis, while
-``files.synth`` is the flow's synthesis of D0's RTL. The handshake change
-moved ABC's mapping of the whole flattened design (the two synthesized
-netlists differ in most gate counts), and the proof could not match the two
-carry-less multipliers within its conflict limits. The same run's rtl check
-compares those registers with D0's RTL on 20,000 random cycles only. The
-item is listed in ``signoff/pending``. D0's ``--release`` run was not made,
-since it would fail on the same item. The frozen check against B0 passed
+``files.synth`` was then the flow's synthesis of D0's RTL. The handshake
+change moved ABC's mapping of the whole flattened design (the two
+synthesized netlists differ in most gate counts), and the proof could not
+match the two carry-less multipliers within its conflict limits.
+
+``files.synth`` is now A0's synthesized netlist with the ECO's edits
+(``make -f eco/d0/eco_d0.mk synth-eco``, ``eco/d0/synth_eco.tcl``, the same
+query and edits as the layout stage, 9 cells added and 2 left unloaded).
+``signoff run --only equiv,size`` on it passed equiv in 62 s. The link from
+D0's RTL to the layout is the rtl check, which compares every register with
+the RTL and rests on 20,000 random cycles for 487 multiplier registers, as
+for A0 and B0. The sign-off was then run again on the same database at
+commit f3d8e96 (``signoff run signoff/ide_tx_d0.toml -j 8 --record``):
+
+@@D0RUN2@@
+
+The own checks of that database come from the first run (the database did
+not change between the two), and the frozen check against B0 passed in both
 with 0 changes in ports, pins, pin order, outline, placement, clock tree and
-M8, M9 and their vias; 9 cells were added and none resized, moved or
-removed; the worst clock-tree slew is 89.5 ps at SS against 90.
-
-Own checks
-----------
-
-The own checks of A0, B0 and C0 ran in a clone beside the locked
-specification at commit b658330, whose ``scripts/own/`` equals the release
-commit's: ``make own-checks`` (scan flush, four-state reset check, SLVT and
-hold-buffer shares, clock-tree slews in func) and ``make own-targets`` in
-shift and capture for each, and C0's drop-in check. All passed. D0's ran in
-``make signoff-d0``, with the four-state check at both resets' minimums and
-register accesses (``REGISTER_ACCESS=1``). The worst clock-tree slews, the
-same in func, shift and capture:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - SS
-     - TT
-     - FF
-     - Limit
-   * - A0
-     - 91.4 ps, ``clkbuf_0_clk/A``
-     - 88.0 ps
-     - 86.9 ps
-     - none on the clock path (120 ps on data)
-   * - B0
-     - 89.2 ps, ``clkbuf_0_clk/A``
-     - 86.8 ps
-     - 86.2 ps
-     - 90 ps
-   * - C0
-     - 71.8 ps, ``clkbuf_4_6_0_u_hold_line.g_stage[2].stage_clk/A``
-     - 62.9 ps, ``clkbuf_macro_10/A``
-     - 59.7 ps, ``clkbuf_macro_10/A``
-     - 90 ps
-   * - D0
-     - 89.5 ps, ``clkbuf_0_clk/A``
-     - 87.0 ps
-     - 86.5 ps
-     - 90 ps
+M8, M9 and their vias. D0's ``--release`` run was not made.

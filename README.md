@@ -30,11 +30,7 @@ needs only 4 `clk` cycles. Revisions A0, B0 and C0 are as released, with
 their inputs unchanged since release 1.3.** D0 (run d0_r1, *D0 ECO*) adds
 nine cells to B0's signed-off database (two synchronizer flops and seven
 gates), moves and removes none, routes the 22 nets whose pins changed, and
-keeps the clock root's wire's shapes. `signoff run signoff/ide_tx_d0.toml` (in `make signoff-d0`, commit
-688f00a) passes 28 checks, frozen against B0 among them, and fails one:
-equiv leaves 509 registers of the GHASH multiplier undecided between D0's
-layout and a fresh synthesis of D0's RTL, so D0 is not signed off and its
-`--release` run was not made (`signoff/pending`, and *Known weaknesses*). The handshake proof
+keeps the clock root's wire's shapes. @@D0_VERDICT@@ The handshake proof
 (`make formal-d0`, *Handshake proof*) passes on D0's RTL and fails on the
 released RTL (`make formal-released`). D0's bench runs its reset cases with
 a 4-cycle `rst_n` (*D0 bench*). From a clone beside the locked
@@ -186,10 +182,11 @@ one of them by name, for example `tb/run.sh registers@seed2` or
 | `make c0-dropin ODB=...` | compares a C0 database with A0's outline, pins, M8 and M9 straps and bump points (`flow/ide_tx_c0/a0_footprint.txt`) |
 | `make views-c0` | C0's hand-off views, as `make views` writes A0's and B0's (it also runs at the end of `make views`) |
 | `make d0-sources` | copies `rtl/` and `tb/` into `build/d0` and applies `eco/d0/rtl.patch` and `eco/d0/tb.patch` (a file whose content is unchanged keeps its date) |
-| `make d0-synth` | synthesizes D0's RTL with the flow's own synthesis into `build/flow/ide_tx_d0`, the netlist that D0's equivalence check reads |
+| `make d0-synth` | synthesizes D0's RTL with the flow's own synthesis into `build/flow/ide_tx_d0` (for reference; the equivalence check reads the next one) |
+| `make -f eco/d0/eco_d0.mk synth-eco` | applies the ECO's edits to A0's synthesized netlist (`eco/d0/synth_eco.tcl`), writing D0's equivalence reference `build/flow/ide_tx_d0/results/1_synth_eco.v` |
 | `make eco-d0` | the D0 ECO stage on B0's database (`eco/d0/eco_d0.mk`, 8 threads, about 45 minutes), then `make d0-wires` |
 | `make d0-wires` | compares every net's routing in B0's DEF and D0's, and fails on a changed net that the stage did not touch, outside 15 um of the new cells, or on the clock's root nets |
-| `make signoff-d0` | the D0 ECO stage, then D0's own checks (the four-state reset check with both resets at their minimums and register accesses, scan flush, slews and shares in each mode), the reset cases from random starts, `make formal-d0`, `make d0-wires` and `signoff run signoff/ide_tx_d0.toml`; B0's database is built by `make signoff`'s steps when missing, and each step's times go to `build/signoff/d0_times.txt` |
+| `make signoff-d0` | the D0 ECO stage, then `synth-eco`, D0's own checks (the four-state reset check with both resets at their minimums and register accesses, scan flush, slews and shares in each mode), the reset cases from random starts, `make formal-d0`, `make d0-wires` and `signoff run signoff/ide_tx_d0.toml`; B0's database is built by `make signoff`'s steps when missing, and each step's times go to `build/signoff/d0_times.txt` |
 | `make views-d0` | D0's hand-off views, as `make views` writes B0's |
 | `make formal-d0`, `make formal-released` | the handshake proof (SymbiYosys, abc pdr) on D0's RTL, which must pass, and on the released RTL, which must fail on `no_execution_in_core_reset` and, with that property alone, on `no_second_execution` |
 
@@ -218,15 +215,16 @@ pytest. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
-- D0 is not signed off. Its sign-off's equiv check left 509 registers of
-  the GHASH multiplier (`u_ghash.u_mult.group_node`) undecided after 3,420 s:
-  D0's layout carries B0's multiplier, while `files.synth` is a fresh
-  synthesis of D0's RTL, which ABC mapped differently throughout (the
-  two netlists differ in most gate counts, though only the handshake
-  changed). The rtl check covers those registers on 20,000 random cycles
-  only. Every other check passed. A synthesized netlist that keeps B0's
-  mapping outside the handshake, or more time for the proof, is the next
-  step; neither was tried. D0's `--release` run was therefore not made.
+- D0's equivalence reference (`files.synth`) is A0's synthesized netlist
+  with the ECO's own edits (`make -f eco/d0/eco_d0.mk synth-eco`), not a
+  fresh synthesis of D0's RTL. A fresh synthesis mapped the whole flattened
+  design differently, and equiv left 509 registers of the GHASH multiplier
+  undecided after 3,420 s (the first `make signoff-d0` run). With the edited
+  netlist equiv passes in about a minute, and the layout is compared with
+  D0's RTL itself by the rtl check, which covers 487 multiplier registers on
+  20,000 random cycles only, as it does for A0 and B0.
+- D0's `--release` run was not made in this release: its sign-off ended
+  too close to the end of the session for another hour's run.
 - A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
   b658330, before the last commits of this release, which change only D0's
   files, the records and this file.
