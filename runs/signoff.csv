@@ -65,6 +65,6 @@ ide_tx_d0,max_delays_ns,1
 ide_tx_d0,period_ns,1
 ide_tx_d0,power_mw,124.243
 ide_tx_d0,setup_slack_ns,0.018999
-ide_tx_d0,synth_cells,63784
+ide_tx_d0,synth_cells,63932
 ide_tx_d0,timed_endpoints,56145
 ide_tx_d0,wire_length_um,546872
