@@ -85,9 +85,21 @@ the RTL and rests on 20,000 random cycles for 487 multiplier registers, as
 for A0 and B0. The sign-off was then run again on the same database at
 commit f3d8e96 (``signoff run signoff/ide_tx_d0.toml -j 8 --record``):
 
-@@D0RUN2@@
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 339 s
+   PASS  frozen       11 of 11 items passed
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF PASS ide_tx_d0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures (setup +19.0 ps, hold +2.8 ps, worst transition 89.5 ps at
+``clkbuf_0_clk/A``, IR drop 2.01%, 124.2 mW, 79,437 placed cells) are the
+first run's but for ``synth_cells`` (63,932), and went into
+``runs/signoff.csv``.
 
 The own checks of that database come from the first run (the database did
 not change between the two), and the frozen check against B0 passed in both
 with 0 changes in ports, pins, pin order, outline, placement, clock tree and
-M8, M9 and their vias. D0's ``--release`` run was not made.
+M8, M9 and their vias.
+
+@@D0_RELEASE_REC@@

@@ -30,7 +30,10 @@ needs only 4 `clk` cycles. Revisions A0, B0 and C0 are as released, with
 their inputs unchanged since release 1.3.** D0 (run d0_r1, *D0 ECO*) adds
 nine cells to B0's signed-off database (two synchronizer flops and seven
 gates), moves and removes none, routes the 22 nets whose pins changed, and
-keeps the clock root's wire's shapes. @@D0_VERDICT@@ The handshake proof
+keeps the clock root's wire's shapes. `signoff run signoff/ide_tx_d0.toml` gives SIGNOFF PASS for D0 (29
+checks passed, frozen against B0 among them; commit f3d8e96, on run d0_r1's
+database), with `files.synth` the ECO's edits applied to A0's synthesized
+netlist. @@D0_RELEASE@@ The handshake proof
 (`make formal-d0`, *Handshake proof*) passes on D0's RTL and fails on the
 released RTL (`make formal-released`). D0's bench runs its reset cases with
 a 4-cycle `rst_n` (*D0 bench*). From a clone beside the locked
@@ -103,9 +106,10 @@ a0_r9's own sign-offs. B0's ECO counts come from that run's reports
 `b0_round2_counts.txt`), and the hold-buffer shares from
 `scripts/own/targets.tcl` in its own checks.
 
-Figures for D0 are from run d0_r1 and its sign-off in `make signoff-d0`
-at commit 688f00a (`signoff run signoff/ide_tx_d0.toml -j 6 --record`, report
-in `build/signoff/ide_tx_d0`), its own checks (`build/own/d0`, `d0_shift`,
+Figures for D0 are from run d0_r1 and its sign-off at commit f3d8e96
+(`signoff run signoff/ide_tx_d0.toml -j 8 --record`, report in
+`build/signoff/ide_tx_d0`), the own checks of `make signoff-d0` at commit
+688f00a on the same database (`build/own/d0`, `d0_shift`,
 `d0_capture`, `d0_minimum`) and the stage's counts
 (`build/eco/ide_tx/d0/reports/d0_counts.txt`). The clock-tree slew row of
 A0, B0 and C0 comes from their own checks at commit b658330 in a clone beside
@@ -129,7 +133,7 @@ Figures for C0 are from run c0_r1 at commit 56b2dc4: its sign-off
 | Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps | 48.1 ps | 55.3 ps |
 | Port-register skew | 5% of the period | 34.3 ps at SS | 34.0 ps at SS | 29.9 ps at SS (limit 45.5 ps at 909 ps) | 34.0 ps at SS |
 | Static IR drop, 5 mW per SRAM (C0: 5.5 mW) | 3% per rail | 2.01% on the worse rail | 2.01% | 2.20% with 5.5 mW per SRAM | 2.01% |
-| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass | pass | routing, LVS, crossings, structure, macros pass; equivalence open (509 multiplier registers undecided) |
+| Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass | pass | pass (equivalence against A0's synthesized netlist with the ECO's edits) |
 | Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) | - (a new layout) | frozen against B0 (ports, pins, pin order, outline, placement, clock tree, M8 and M9 with their vias): pass, 0 changes |
 | DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations | pass, 0 violations | pass, 0 violations |
 | Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) | 0 after 8 passes, 67 min (flow); 0 after 8 passes, 2,947 nets (closing stage) | 0 after 4 passes, 34 min (22 nets; 4 neighbours moved) |
@@ -138,7 +142,7 @@ Figures for C0 are from run c0_r1 at commit 56b2dc4: its sign-off
 | Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW | 136.8 (SRAMs 97.5) mW at 1.1 GHz | 124.2 (SRAMs 88.8) mW |
 | Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL | 64 cycles at 0.909 ns | 64 cycles |
 | First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL | 16 | 16 |
-| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 | 63,784 synthesized from D0's RTL, 79,437 placed (B0's 79,428 + 9) |
+| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 | 63,932 in the equivalence reference (A0's 63,923 + 9), 79,437 placed (B0's 79,428 + 9) |
 | Outline (bounding box) | at most 35,800 um2 | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` | B0's (frozen) |
 | Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) | B0's (frozen) |
 | SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) | 0% |
@@ -223,9 +227,7 @@ pytest. `build/` is a scratch folder and is never committed.
   netlist equiv passes in about a minute, and the layout is compared with
   D0's RTL itself by the rtl check, which covers 487 multiplier registers on
   20,000 random cycles only, as it does for A0 and B0.
-- D0's `--release` run was not made in this release: its sign-off ended
-  too close to the end of the session for another hour's run.
-- A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
+@@D0_RELEASE_WEAK@@- A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
   b658330, before the last commits of this release, which change only D0's
   files, the records and this file.
 - D0's ECO route moved four signal nets that the stage did not touch
