@@ -2,7 +2,8 @@ Release 1.4
 ===========
 
 Release 1.4 adds revision D0 (*D0 ECO*, *D0 bench*, *Handshake proof*) and
-signs A0, B0 and C0 off again. No input of A0's, B0's or C0's stages changed
+signs A0, B0 and C0 off again. Every revision gives SIGNOFF PASS from
+``signoff run --release``. No input of A0's, B0's or C0's stages changed
 since release 1.3 (commit 77bd65a): ``git diff 77bd65a`` over ``rtl/``,
 ``tb/``, ``sim/``, ``constraints/``, ``flow/``, ``design.json``,
 ``design_c0.json``, their three configurations and ``eco/`` outside
@@ -102,4 +103,8 @@ not change between the two), and the frozen check against B0 passed in both
 with 0 changes in ports, pins, pin order, outline, placement, clock tree and
 M8, M9 and their vias.
 
-@@D0_RELEASE_REC@@
+``signoff run signoff/ide_tx_d0.toml --release -j 12`` from the clone beside
+the locked specification at commit 7ade3d5, with D0's and B0's databases
+linked into its build folder and ``make d0-sources`` run there, gave
+SIGNOFF PASS with 30 checks passed, lock and record among them, in 24
+minutes.

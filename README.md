@@ -33,7 +33,9 @@ gates), moves and removes none, routes the 22 nets whose pins changed, and
 keeps the clock root's wire's shapes. `signoff run signoff/ide_tx_d0.toml` gives SIGNOFF PASS for D0 (29
 checks passed, frozen against B0 among them; commit f3d8e96, on run d0_r1's
 database), with `files.synth` the ECO's edits applied to A0's synthesized
-netlist. @@D0_RELEASE@@ The handshake proof
+netlist. From a clone beside the locked specification at commit 7ade3d5,
+`signoff run signoff/ide_tx_d0.toml --release` gives SIGNOFF PASS with 30
+checks passed, lock and record among them. The handshake proof
 (`make formal-d0`, *Handshake proof*) passes on D0's RTL and fails on the
 released RTL (`make formal-released`). D0's bench runs its reset cases with
 a 4-cycle `rst_n` (*D0 bench*). From a clone beside the locked
@@ -227,7 +229,7 @@ pytest. `build/` is a scratch folder and is never committed.
   netlist equiv passes in about a minute, and the layout is compared with
   D0's RTL itself by the rtl check, which covers 487 multiplier registers on
   20,000 random cycles only, as it does for A0 and B0.
-@@D0_RELEASE_WEAK@@- A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
+- A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
   b658330, before the last commits of this release, which change only D0's
   files, the records and this file.
 - D0's ECO route moved four signal nets that the stage did not touch
