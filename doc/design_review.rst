@@ -551,7 +551,7 @@ result.
        unconstrained start state (*Handshake proof*)
    * - D4, D0's RTL and bench as copies
      - D0's RTL was to be a file of its own in D0's design file and its
-       bench a changed shared bench. The requirements ask that a change made
+       bench the released bench changed in place. The requirements ask that a change made
        as an ECO leave the frozen design's RTL and scripts as they are, with
        any RTL or test change as a patch in ``eco/`` applied to a copy.
      - minor
