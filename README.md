@@ -229,6 +229,11 @@ pytest. `build/` is a scratch folder and is never committed.
   netlist equiv passes in about a minute, and the layout is compared with
   D0's RTL itself by the rtl check, which covers 487 multiplier registers on
   20,000 random cycles only, as it does for A0 and B0.
+- `make signoff-d0` has not run in one piece from a clean checkout of the
+  release commit, so its time is not recorded: run d0_r1's stage and D0's
+  sign-offs ran in a working checkout on run a0_r9's B0 database, and a
+  machine without that database needs `make signoff` first (5 h 35 min on
+  run a0_r8). `make views-d0` has not run, so D0 has no hand-off views yet.
 - A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
   b658330, before the last commits of this release, which change only D0's
   files, the records and this file.
