@@ -15,3 +15,5 @@ them, in *Runs of ide_tx*.
    integration
    models
    design_review
+   known_weaknesses
+   usage

@@ -263,8 +263,8 @@ same digests of the RTL and testbench as these runs used.
      - 20, 93, 96
      - 20, 93, 96
 
-The three survivors are the ones that the README lists under known
-weaknesses. Their reasons there (a counter above 2^18, a reset state that acts
+The three survivors are the ones that *Known weaknesses of ide_tx* lists
+Their reasons there (a counter above 2^18, a reset state that acts
 only inside the clear walk, a held beat that may leave a cycle earlier) do
 not involve the clock period.
 

@@ -232,7 +232,7 @@ beside the locked specification; it passes in ``make ci-d0``.
      - 20, 93, 96
      - 20, 93, 96
 
-The survivors are the three known weaknesses listed in the README. No drawn
+The survivors are the three listed in *Known weaknesses of ide_tx*. No drawn
 mutant lies in the logic that D0 changes (``hold``, ``access``, ``ack_q``,
 ``u_sync_req``, ``u_rst_sync_csr_core``), so the draw does not test those
 lines. The two hand-made variants above (the released RTL and D0 without

@@ -466,6 +466,15 @@ functional mode's constraint files. The scan modes' constraint files differ,
 since they now carry the clock arrivals (``clk`` at 351.6 ps early and
 407.4 ps late at SS on A0, 355.7 and 410.8 ps on B0).
 
+The README's figures for A0 and B0 are from the databases of run a0_r9, the
+release run of release 1.1 (``make signoff RECORD=--record`` from a clean
+checkout of commit d70b2b4, whose databases equal run a0_r8's), signed off
+again with the configuration of commit 90b07fa, which gave the same figures as
+run a0_r9's own sign-offs. B0's ECO counts come from that run's reports
+(``build/eco/ide_tx/b0/reports/b0_counts.txt``, ``b0_vt_fix.txt`` and
+``b0_round2_counts.txt``), and the hold-buffer shares from
+``scripts/own/targets.tcl`` in its own checks.
+
 ``.ci/run`` passed on a clean clone of commit de6278e, made beside the
 locked specification as CI's own checkout is and run with an empty ``HOME``,
 in 18 min, with the lock check passed in both its function checks and its

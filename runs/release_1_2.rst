@@ -52,6 +52,32 @@ runs of this release, each in its own record:
 - *Run c0_r1*: the layout, its failed attempts, the closing stage and its
   times (row C1).
 
+Layout of C0
+~~~~~~~~~~~~
+
+C0 is built from A0's RTL as a drop-in for A0's slot. Its layout
+(*Run c0_r1*) keeps A0's outline, notch, the 875 signal pins on their layers
+and tracks, the M8 and M9 mesh and its bump points, all checked against a table taken from A0's database (``make
+c0-dropin``). Its constraints scale every external delay of A0 by 0.909 and
+carry B0's 10 ps of hold uncertainty and 90 ps transition limit. Timing B0's
+signed-off database with them first (*C0 starting paths*) showed 185
+endpoints failing by up to 34.1 ps, 169 of them from the mask, egress and
+ingress ports. C0's own placement met within 12.4 ps before the tree, the tree
+was built to 80 ps at SS at every clock pin with the clock port's wire
+buffered (worst 72.9 ps before detailed routing, 71.8 ps after the closing
+stage), and the flow routed the block clean. The closing stage then mended
+five edges over 90 ps with six cells and an incremental route of 2,947 nets.
+SLVT entered only through the repair's flavor swaps: 194 of 82,719
+standard cells (0.23%). The bench, coverage and mutants pass at the
+0.909 ns period (*C0 function checks at 0.909 ns*).
+
+Figures for C0 are from run c0_r1 at commit 56b2dc4: its sign-off
+(``signoff run signoff/ide_tx_c0.toml -j 8 --record``, report in
+``build/signoff/ide_tx_c0``), its own checks (``build/own/c0``,
+``build/own/c0_shift``, ``build/own/c0_capture``), the closing stage's counts
+(``build/eco/ide_tx_c0/c0/reports/c0_counts.txt``) and *C0 function checks at
+0.909 ns*.
+
 Sign-off of C0
 ~~~~~~~~~~~~~~
 

@@ -8,7 +8,36 @@ since release 1.3 (commit 77bd65a): ``git diff 77bd65a`` over ``rtl/``,
 ``tb/``, ``sim/``, ``constraints/``, ``flow/``, ``design.json``,
 ``design_c0.json``, their three configurations and ``eco/`` outside
 ``eco/d0/`` is empty. The own four-state reset check gained D0's option
-(``REGISTER_ACCESS=1``), which A0, B0 and C0 do not set.
+(``REGISTER_ACCESS=1``), which A0, B0 and C0 do not set. Their databases
+are therefore not rebuilt, and the Makefile gained D0's targets.
+
+Revision D0
+-----------
+
+D0 is B0's layout with the register port's handshake changed by a functional
+ECO so that the core reset again needs only 4 ``clk`` cycles. D0 (run d0_r1,
+*D0 ECO*) adds nine cells to B0's signed-off database (two synchronizer flops
+and seven gates), moves and removes none, routes the 22 nets whose pins
+changed, and keeps the clock root's wire's shapes. The handshake proof
+(``make formal-d0``, *Handshake proof*) passes on D0's RTL and fails on the
+released RTL (``make formal-released``). D0's bench runs its reset cases with
+a 4-cycle ``rst_n`` (*D0 bench*).
+
+Revision D0 takes B0's slot unchanged (*Integration notes*, Revision D0).
+Its RTL change is ``eco/d0/rtl.patch`` and its bench change ``eco/d0/tb.patch``,
+applied by ``make d0-sources`` to copies in ``build/d0``, so the released RTL,
+bench, constraints and flow are byte for byte those of release 1.3 (``git diff
+77bd65a -- rtl tb sim constraints flow design.json design_c0.json
+signoff/ide_tx.toml signoff/ide_tx_b0.toml signoff/ide_tx_c0.toml`` shows
+nothing). The reason for an RTL change after freeze is the failing
+``test=resets`` runs at 4 cycles in *Reset length* and review row C5. The ECO
+stage finds the handshake's cells by query, hangs the two new flops on the
+leaf buffers that already clock the handshake, and routes only its own nets,
+but the detailed router also moved four signal nets within 15 um of the new
+cells (``make d0-wires`` lists them). A first run that left the clock tree's
+non-default rules in place rerouted 130 untouched nets, the clock root's
+wire among them. Run d0_r1 held those rules off the untouched nets while it
+routed.
 
 Databases
 ---------
@@ -61,6 +90,10 @@ No input of theirs changed between commit 19dbb19 and the release commit;
 the later commits change ``eco/d0/``, ``signoff/pending``, ``runs/`` and the
 README.
 
+Their own checks passed at commit b658330 in a clone beside the locked
+specification, and the README's clock-tree slew row of A0, B0 and C0 comes
+from them.
+
 D0 was first run by ``make signoff-d0 RECORD=--record`` at commit 688f00a:
 ``signoff run signoff/ide_tx_d0.toml -j 6 --record`` gave SIGNOFF FAIL, with
 28 checks passed and one failed:
@@ -97,6 +130,13 @@ Its figures (setup +19.0 ps, hold +2.8 ps, worst transition 89.5 ps at
 ``clkbuf_0_clk/A``, IR drop 2.01%, 124.2 mW, 79,437 placed cells) are the
 first run's but for ``synth_cells`` (63,932), and went into
 ``runs/signoff.csv``.
+
+Figures for D0 are from run d0_r1 and its sign-off at commit f3d8e96
+(``signoff run signoff/ide_tx_d0.toml -j 8 --record``, report in
+``build/signoff/ide_tx_d0``), the own checks of ``make signoff-d0`` at commit
+688f00a on the same database (``build/own/d0``, ``d0_shift``,
+``d0_capture``, ``d0_minimum``) and the stage's counts
+(``build/eco/ide_tx/d0/reports/d0_counts.txt``).
 
 The own checks of that database come from the first run (the database did
 not change between the two), and the frozen check against B0 passed in both

@@ -321,7 +321,7 @@ on run a0_r9.
      - 20, 93, 96
      - 20, 93, 96
 
-The survivors are the three of the README's known weaknesses. None is in
+The survivors are the three listed in *Known weaknesses of ide_tx*. None is in
 the register port or the resets, and the new cases do not reach them. The
 bench check itself took 89 s (A0) and 97 s (C0), its build included.
 

@@ -1,0 +1,133 @@
+Known weaknesses of ide_tx
+==========================
+
+Revisions A0, B0, C0 and D0 each give SIGNOFF PASS. The points below are what
+their sign-offs and the flow that builds them still leave open. Where a record
+shows a point, its title is given in italics.
+
+Revision D0
+-----------
+
+- D0's equivalence reference (``files.synth``) is A0's synthesized netlist
+  with the ECO's own edits (``make -f eco/d0/eco_d0.mk synth-eco``), not a
+  fresh synthesis of D0's RTL. A fresh synthesis mapped the whole flattened
+  design differently, and equiv left 509 registers of the GHASH multiplier
+  undecided after 3,420 s (the first ``make signoff-d0`` run). With the edited
+  netlist equiv passes in about a minute, and the layout is compared with
+  D0's RTL itself by the rtl check, which covers 487 multiplier registers on
+  20,000 random cycles only, as it does for A0 and B0.
+- ``make signoff-d0`` has not run in one piece from a clean checkout of the
+  release commit, so its time is not recorded: run d0_r1's stage and D0's
+  sign-offs ran in a working checkout on run a0_r9's B0 database, and a
+  machine without that database needs ``make signoff`` first (5 h 35 min on
+  run a0_r8). ``make views-d0`` has not run, so D0 has no hand-off views yet.
+- D0's ECO route moved four signal nets that the stage did not touch
+  (``_001725_``, ``_019945_``, ``_019946_`` and ``net83``, all within 15 um of the
+  new cells) to clear shorts with its new wires, so it did not route only
+  its own nets. The 89 clock nets whose non-default rules were held off
+  during the route keep their shapes, but D0's DEF now marks their segments
+  ``TAPER`` (default rule), and a later ECO on D0 would route beside them at
+  default spacing (*D0 ECO*).
+- D0's ECO leaves the two old clear gates of ``u_sync_req`` (``_069274_`` and
+  ``_112943_``) in place with their outputs unloaded, so that no B0 cell moves
+  or goes. Its cell query follows B0's synthesized structure and stops on
+  any other database.
+- The incremental detailed route of 22 nets still runs the router's passes
+  over the whole block (34 of the stage's 43 minutes, 31 GB).
+- On D0 an access that the front end has taken can be dropped, never carried
+  out and never acknowledged, when the register-port reset alone reaches the
+  core first. On B0 the core carried such an access out. The interface allows
+  both outcomes on D0 (*Interface of ide_tx*, Resets on revision D0), and
+  D0's bench patch loosens the released bench's check for that case
+  (*D0 bench*).
+- No mutant of the sign-off's draw falls in D0's changed logic. The changed
+  lines are tested by the bench runs on the released RTL and on D0 without
+  the register-port reset into the core, which both fail (*D0 bench*), and by
+  the proof.
+- The handshake proof models crossings without delay inside a clock period
+  and synchronizers without metastability beyond two flops, and leaves out
+  the scan modes, a stopped clock and the netlist. On the released RTL it
+  fails first on an access carried out on the edge at which the core reset
+  acts (``rdata_q`` is loaded there), a few steps ahead of the second execution
+  that the plan expected. ``no_second_execution`` alone fails as expected. It
+  found no stale acknowledge on the released RTL, and proved that none can
+  occur in its zero-delay model, so the late acknowledge that the erratum
+  describes rests on the crossing delays (*Handshake proof*).
+
+Released revisions A0, B0 and C0
+--------------------------------
+
+- A0's, B0's and C0's release runs and own checks ran at commits 19dbb19 and
+  b658330, before the last commits of release 1.4, which change only D0's
+  files, the records and the README.
+- The minimum low time of ``rst_n`` on A0 and B0 is 12 ``clk`` cycles, not the
+  four that their released documents gave (*Interface of ide_tx*, Resets,
+  erratum). A shorter core reset during a register access can leave a write
+  applied that the reset should clear, clear a counter again after the
+  reset, or answer a read with the value from after the reset through an
+  acknowledge that came too early for that (*Reset length*).
+  The released parts are unchanged and nothing in them detects a short
+  reset, so the longer reset rests on the chip's reset controller. The bench
+  shows the hazard from 4 to 7 cycles at 1.0 ns and from 4 to 8 at 0.909 ns
+  with its zero-delay crossings, and passes from 8 and 9.
+  Revision D0 takes the hazard out of the design and needs 4 cycles.
+- B0's clock-tree root input ``clkbuf_0_clk/A`` is at 89.2 ps at SS against
+  the 90 ps limit, read the same by the sign-off and by
+  ``scripts/own/targets.tcl`` (*Clock-tree slews with the routed wires*).
+  B0 is frozen, so the margin stays as it is.
+- In ``func`` the sign-off times the scan-in wire of chain 6 (``scan_in[6]`` to
+  ``u_egress.spare_q[0]/SI``) at 909 ps against a 364 ps budget, although
+  ``scan_en`` holds that path off. It is C0's worst setup path (+20.0 ps).
+- Three mutants survive the sign-off's bench within the bars. The counter-log
+  write of counter bit 18 shows only on a counter above 2^18, because the
+  interface never loads a starting counter. The run ``long_counter`` takes one
+  stream there in 65,536 rekey rounds (2.03 million cycles, 25 s from zeros)
+  and catches that mutant, but it is too long for the sign-off's list, which
+  every mutant repeats, so only ``make bench`` runs it. The rekey port's reset
+  state acts only in the first cycle after reset, inside the 128-cycle clear
+  walk, so no output changes. The framer's registered rekey-stream match only
+  lets a held beat 0 of an unkeyed stream leave one cycle earlier, which the
+  interface allows. The retry controller's full-flag mutant is caught by
+  test=replay since commit 61b4cfb.
+- The grid review (*Design review*, G1 to G18) leaves open the bump and pad
+  assumptions, the corner of the IR limit and current density.
+
+Flow and repair stages
+----------------------
+
+- The flow no longer buffers the clock port's wire after the tree, and builds
+  the tree to 80 ps at SS only, so its routed database carries a 200 ps edge at
+  the tree's root, slow SRAM clock buffer inputs and a few register clock pins
+  over 60 ps at TT. The a0 stage mends them with 13 clock buffers, which costs
+  it a route of the whole block. The flow should do that itself before its
+  detailed route, as C0's flow files now do (*Run c0_r1*).
+- Stage b0 routes incrementally once the wires that ``eco/access_risk.py``
+  lists are dropped (2,834 nets on runs a0_r7 and a0_r8). The list follows
+  the router's source and the two pins that stopped it before, and both runs
+  routed the same database without a stop, but that does not show that
+  nothing else can stop it. A
+  stop still falls back to a route of the whole block. Stage a0 still routes
+  the whole block (54 min).
+- B0's first round leaves a few edges over 90 ps on wires that it did not
+  touch: a wire that B0 adds beside one couples 3.7 to 5.1 fF onto it, which
+  its estimates before the route cannot foresee (*Run a0_r8*). Flavor swaps
+  of the drivers mend these four. A miss that a swap cannot mend needs the
+  second round's route, about an hour.
+- B0's second round, run to the end once on run a0_r8's first-round result
+  with its flavor swaps taken back (*Release 1.1*), mended the five edges
+  over 90 ps with five buffers and one resize and routed 2,753 nets clean in
+  69 minutes at eight threads (31.8 GB), but its route pushed the tree's
+  root input ``clkbuf_0_clk/A`` from 89.3 to 90.3 ps at SS, and its sign-off
+  fails electrical there by 0.3 ps. Nothing after the route can mend that
+  pin, since the flavor swaps leave clock cells alone. The delivered B0 never
+  ran that route and is unaffected. A next revision should leave the clock
+  root's wire margin under 90 ps.
+- ``make signoff`` from a clean checkout took 5 h 35 min on run a0_r8, alone
+  on the machine (flow 2 h 14 min, a0 stage 70 min, B0 81 min, sign-offs 51
+  min side by side), and 6 h 5 min on run a0_r9, which shared it, over the
+  five hours aimed at. Stage a0's route of the whole block (57 min) is the
+  largest step that an incremental route could shorten.
+- ``signoff run`` takes the flow's build folder from ``[vars] run`` and the final
+  database's folder from ``layout``: ``make signoff`` builds the run ``ide_tx``,
+  ``-D run=a0_r4`` names another run, and ``-D layout=flow/ide_tx`` judges the
+  flow's own database in place of the a0 stage's.
