@@ -361,6 +361,21 @@ foreach net [$block getNets] {
   $net setNonDefaultRule NULL
 }
 puts "eco-d0: non-default rules held off [dict size $held_rules] untouched nets while routing"
+
+# Copy the held nets' wires
+# The detailed router writes every net's wire anew under the rule that the net
+# has at that moment, so the held nets would come back with every segment
+# marked TAPER (default rule). The copies keep B0's rule marks.
+set held_wires [dict create]
+dict for {name rule} $held_rules {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set held_wires $name $copy
+}
+
+# Route in detail
 set extra_nets {}
 for {set attempt 1} {1} {incr attempt} {
   set arguments [list -output_drc $report_dir/d0_route_drc.rpt -output_maze $out_dir/maze.log \
@@ -387,6 +402,51 @@ if {![design_is_routed]} { error "eco-d0: the design has unrouted nets" }
 dict for {name rule} $held_rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
+
+# Put the held nets' own wires back where the router kept their shapes
+# A held net that the router moved keeps the router's wire, and make d0-wires
+# lists it among the nets with a new wire. Its unused copy belongs to no net,
+# so dropping it prints ODB-0062.
+proc wire_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      if {[llength $path]} { lappend paths $path }
+      set path [list $opcode [[$decoder getLayer] getName]]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+      lappend path [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend path [$decoder getPoint_ext]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      lappend path [[$decoder getVia] getName]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend path [[$decoder getTechVia] getName]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lappend path [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  lappend paths $path
+  $decoder -delete
+  return [lsort $paths]
+}
+
+set wires_back 0
+dict for {name copy} $held_wires {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL" && [wire_paths [$net getWire]] eq [wire_paths $copy]} {
+    $copy attach $net
+    incr wires_back
+  } else {
+    puts "eco-d0: $name was rerouted and keeps the router's wire"
+    odb::dbWire_destroy $copy
+  }
+}
+puts "eco-d0: $wires_back of [dict size $held_wires] held nets have their own wires back, rule marks included"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
