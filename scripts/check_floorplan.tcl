@@ -22,9 +22,30 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# Revision
+# Revision E0 keeps A0's notch and notch pins in a smaller die, so it is held to
+# its own figures. Without IDE_TX_REVISION the database is held to A0's.
+set revision ""
+if {[info exists ::env(IDE_TX_REVISION)]} {
+  set revision $::env(IDE_TX_REVISION)
+}
+if {$revision ni {"" e0}} {
+  puts "FAIL: revision: IDE_TX_REVISION is '$revision', not e0"
+  puts "check: 1 failures"
+  exit 1
+}
+if {$revision eq "e0"} {
+  note "holding the database to revision E0's figures"
+}
+set e0_notch_width 66.528
+set e0_notch_height 69.120
+set e0_box_goal 30100.0
+set e0_start_low 55.0
+set e0_start_high 57.0
+
 # Outline
 # The die is a rectangle with its north-east corner notched by a third of the
-# width and 40% of the height.
+# width and 40% of the height, or for E0 by A0's notch size.
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -44,6 +65,16 @@ if {[llength $corners] != 6 || [llength $notch] != 1} {
   fail "outline: the die has [llength $corners] corners and [llength $notch] re-entrant corners, not 6 and 1"
   set notch_x $die_width
   set notch_y $die_height
+} elseif {$revision eq "e0"} {
+  lassign [lindex $notch 0] notch_x notch_y
+  set notch_width [expr {$die_width - $notch_x}]
+  set notch_height [expr {$die_height - $notch_y}]
+  note [format "outline %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
+    $die_width $die_height $notch_width $notch_height $notch_x $notch_y]
+  if {abs($notch_width - $e0_notch_width) > 0.001 || abs($notch_height - $e0_notch_height) > 0.001} {
+    fail [format "outline: notch is %.3f x %.3f um, not E0's %.3f x %.3f um" \
+      $notch_width $notch_height $e0_notch_width $e0_notch_height]
+  }
 } else {
   lassign [lindex $notch 0] notch_x notch_y
   set cut_x [expr {($die_width - $notch_x) / $die_width}]
@@ -52,6 +83,15 @@ if {[llength $corners] != 6 || [llength $notch] != 1} {
     $die_width $die_height [expr {100 * $cut_x}] [expr {100 * $cut_y}]]
   if {abs($cut_x - 1 / 3.0) > 0.01 || abs($cut_y - 0.4) > 0.01} {
     fail "outline: notch is not a third of the width by 40% of the height"
+  }
+}
+
+# Check E0's bounding box
+if {$revision eq "e0"} {
+  set box_area [expr {$die_width * $die_height}]
+  note [format "bounding box %.1f um2, goal at most %.0f um2" $box_area $e0_box_goal]
+  if {$box_area > $e0_box_goal} {
+    fail [format "outline: bounding box %.1f um2 is over E0's %.0f um2" $box_area $e0_box_goal]
   }
 }
 
@@ -83,8 +123,14 @@ if {$property eq "NULL"} {
   note [format "starting utilization %.2f%% (cells %.1f um2, macros %.1f um2, notched core %.1f um2)" \
     $start [$property getValue] $macro_area $notched_core]
   # Revision C0 takes A0's outline for its drop-in, so its own netlist sets
-  # its utilization and only A0's is held to 46%.
-  if {[info exists ::env(IDE_TX_OUTLINE)] && $::env(IDE_TX_OUTLINE) eq "a0"} {
+  # its utilization and only A0's is held to 46%. E0 starts near 56% because
+  # its smaller die carries A0's cells and macros.
+  if {$revision eq "e0"} {
+    if {$start < $e0_start_low || $start > $e0_start_high} {
+      fail [format "utilization: starting utilization %.2f%% is outside E0's %.0f to %.0f%%" \
+        $start $e0_start_low $e0_start_high]
+    }
+  } elseif {[info exists ::env(IDE_TX_OUTLINE)] && $::env(IDE_TX_OUTLINE) eq "a0"} {
     note "utilization: the outline is A0's, so the 46% start is not held"
   } elseif {abs($start - 46.0) > 0.5} {
     fail [format "utilization: starting utilization %.2f%% is not 46%%" $start]
@@ -276,6 +322,100 @@ foreach bterm [$block getBTerms] {
 }
 note "$pin_count pins checked"
 
+# Notch pins
+# E0's AES engine is A0's, so every mask and rekey pin keeps the layer, size,
+# direction and offset from the re-entrant corner that A0's pin table gives.
+if {$revision eq "e0"} {
+  set a0_table [file normalize [file join [file dirname [info script]] .. flow ide_tx_c0 a0_footprint.txt]]
+  note "reading A0's pin table $a0_table"
+  set a0_pins [dict create]
+  set a0_corner {}
+  if {[catch {open $a0_table} table]} {
+    fail "notch pins: cannot read A0's pin table $a0_table"
+  } else {
+    while {[gets $table line] >= 0} {
+      switch [lindex $line 0] {
+        outline {
+          set xs {}
+          set ys {}
+          foreach {x y} [lrange $line 1 end] {
+            lappend xs $x
+            lappend ys $y
+          }
+          foreach x $xs y $ys {
+            if {$x > [tcl::mathfunc::min {*}$xs] && $x < [tcl::mathfunc::max {*}$xs] &&
+                $y > [tcl::mathfunc::min {*}$ys] && $y < [tcl::mathfunc::max {*}$ys]} {
+              lappend a0_corner $x $y
+            }
+          }
+        }
+        pin {
+          lassign $line - name direction layer_name left bottom right top
+          if {[string match msk_* $name] || [string match rky_* $name]} {
+            dict set a0_pins $name [list $direction $layer_name $left $bottom $right $top]
+          }
+        }
+      }
+    }
+    close $table
+  }
+  if {[llength $a0_corner] != 2} {
+    fail "notch pins: A0's pin table gives no outline with one re-entrant corner"
+  } elseif {[dict size $a0_pins] == 0} {
+    fail "notch pins: A0's pin table lists no mask or rekey pin"
+  } else {
+    lassign $a0_corner a0_x a0_y
+    note [format "A0's re-entrant corner at (%.3f, %.3f), the database's at (%.3f, %.3f), %d mask and rekey pins in A0's table" \
+      $a0_x $a0_y $notch_x $notch_y [dict size $a0_pins]]
+    set matched 0
+    dict for {name entry} $a0_pins {
+      lassign $entry direction layer_name left bottom right top
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        fail "notch pins: $name of A0's table is missing"
+        continue
+      }
+      set shapes [concat {*}[lmap pin [$bterm getBPins] {$pin getBoxes}]]
+      if {[llength $shapes] != 1} {
+        fail "notch pins: $name has [llength $shapes] pin shapes, not one"
+        continue
+      }
+      set shape [lindex $shapes 0]
+      set problems {}
+      if {[string tolower [$bterm getIoType]] ne $direction} {
+        lappend problems "is [string tolower [$bterm getIoType]], not $direction"
+      }
+      if {[[$shape getTechLayer] getName] ne $layer_name} {
+        lappend problems "is on [[$shape getTechLayer] getName], not $layer_name"
+      }
+      set width [um [$shape getDX]]
+      set height [um [$shape getDY]]
+      if {abs($width - ($right - $left)) > 0.001 || abs($height - ($top - $bottom)) > 0.001} {
+        lappend problems [format "is %.3f x %.3f um, not %.3f x %.3f um" \
+          $width $height [expr {$right - $left}] [expr {$top - $bottom}]]
+      }
+      set offset_x [expr {[um [$shape xMin]] - $notch_x}]
+      set offset_y [expr {[um [$shape yMin]] - $notch_y}]
+      if {abs($offset_x - ($left - $a0_x)) > 0.001 || abs($offset_y - ($bottom - $a0_y)) > 0.001} {
+        lappend problems [format "sits at (%.3f, %.3f) from the re-entrant corner, not (%.3f, %.3f)" \
+          $offset_x $offset_y [expr {$left - $a0_x}] [expr {$bottom - $a0_y}]]
+      }
+      if {[llength $problems]} {
+        fail "notch pins: $name [join $problems {, }]"
+      } else {
+        incr matched
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {([string match msk_* $name] || [string match rky_* $name]) && ![dict exists $a0_pins $name]} {
+        fail "notch pins: $name is not in A0's table"
+      }
+    }
+    note "$matched of [dict size $a0_pins] mask and rekey pins match A0's table"
+  }
+}
+
 # Routing layers
 # Signal routing stays on M1 to M7.
 set top_signal [[$tech findLayer M7] getRoutingLevel]
@@ -324,9 +464,14 @@ proc clock_of {iterm} {
 }
 
 # Return the flop whose SI the net reaches through repair buffers, or END at the port
+# E0's scan ports lie farther from the ends of their chains than A0's, and
+# placement repair splits those wires with up to 17 buffers, so E0's chains
+# are followed through up to 32.
+set chain_levels [expr {$revision eq "e0" ? 32 : 6}]
 proc chain_next {net port} {
+  global chain_levels
   set pending [list $net]
-  for {set depth 0} {$depth < 6 && [llength $pending]} {incr depth} {
+  for {set depth 0} {$depth < $chain_levels && [llength $pending]} {incr depth} {
     set buffers {}
     foreach current $pending {
       if {$current eq "NULL"} continue
@@ -367,6 +512,28 @@ foreach inst [$block getInsts] {
   dict set scan_flops $name 0
 }
 set flop_total [dict size $scan_flops]
+
+# Find whether E0's chains are stitched yet
+# The flow stitches the chains after global placement, so E0's floorplan
+# database has scan flops and ports but no chain. Once any scan flop is placed
+# or has its scan input connected, every chain must be complete.
+set stitched 1
+if {$revision eq "e0"} {
+  set stitched 0
+  dict for {name seen} $scan_flops {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED} || [[$inst findITerm SI] getNet] ne "NULL"} {
+      set stitched 1
+      break
+    }
+  }
+  if {$flop_total == 0} {
+    fail "scan: no scan flops"
+  } elseif {!$stitched} {
+    note "scan: $flop_total scan flops, all unplaced and unstitched, so the chains are not traced before global placement"
+  }
+}
+
 for {set chain 0} {$chain < 8} {incr chain} {
   set in_bterm [$block findBTerm "scan_in\[$chain\]"]
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -374,6 +541,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     fail "scan: chain $chain has no ports"
     continue
   }
+  if {!$stitched} continue
   set net [$in_bterm getNet]
   set length 0
   set clocks {}
@@ -411,7 +579,7 @@ set missing 0
 dict for {name seen} $scan_flops {
   if {!$seen} { incr missing }
 }
-if {$missing} {
+if {$missing && $stitched} {
   fail "scan: $missing of $flop_total scan flops are on no chain"
 }
 if {![llength $sync_first]} {

@@ -6,8 +6,9 @@
 # at SS, TT and FF where the SDC sets set_max_transition -clock_path. Reports the
 # starting utilization, which scripts/check_floorplan.tcl holds to 46%. Writes
 # the extracted SPEF and clock_slew.txt, every tree pin's slew at each corner,
-# to the current folder. Ends with "targets: PASS" or "targets: FAIL" and a
-# non-zero exit.
+# to the current folder. CLOCK_SLEW_LIMIT_PS, where set, lowers the clock-path
+# limit to that figure if it is under the SDC's. Ends with "targets: PASS" or
+# "targets: FAIL" and a non-zero exit.
 
 set slvt_limit_pct 35.0
 set hold_limit_pct 8.0
@@ -22,6 +23,16 @@ proc fail {message} {
 }
 proc note {message} {
   puts "targets: $message"
+}
+
+# Read the optional clock-path slew limit
+set clock_slew_limit ""
+if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && $::env(CLOCK_SLEW_LIMIT_PS) ne ""} {
+  set clock_slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
+  if {![string is double -strict $clock_slew_limit] || $clock_slew_limit <= 0} {
+    puts "targets: FAIL, CLOCK_SLEW_LIMIT_PS is '$clock_slew_limit', not a slew in ps"
+    exit 1
+  }
 }
 
 # Read the database
@@ -285,6 +296,18 @@ if {[llength $clock_path_limits]} {
   note "the SDC limits clock-path transitions to $limit ps"
 } else {
   note "the SDC sets no set_max_transition -clock_path, so the clock-tree slews below are for information"
+}
+
+# Apply the tighter limit
+# A revision can hold its tree under the SDC's limit, to leave room for the
+# coupling that a later route adds.
+if {$clock_slew_limit ne ""} {
+  if {$limit eq "" || $clock_slew_limit < $limit} {
+    set limit $clock_slew_limit
+    note "CLOCK_SLEW_LIMIT_PS holds the clock-tree slews to $limit ps"
+  } else {
+    note "CLOCK_SLEW_LIMIT_PS is $clock_slew_limit ps, not under the SDC's limit, so $limit ps holds"
+  }
 }
 set slews [dict create]
 foreach corner $corners {
