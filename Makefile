@@ -189,3 +189,70 @@ signoff-c0-checks:
 	signoff run signoff/ide_tx_c0.toml -j 6 $(RECORD) --out build/signoff/ide_tx_c0 || status=1; \
 	$(call c0_stamp,signoff-c0 end); \
 	exit $$status
+
+# Revision E0, the area-reduced part: D0's function laid out anew from RTL in
+# its own outline, with its own flow (flow/e0.mk), closing stage and sign-off
+E0_FLOW := $(MAKE) --no-print-directory -j1 -f flow/e0.mk
+E0_BUILD := $(CURDIR)/build/flow/ide_tx_e0
+
+.PHONY: e0-synth e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-map e0-pictures e0-check-floorplan e0-trial
+
+e0-synth e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-map e0-pictures e0-check-floorplan e0-trial: d0-rtl
+	$(E0_FLOW) $(patsubst e0-%,%,$@)
+
+# Global placement with the CI checks and the floorplan check, then the early sign-off
+.PHONY: e0-ci-place e0-early eco-e0 signoff-e0 signoff-e0-checks views-e0
+e0-ci-place: d0-rtl
+	$(E0_FLOW) ci-place
+	$(MAKE) --no-print-directory e0-early
+
+e0-early: d0-sources
+	signoff run signoff/ide_tx_e0.toml -j $(SIGNOFF_CORES) --early $(E0_BUILD)/results/3_3_place_gp.odb \
+	  --out build/signoff/e0_early
+
+eco-e0:
+	$(MAKE) --no-print-directory -j1 -f eco/e0.mk eco
+
+# From RTL through the sign-off of revision E0
+# Each step's start and end go to build/signoff/e0_times.txt. The own clock
+# slew check holds every tree pin to 85 ps, 5 ps under the limit, for the
+# coupling of a later ECO's route.
+E0_ODB := $(CURDIR)/build/eco/ide_tx_e0/e0/results/6_final.odb
+E0_TIMES := $(CURDIR)/build/signoff/e0_times.txt
+E0_CLOCK_SLEW_PS := 85
+e0_stamp = mkdir -p $(dir $(E0_TIMES)) && echo "$(1) $$(date -u +%FT%TZ)" >>$(E0_TIMES)
+
+signoff-e0: d0-rtl
+	$(call e0_stamp,flow start)
+	$(E0_FLOW) final
+	$(call e0_stamp,flow end)
+	$(call e0_stamp,eco-e0 start)
+	$(MAKE) --no-print-directory eco-e0
+	$(call e0_stamp,eco-e0 end)
+	$(MAKE) --no-print-directory signoff-e0-checks
+
+signoff-e0-checks:
+	$(call e0_stamp,signoff-e0 start)
+	@status=0; \
+	$(MAKE) --no-print-directory d0-sources || status=1; \
+	bash build/d0/tb/run.sh --random-start resets || status=1; \
+	REGISTER_ACCESS=1 $(MAKE) --no-print-directory -f scripts/own/own.mk own-reset-xcheck ODB=$(E0_ODB) \
+	  OWN_BUILD=$(CURDIR)/build/own/e0_minimum || status=1; \
+	CLOCK_SLEW_LIMIT_PS=$(E0_CLOCK_SLEW_PS) $(MAKE) --no-print-directory own-checks ODB=$(E0_ODB) \
+	  OWN_BUILD=$(CURDIR)/build/own/e0 SDC="$(CURDIR)/constraints/ide_tx_e0.sdc" || status=1; \
+	for mode in shift capture; do \
+	  CLOCK_SLEW_LIMIT_PS=$(E0_CLOCK_SLEW_PS) SIGNOFF_MODE=$$mode $(MAKE) --no-print-directory own-targets ODB=$(E0_ODB) \
+	    OWN_BUILD=$(CURDIR)/build/own/e0_$$mode \
+	    SDC="$(CURDIR)/constraints/ide_tx_scan.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	done; \
+	$(E0_FLOW) check-floorplan ODB=$(E0_ODB) || status=1; \
+	signoff run signoff/ide_tx_e0.toml -j 6 $(RECORD) --out build/signoff/ide_tx_e0 || status=1; \
+	$(call e0_stamp,signoff-e0 end); \
+	exit $$status
+
+# Hand-off views of revision E0, after make signoff-e0
+views-e0:
+	$(MAKE) --no-print-directory -f flow/views.mk views RUN=ide_tx_e0 \
+	  VIEW_DESIGN_CONFIG=$(CURDIR)/flow/ide_tx_e0/config.mk \
+	  VIEW_CONFIG=$(CURDIR)/signoff/ide_tx_e0.toml VIEW_SIGNOFF=$(CURDIR)/build/signoff/ide_tx_e0 \
+	  VIEW_RESULTS=$(CURDIR)/build/eco/ide_tx_e0/e0/results VIEW_DIR=$(CURDIR)/build/views/e0

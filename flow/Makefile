@@ -115,3 +115,14 @@ regions:
 
 clean:
 	rm -rf $(BUILD)
+
+# Trial figures of a globally routed database, or of ODB=: track use by layer
+# and the GHASH region's density
+.PHONY: trial
+trial:
+	mkdir -p $(BUILD)/pictures
+	ODB=$(PICTURE_ODB) TRACK_FILE=$(BUILD)/pictures/$(basename $(notdir $(PICTURE_ODB))).tracks \
+	  $(OPENROAD) -no_init -exit -threads 1 $(ROOT)/flow/lib/track_use.tcl
+	ODB=$(PICTURE_ODB) PICTURE_DIR=$(BUILD)/pictures $(OPENROAD) -no_init -exit -threads 1 $(ROOT)/flow/lib/unit_map.tcl \
+	  | grep '^unit map'
+	$(PYTHON_EXE) $(ROOT)/flow/lib/ghash_region.py $(BUILD)/pictures/$(basename $(notdir $(PICTURE_ODB))).units
