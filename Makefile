@@ -18,8 +18,10 @@ include formal/formal.mk
 .DEFAULT_GOAL := ci
 
 # Continuous integration: what README names as the test command
+# D0's patched copies come first, since ci-d0 and E0's flow read them side by side.
 test ci:
-	$(MAKE) --no-print-directory -j4 ci-function ci-layout c0-ci-place ci-d0
+	$(MAKE) --no-print-directory d0-sources
+	$(MAKE) --no-print-directory -j5 ci-function ci-layout c0-ci-place ci-d0 e0-ci-place
 	@echo "ci: every step passed"
 
 # Sources alone: lock, design, bench, mutants, coverage, the reference model and the bench from random starts
@@ -200,11 +202,14 @@ E0_BUILD := $(CURDIR)/build/flow/ide_tx_e0
 e0-synth e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-map e0-pictures e0-check-floorplan e0-trial: d0-rtl
 	$(E0_FLOW) $(patsubst e0-%,%,$@)
 
-# Global placement with the CI checks and the floorplan check, then the early sign-off
+# Global placement with the CI checks and the floorplan check, then the early
+# sign-off. It reads D0's patched copies as they stand (make d0-sources).
 .PHONY: e0-ci-place e0-early eco-e0 signoff-e0 signoff-e0-checks views-e0
-e0-ci-place: d0-rtl
+e0-ci-place:
+	@test -d build/d0/rtl -a -d build/d0/tb || { echo "e0-ci-place: run make d0-sources first"; exit 1; }
 	$(E0_FLOW) ci-place
-	$(MAKE) --no-print-directory e0-early
+	signoff run signoff/ide_tx_e0.toml -j $(SIGNOFF_CORES) --early $(E0_BUILD)/results/3_3_place_gp.odb \
+	  --out build/signoff/e0_early
 
 e0-early: d0-sources
 	signoff run signoff/ide_tx_e0.toml -j $(SIGNOFF_CORES) --early $(E0_BUILD)/results/3_3_place_gp.odb \
