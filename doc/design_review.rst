@@ -579,3 +579,105 @@ result.
        clock edges the same way (*Reset length*), at 4 cycles in D0's bench
        (*D0 bench*). The handshake proof, which models each reset through
        two flops of its clock (*Handshake proof*)
+
+Revision E0 review
+------------------
+
+The plan of revision E0 was reviewed from the requirements and the plan
+alone, working concrete cases through the floorplan and the flow in ordinary
+operation, at the limits and in mode changes, and against the budgets. The fit
+of the eleven macros and of the north edge at A0's aspect, the IR drop with
+fewer bump points, the limits against the plan, and the run time and memory
+showed no fault beyond the five below. Each is fixed in the plan
+(*Specification of ide_tx*, Revision E0). E0 has been placed and globally
+routed but not yet routed in detail or signed off, so a row whose check needs
+E0's routed database says that it has not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 33 8 33 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Settled by
+   * - E1, size of the notch
+     - The plan gave the notch as about 67.1 x 70.4 um from A0's database,
+       which is a third of A0's die width by 40% of its height, not the
+       database's 66.528 x 69.120 um. Spread evenly on edges of that size,
+       the rekey pins move by up to 1.3 um and the mask pins by up to 0.6 um
+       against the unchanged AES engine. A0's notch in a die of 30,100 um2 is
+       36% of the width by 43% of the height, so the floorplan check, which
+       wants a third by 40% within 0.01, fails every E0 database. A notch at
+       the proportions (61.8 x 64.9 um) passes the check and the area goal,
+       and the AES engine no longer fits.
+     - serious
+     - The notch is A0's 66.528 x 69.120 um, confirmed from the DEF of run
+       a0_r10, and E0 states that it keeps the engine's room, not the
+       proportions. With ``IDE_TX_REVISION=e0`` the floorplan check takes
+       E0's notch size and compares each mask and rekey pin's layer, size and
+       offset from the re-entrant corner with A0's pin table.
+     - The floorplan check with E0's figures in *Floorplan and clock-slew
+       checks of revision E0*. It passes run e0_t1's floorplan (460 of 460
+       notch pins match) and fails a copy of it with the notch at the
+       proportions (66.798 x 60.048 um), with 922 failures on the notch, the
+       utilization and the notch pins
+   * - E2, starting utilization
+     - The 30,100 um2 goal needs a start of 55.7% (13,790 um2 of A0's
+       synthesized cells and the macros over a notched core of about
+       24,760 um2), where the requirements state 46%, and the floorplan check
+       fails outside 46 +/- 0.5% except in A0's outline. Below about
+       35,040 um2 no outline meets both, and the plan did not say so.
+     - serious
+     - The plan and the specification state that E0, a derivative, departs
+       on purpose from the 46% start and from the notch proportions, which
+       describe A0 and B0. E0's floorplan check takes E0's start, 55 to
+       57%, and a bounding box of at most 30,100 um2, and E0's limits carry
+       the outline goal with its reason.
+     - The floorplan check on E0's placed databases, which passes at 55.71%
+       on run e0_t1's floorplan, global placement and detailed placement and
+       fails A0's floorplan on the box and the start (*Floorplan and
+       clock-slew checks of revision E0*). ``make signoff-e0`` runs it on
+       E0's final database, which does not exist yet. The README's targets
+       table has an E0 column beside A0's, with no E0 figure in it yet
+   * - E3, density of the multiplier
+     - The plan kept the multiplier near 40%, rising to near 50%. GHASH is
+       60% of A0's standard-cell area and already near 57% density in A0's
+       centre region. B0's cell area over E0's rows open to ordinary cells
+       (about 17,950 um2) averages 60%, and holding GHASH at 50% would push
+       the other cells to 86%. Cells and macros come to about 65% of the
+       notched core after routing, not 63%.
+     - serious
+     - The figures are corrected, and each trial outline reports the GHASH
+       region's density and its global route's track use by layer.
+     - The trial placements and global routes in *E0 floorplan trials*, with
+       their congestion maps. GHASH region at 56.4% with no overflow in run
+       e0_t1, and at 55.6% with 110 overflows in run e0_t2. Run e0_t3, at
+       A0's aspect, is in the same record
+   * - E4, the slot and the fallback
+     - The area goal alone does not fix a slot, since 185.5 x 162.2 um and
+       200.0 x 150.5 um both meet it. The fallback, the smallest outline that
+       signs off, can never sign off while the goal is locked.
+     - minor
+     - The chiplet takes E0's footprint as E0 sets it. If the goal is missed,
+       the smallest outline that passes every other check stands, with
+       ``die_area_um2`` and its figure in ``signoff/pending``, and the README
+       says that E0 is not signed off against its area goal.
+     - The integration notes (Revision E0, Footprint), with E0's footprint
+       table generated from run e0_t1's floorplan. E0's outline there is
+       30,091.3 um2, within the goal, so ``signoff/pending`` holds no entry
+       for it. The sign-off of E0's final database has not run
+   * - E5, margin at the clock root
+     - The plan kept 5 ps under the 90 ps limit at the clock tree's root for
+       a later ECO's route, but nothing checked it. The own slew check and
+       the sign-off fail only above 90 ps, and B0 and D0 passed at 89.2 and
+       89.5 ps.
+     - minor
+     - E0's own clock-tree slew check fails above 85 ps at any tree pin,
+       corner and mode (``CLOCK_SLEW_LIMIT_PS=85`` in ``make signoff-e0``).
+     - The own check at SS, TT and FF in ``func``, ``shift`` and
+       ``capture`` on E0's final database, and once on a bad input, B0's
+       final database, whose root at 89.2 ps (SS) fails at 85 ps in every
+       mode and passes with the limit unset (run a0_r10's B0, *Floorplan and
+       clock-slew checks of revision E0*). E0 has no routed database yet.

@@ -15,7 +15,8 @@ about 64,000 standard cells at the hold depth that is built (see Budgets). This 
 works inside and how it is placed and clocked. What can be seen at the ports
 and registers is specified in *Interface of ide_tx*, which you should read
 first. Revision A0 is described first, and revisions B0, C0 (the 1.1 GHz
-grade) and D0 (the register port safe at a 4-cycle core reset) at the end.
+grade), D0 (the register port safe at a 4-cycle core reset) and E0 (the
+area-reduced part) at the end.
 
 The RTL is frozen at commit 9b920e2. At that commit all twelve bench runs,
 coverage and the mutant bars pass. A later RTL change needs a reason from a
@@ -1840,6 +1841,445 @@ pass on D0's. D0's sign-off runs the bench's reset cases with ``rst_n`` at 4
 ``clk`` cycles (``+core_reset_cycles=4``) and every other run as for B0. The
 review table names the proof, bench and ECO runs that check these claims
 (*Design review of ide_tx*, Revision D0 review).
+
+Revision E0
+-----------
+
+Revision E0 is the area-reduced part of ``ide_tx``. The next chiplet gives
+each engine a smaller slot beside an unchanged AES engine, and E0 fills that
+slot with D0's function at 1.0 GHz in a bounding box of at most 30,100 um2,
+15% under A0's 35,439 um2. E0 is laid out anew from the RTL by a separate
+flow, with a new outline, macro and pin placement, grid and clock tree. A0,
+B0, C0 and D0 stay as released and rebuild unchanged.
+
+E0's function is D0's. Its RTL is the patched copy that ``make d0-sources``
+writes to ``build/d0``, at ``HOLD_DEPTH`` 12, so every figure of D0 holds: 64
+beats in at most 66 cycles, the first beat within ``HOLD_DEPTH`` + 6 cycles,
+and a minimum of 4 ``clk`` cycles for ``rst_n`` and 4 ``clk_csr`` cycles for
+``rst_csr_n`` (Revision D0). An RTL change for E0 needs a reason from a
+report, such as a path or a congested region that the floorplan cannot mend,
+and must leave D0's bench passing unchanged. None has been made.
+
+E0 has been placed and globally routed at trial outlines (*E0 floorplan
+trials*). Its detailed routing, its closing stage and its sign-off have not
+run yet, so every figure below comes from synthesis, placement or global-route
+estimates, and each names its run.
+
+Clocks and limits
+~~~~~~~~~~~~~~~~~
+
+E0 is held to B0's limits from its first placement, because the package
+correlation that set them holds for every later revision (Revision C0, Clocks
+and limits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - E0
+     - A0, and B0 where it differs
+   * - ``clk`` in ``func``
+     - 1.000 ns
+     - the same
+   * - ``clk_csr`` in ``func``
+     - 4.0 ns, asynchronous
+     - the same
+   * - Both clocks in ``shift`` and ``capture``
+     - 5 ns, ``clk_csr`` 1 ns after ``clk``
+     - the same
+   * - Setup uncertainty
+     - 30 ps
+     - the same
+   * - Hold uncertainty
+     - 10 ps in every mode
+     - 5 ps (B0 10 ps)
+   * - Maximum transition, data and clock paths
+     - 90 ps
+     - 120 ps (B0 90 ps)
+   * - Clock-tree pins in the own check
+     - 85 ps at SS, TT and FF in every mode
+     - none on the clock path (B0 90 ps)
+   * - Port budgets
+     - A0's: ingress and replay request 550 ps, egress and retry 400 ps,
+       mask and rekey links 350 ps each way, register port 1.8 ns
+     - the same
+   * - Corners
+     - SS (0.63 V, 100 C), TT and FF, 5% OCV, 10% derate on the
+       typical-only SRAM views
+     - the same
+   * - SLVT
+     - at most 35% of cells
+     - the same
+   * - Hold buffers
+     - under 8% of the standard-cell area
+     - the same
+   * - Static IR drop
+     - 3% of the supply on each rail, with 5 mW for each SRAM
+     - the same
+   * - Signal routing
+     - M1 to M7
+     - the same
+   * - Bounding box
+     - at most 30,100 um2
+     - at most 35,800 um2
+
+The functional constraints are ``constraints/ide_tx_e0.sdc``. As in C0,
+synthesis maps to RVT and LVT only, the SLVT libraries are loaded for timing
+repair alone, and sizing keeps each cell's flavor, so a cell becomes SLVT only
+through a flavor swap on a failing path. E0's sign-off configuration
+(``signoff/ide_tx_e0.toml``) carries these limits, with the area goal on
+``die_area_um2``.
+
+Outline
+~~~~~~~
+
+The notch is the AES engine's room, and the engine beside E0 is the one beside
+A0, unchanged. E0 therefore keeps A0's notch at its exact size. A0's final DEF
+of the ``make signoff`` run a0_r10 (commit 4a78a1e) gives the die in nm as
+
+::
+
+   DIEAREA ( 0 0 ) ( 0 176040 ) ( 134784 176040 ) ( 134784 106920 ) ( 201312 106920 ) ( 201312 0 )
+
+which is a die of 201.312 x 176.040 um with its re-entrant corner at
+(134.784, 106.920), and a notch of 66.528 x 69.120 um. A0's pin table, written
+from A0's released database (``flow/ide_tx_c0/a0_footprint.txt``), gives the
+same outline.
+
+The mask and rekey pins keep A0's layer, size and offset from the re-entrant
+corner, so the corner may move only by steps that keep each of these pins on
+its track. The rekey pins lie on M4 and M6, whose tracks repeat every 0.048
+and 0.064 um, so the corner moves up or down only by multiples of 0.192 um.
+The rows are 0.27 um high and alternate in orientation, and the corner also
+moves only by whole pairs of rows (0.54 um), which keeps the rows along the
+notch's south edge as they are in A0. The least
+common multiple of the two is 8.64 um, so E0's height is A0's 176.040 um less
+a whole number of 8.64 um steps. The mask pins lie on M5, whose 0.048 um
+tracks divide the 0.432 um placement column, so the width moves by whole
+columns.
+
+The flow sizes the outline from the synthesized netlist
+(``flow/ide_tx_e0/outline.tcl``). The width is a setting
+(``IDE_TX_E0_WIDTH``), the height is the tallest step within the goal at that
+width, and the floorplan stops if the bounding box is over the goal. The
+figures below are those of trial T1 (run e0_t1, commit 6725860), whose outline
+E0 takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard-cell area
+     - 8,505.6 um2
+     - synthesized netlist of run e0_t1, 63,811 cells
+   * - Macro area
+     - 5,276.8 um2
+     - the eleven macros of A0
+   * - Notch
+     - 66.528 x 69.120 um
+     - A0's, from the DEF of run a0_r10
+   * - Die width
+     - 200.448 um
+     - A0's 201.312 um less two placement columns
+   * - Die height
+     - 150.120 um
+     - 176.040 - 3 x 8.64, the tallest step within the goal
+   * - Bounding box
+     - 30,091.3 um2
+     - 200.448 x 150.120, goal at most 30,100
+   * - Re-entrant corner of the die
+     - (133.920, 81.000)
+     - (200.448 - 66.528, 150.120 - 69.120)
+   * - Core W x H
+     - 198.288 x 147.960 um
+     - the die less 1.08 um on each side
+   * - Notched core area
+     - 24,740.3 um2
+     - 29,338.7 um2 less the notch's 4,598.4 um2
+   * - Starting utilization
+     - 55.71%
+     - 13,782.4 / 24,740.3
+
+At A0's width the tallest step, 150.120 um, gives 30,221 um2, over the goal,
+and the next step down, 141.480 um, only 28,482 um2. One column less than
+A0's width still gives 30,156 um2 at 150.120 um, so the width is two columns
+under A0's. The core is the polygon (1.080, 1.080), (199.368, 1.080),
+(199.368, 79.920), (132.840, 79.920), (132.840, 149.040), (1.080, 149.040).
+The notched die covers 25,492.9 um2.
+
+Notch and utilization against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E0 is a derivative, and it departs on purpose from two figures of the
+requirements. The notch of a third of the width by 40% of the height and the
+46% starting utilization describe A0 and B0, which keep them. E0's notch is
+33.2% of its width and 46.0% of its height, and E0 starts at 55.71% (run
+e0_t1).
+
+The notch keeps the unchanged AES engine's room at A0's size. A notch at the
+proportions in E0's die would be 60.048 um high (0.4 x 150.120), 9.07 um
+lower than the engine, and its mask and rekey pins would no longer meet the
+engine's.
+
+The cells do not shrink with the outline. E0's synthesized cells and the
+macros, 13,782.4 um2 (run e0_t1), fill 55.7% of the 24,740.3 um2 notched core.
+At 46% they would need 29,962 um2 of notched core, while a die within the
+goal leaves at most 25,502 um2 beside A0's notch (30,100 - 4,598.4), so no
+outline within the goal can start at 46%. The
+multiplier is still wire-bound, so each trial outline is judged by the density
+of the GHASH region and the track use of its global route instead (Trials).
+
+With ``IDE_TX_REVISION=e0``, which E0's flow sets, the floorplan check holds
+E0 to E0's figures: the notch at 66.528 x 69.120 um, each mask and rekey
+pin against A0's pin table, a start of 55 to 57%, and a bounding box of at
+most 30,100 um2 (*Floorplan and clock-slew checks of revision E0*).
+
+Macros
+~~~~~~
+
+E0 has A0's eleven macros with A0's orientation rule (Macros). Their
+arrangement follows the data flow as in A0, derived again for the smaller
+outline by ``flow/ide_tx_e0/floorplan.tcl``, which finds them by master.
+
+.. list-table:: Macro positions in run e0_t1 (lower-left corners)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - State, west macro of each pair
+     - MY
+     - 35.800 and 81.400
+     - 104.760 and 127.440
+   * - State, east macro of each pair
+     - R0
+     - 62.520 and 108.120
+     - 104.760 and 127.440
+   * - Tag log
+     - MY
+     - 1.080
+     - 1.080
+   * - Counter log
+     - R0
+     - 27.800
+     - 1.080
+   * - Counter file
+     - R0
+     - 27.800
+     - 44.280
+
+The eight state macros form four facing pairs in two rows, the A and B macros
+in the south row and the H and H^2 macros in the north row. The band is
+placed as near the notch as the rekey channel allows, because the rekey link
+writes the state macros and GHASH beside the re-entrant corner reads them.
+Its east edge stands 8 um west of the core's notch edge (x 132.840), and the
+8 um between them are the rekey channel, which holds the rekey registers.
+Four macros of 16.72 um, two pair channels
+of 10 um and 2.16 um between the pairs make the band 89.04 um wide, from
+x 35.800 to 124.840. Its rows are 1.08 um apart, and the north row reaches the
+core's north edge at y 149.040.
+
+The tag log sits flush with the core's west and south edges with its pins
+facing east. The counter log and the counter file stand 10 um east of it with
+their pins facing west, so the three share one channel. As in A0, a soft
+blockage over each macro channel, 1.08 um in from the macro edges, keeps the
+channel for the buffers that repair places at the macro pins.
+
+Regions
+~~~~~~~
+
+The regions keep A0's arrangement in the smaller outline. The west band holds
+the ingress pins, the framer, the counter allocator and the replay-log logic,
+with the logs and the counter file in its lower part (x below 44.52, y below
+85.08). The state band fills the north between the register-port pins and the
+rekey channel. GHASH takes the centre against the re-entrant corner, the hold
+line runs along the south edge, and finalization, the hold-line exit, the
+egress buffer and the retry control sit in the east below the notch, beside
+the mask pins. No region is fenced.
+
+GHASH is 60% of A0's standard-cell area and sat near 57% density in A0's
+centre region (the plan, Revision E0). In run e0_t1 the GHASH region, the
+10.8 um bins in which GHASH holds at least half of the cell area, is 108 bins
+with 90% of GHASH at 56.4% density (*E0 floorplan trials*).
+
+Pins
+~~~~
+
+The interfaces are on A0's edges, in A0's order within each interface. The
+west, east and north pins are spread evenly over the segments below and
+snapped to the layer's tracks. The west segment starts 2 um above the tag log
+and ends 3 um below the north edge, the east segment runs from 8 um to 4 um
+below the notch, and the north segment ends 3 um west of the state band.
+
+.. list-table:: Pins of run e0_t1
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layers
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - Ingress, ``ing_new_ready``, replay request
+     - west
+     - M4
+     - 159
+     - y 87.1 to 147.1
+     - 0.378
+   * - Egress and retry
+     - east, below the notch
+     - M4
+     - 159
+     - y 8.0 to 77.0
+     - 0.434
+   * - Mask link
+     - notch, south-facing
+     - M5
+     - 195
+     - x 135.564 to 198.780, pin centres
+     - A0's, 0.326 on average
+   * - Rekey link
+     - notch, west-facing
+     - M4 and M6
+     - 265
+     - y 82.620 to 148.476, pin centres
+     - A0's, 0.250 on average
+   * - Register port, test, clocks, resets
+     - north, west of the state band
+     - M5
+     - 97
+     - x 3.0 to 32.8
+     - 0.307
+
+The mask and rekey pins are placed one by one from A0's pin table, each with
+A0's layer and size at A0's offset from the re-entrant corner. Against A0 each
+moves with the corner by (-0.864, -25.920) um, two placement columns and three
+height steps. The integration notes (Revision E0) give the first and last pin
+of each interface.
+
+Power grid
+~~~~~~~~~~
+
+E0's grid is A0's (Power grid). A0's grid script is used unchanged, because
+every strap is set by a pitch and an offset from the core's origin, so it
+fills E0's outline in the same way: M1 and M2 rails, M5 and M6 straps, M7
+joining M6 to the M8 and M9 mesh, and macro grids on the SRAMs' M4 supply
+pins. The mesh keeps A0's 2 um straps on a 6 um pitch for each rail, VDD at
+5.580 um and VSS at 2.580 um.
+
+The bumps keep A0's 40 um grid and offsets. Those whose whole 16 um pad lies
+inside E0's outline are 16 for VDD and 13 for VSS, against A0's 18 and 16.
+``make -f flow/e0.mk bumps`` puts 113 VDD and 89 VSS source points on their
+M8 and M9 crossings in run e0_t1's floorplan, and E0's sign-off configuration
+carries them. No ir check has run on E0. The plan (Revision E0) estimates the
+worst drop at about 2.3% on VSS, against the 3% limit.
+
+Clock tree
+~~~~~~~~~~
+
+E0 takes C0's method (Revision C0, Clock tree). The tree is built at SS to
+80 ps at every clock pin with A0's settings, the SRAM clock pins held back and
+each given a buffer beside its pin. Each clock port's wire then gets a buffer
+beside its pin, and long clock wires are split until every clock pin meets
+72 ps on placement estimates. After global routing they are mended again to
+76 ps inside an incremental global route.
+
+.. list-table:: Clock-tree slew at SS in run e0_t1
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Step
+     - Target (ps)
+     - Run e0_t1
+   * - After the tree, placement estimates
+     - 72
+     - ``clk`` and ``clk_csr`` buffered beside their pins at (31.7, 147.0)
+       and (32.0, 147.0), 61 clock wires split, worst pin 130.3 ps before and
+       71.7 ps after
+   * - After global routing, its estimates
+     - 76
+     - one flop's clock pin at 99.2 ps (``u_ghash.row_h2_q[62]``, 48 um from
+       its driver) split, worst pin 74.5 ps
+   * - After detailed routing
+     - 80
+     - not run
+   * - After the closing stage's route
+     - 85
+     - not run
+
+The own clock-tree slew check (``scripts/own/targets.tcl``) reads every
+clock-tree pin of E0's final database at SS, TT and FF in ``func``, ``shift``
+and ``capture``, and ``make signoff-e0`` runs it with
+``CLOCK_SLEW_LIMIT_PS=85``, so it fails above 85 ps. That keeps 5 ps under the
+90 ps limit for the coupling of a later ECO's route. B0 and D0 passed at 89.2
+and 89.5 ps at the root (``clkbuf_0_clk/A``), and D0's route alone raised it
+by 0.3 ps.
+
+Trials
+~~~~~~
+
+The outline was chosen from placements and global routes at three outlines,
+each within the goal and with A0's notch, so only the width differed (*E0
+floorplan trials*). The figures are at SS on global-route estimates after the
+flow's repair, with 10 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Die (um)
+     - Channels, rekey and pair (um)
+     - Start
+     - Overflow
+     - Setup / hold (ps)
+     - GHASH region
+   * - T1, run e0_t1
+     - 200.448 x 150.120
+     - 8, 10
+     - 55.71%
+     - 0
+     - +8.6 / +9.6
+     - 56.4%
+   * - T2, run e0_t2
+     - 212.544 x 141.480
+     - 10, 10
+     - 55.77%
+     - 110, at the rekey corner
+     - not reached
+     - 55.6%
+   * - T3, run e0_t3
+     - 189.216 x 158.760
+     - 8, 9
+     - 55.81%
+     - see the run record
+     - see the run record
+     - see the run record
+
+T1 keeps nearly A0's width. It routed globally with no overflow, and its worst
+setup paths are paths that A0 also had, from ``ing_tuser[2]`` and
+``ing_tvalid`` into the skid buffer's counters. Its busiest column is the
+rekey channel between the state band and the notch, as in A0. T2 is wider and
+lower, with the rekey channel widened to 10 um. Its global route stopped with
+110 overflows, 100 of them on M6, all at x 130 to 145 um and y 100 to 135 um,
+which is the rekey channel and the corner where the state band's read buses
+turn south into GHASH. T3 is at A0's aspect, with the pair channels narrowed
+to 9 um so that the north edge keeps room for its 97 pins. E0 takes T1's
+outline.
+
+What has not run
+~~~~~~~~~~~~~~~~
+
+Detailed routing, the closing stage (``make eco-e0``), the sign-off
+(``make signoff-e0``) and the views (``make views-e0``) of E0 have not run.
+E0 therefore has no figure from extracted wires, no routed clock-tree slew and
+no IR drop, DRC, LVS or gate-level run. CI runs E0's flow through global
+placement with the floorplan check and the early sign-off (``make
+e0-ci-place``).
 
 Protocol models
 ---------------

@@ -265,6 +265,7 @@ Records
    release_1_4
    d0_clock_rule
    e0_checks
+   e0_trials
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
