@@ -106,54 +106,29 @@ rule marks alone without the fix, and 0 with it. Both pass. The DEFs
 with and without the fix are equal once the ``TAPER`` keywords are taken
 out, so the fix changes nothing else.
 
-What has not been run
----------------------
+On B0's database
+----------------
 
-The stage has not been run on B0's database with the fix. Its timing,
-``make d0-wires`` on the real DEFs, the sign-off of D0 and the time that
-the copies and the comparison take on 89 nets are all unchecked. The whole
-of ``eco/d0/eco_d0.tcl`` was read command by command with ``info complete``
-(205 commands), and its new steps ran only as sourced into the
-reproduction.
+The stage ran with the fix in ``make signoff-d0`` from a clean clone of
+commit ccd3155, on B0's database of run a0_r10 (``make signoff`` at commit
+4a78a1e, whose DEF and netlist digests equal release 1.0's). It took 21 min 54 s
+at 8 threads, from 01:59 to 02:21 UTC. Its log reads::
 
-Check on B0's database
-----------------------
+   eco-d0: 89 of 89 held nets have their own wires back, rule marks included
 
-Once B0's ``6_final.odb`` exists, run the stage on it from a checkout that
-has this change, then compare the wires and the rule nets with B0's.
-B0's database is taken here from ``/var/cache/ide_tx/rel``:
+and ``make d0-wires`` reads::
 
-.. code-block:: sh
+   nets with new rule marks alone (TAPER), same shapes  0
+   held net clk: unchanged
+   held net eco_clock_port_net48123: unchanged
+   held net clknet_0_clk: unchanged
+   wires: PASS
 
-   B0=/var/cache/ide_tx/rel/build/eco/ide_tx/b0/results
-   D0=build/eco/ide_tx/d0
-   make -j1 -f eco/d0/eco_d0.mk eco RUN=ide_tx START=$B0/6_final.odb
-   grep -E 'held nets have their own wires|keeps the router' $D0/logs/6_eco_d0.log
-   python3 eco/d0/wires.py $B0/6_final.def $D0/results/6_final.def \
-     --touched $D0/reports/d0_touched_nets.txt \
-     --keep clk --keep eco_clock_port_net48123 --keep clknet_0_clk \
-     --window 0 152900 27700 176040 --report $D0/reports/d0_wires.txt
-   rule_nets() {
-     awk '/^NETS /{n=1} /^END NETS/{n=0} n' "$1" |
-       awk 'BEGIN{RS=";"} /NONDEFAULTRULE/{gsub(/[ \t\n]+/, " "); print}' |
-       awk 'NR==FNR{touched[$1]; next} !($2 in touched)' $D0/reports/d0_touched_nets.txt - | LC_ALL=C sort
-   }
-   rule_nets $B0/6_final.def > /tmp/b0_rule_nets.txt
-   rule_nets $D0/results/6_final.def > /tmp/d0_rule_nets.txt
-   for def in b0 d0; do
-     echo "$def: $(wc -l < /tmp/${def}_rule_nets.txt) untouched nets with a rule, $(grep -o ' TAPER ' /tmp/${def}_rule_nets.txt | wc -l) TAPER"
-   done
-   cmp /tmp/b0_rule_nets.txt /tmp/d0_rule_nets.txt && echo "rule nets: B0 and D0 the same, rule marks included"
-
-The fix holds when all of the following are seen:
-
-- the log has ``eco-d0: 89 of 89 held nets have their own wires back, rule
-  marks included`` and no ``keeps the router's wire`` line
-- ``wires.py`` reports ``nets with new rule marks alone (TAPER), same shapes
-  0``, the three held nets unchanged and ``wires: PASS``
-- both DEFs have 89 untouched nets with a rule and the same ``TAPER``
-  count, and the last line reads ``rule nets: B0 and D0 the same, rule
-  marks included``
-
-The stage's own timing in ``d0_counts.txt`` should match run d0_r1's,
-since the drawn metal is the same.
+The 89 untouched nets with a rule have the same text in D0's DEF as in B0's,
+rule marks included (928 ``TAPER`` marks in both files, all of them B0's own).
+The cells, the 22 routed nets, the 17 nets with a new wire, the 4 neighbours
+that the router moved and the stage's timing (setup +11.3 ps, hold +4.1 ps on
+the stage's own estimate) are run d0_r1's. D0's netlist digest is run
+d0_r1's (``9f7edb64...``). The DEF's digest changes from ``edf2186c...`` to
+``3d0dc954...``, since the clock nets now carry B0's rule marks where d0_r1's
+DEF marked every segment ``TAPER``.
