@@ -54,9 +54,9 @@ Figures for C0 are from run c0_r1 at commit 56b2dc4 ([Release
 | Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW | 136.8 (SRAMs 97.5) mW at 1.1 GHz | 124.2 (SRAMs 88.8) mW | not yet run |
 | Sustained throughput | 64 beats in at most 66 cycles | 64 cycles | same RTL | 64 cycles at 0.909 ns | 64 cycles | not yet run |
 | First-beat latency | HOLD_DEPTH + 6 (18) | 16 | same RTL | 16 | 16 | not yet run |
-| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 | 63,932 in the equivalence reference (A0's 63,923 + 9), 79,437 placed (B0's 79,428 + 9) | not yet run |
-| Outline (bounding box) | at most 35,800 um2 (E0: 30,100 um2) | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` | B0's (frozen) | not yet run |
-| Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) | B0's (frozen) | not yet run |
+| Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 | 63,932 in the equivalence reference (A0's 63,923 + 9), 79,437 placed (B0's 79,428 + 9) | 63,811 synthesized, 8,505.5 um2 (run e0_t1); 83,131 after global route |
+| Outline (bounding box) | at most 35,800 um2 (E0: 30,100 um2) | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` | B0's (frozen) | 200.4 x 150.1 um, 30,091 um2, notch kept at A0's 66.5 x 69.1 um (run e0_t1, commit 6725860) |
+| Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) | B0's (frozen) | 55.71% (run e0_t1; E0 departs from A0's 46% on purpose, *Revision E0* in the specification) |
 | SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) | 0% | not yet run |
 | Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) | 4.20% (6,399 buffers, 466.9 of 11,114.6 um2) | 3.80% (5,610 buffers, 409.4 of 10,779.6 um2) | not yet run |
 | Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers | closing stage: 6 (0.01%), 4 transition buffers and 2 hold buffers | D0 ECO: 9 (0.01%), two synchronizer flops and seven gates; 2 old gates left unloaded | not yet run |
@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests, the sign-off's lock, design, bench,
 coverage and mutant checks and the bench from random starts for A0 and D0, D0's
 handshake proofs, and the flow through global placement with the early sign-off
-for A0 and C0. [Using the ide_tx repository](doc/usage.rst) gives every target,
+for A0, C0 and E0, with E0's floorplan check. [Using the ide_tx repository](doc/usage.rst) gives every target,
 what `make ci` runs in full, and the folders of the repository.
 
 | Target | What it does |
@@ -80,7 +80,8 @@ what `make ci` runs in full, and the folders of the repository.
 | `make bench` | the testbench's runs from zeros, random and all-ones starts |
 | `make signoff` | rebuilds A0 and B0 from a clean checkout to GDS and signs both off |
 | `make signoff-c0`, `make signoff-d0` | builds C0 from RTL, or D0's ECO on B0's database, and signs it off |
-| `make views`, `views-c0`, `views-d0` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff-e0` | builds E0 from RTL through its closing stage and signs it off |
+| `make views`, `views-c0`, `views-d0`, `views-e0` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
 
 ## Tools
@@ -109,8 +110,10 @@ These items are closed:
 
 These items are open:
 
-- E0, the area-reduced revision, has not been run yet
-  ([E0's limits](signoff/ide_tx_e0.limits.toml)).
+- E0, the area-reduced revision, is placed and globally routed in three
+  trial outlines; T1 (30,091 um2) routes globally with no overflow and is
+  E0's outline. Its detailed route, closing stage, sign-off and views have not
+  run yet, so E0 is not signed off ([E0 floorplan trials](runs/e0_trials.rst)).
 - `make signoff-d0` has not run in one piece from a clean checkout, and
   `make views-d0` has not run, so D0 has no hand-off views yet
   ([Known weaknesses](doc/known_weaknesses.rst)).
