@@ -16,18 +16,18 @@ Revision D0
   netlist equiv passes in about a minute, and the layout is compared with
   D0's RTL itself by the rtl check, which covers 487 multiplier registers on
   20,000 random cycles only, as it does for A0 and B0.
-- ``make signoff-d0`` has not run in one piece from a clean checkout of the
-  release commit, so its time is not recorded: run d0_r1's stage and D0's
-  sign-offs ran in a working checkout on run a0_r9's B0 database, and a
-  machine without that database needs ``make signoff`` first (5 h 35 min on
-  run a0_r8). ``make views-d0`` has not run, so D0 has no hand-off views yet.
+- ``make signoff-d0`` first ran in one piece from a clean checkout at
+  commit ccd3155, not at a release commit, in 52 min 11 s on run a0_r10's B0
+  database (*Run a0_r10 and D0's clean sign-off*). A machine without B0's
+  database needs ``make signoff`` first (2 h 45 min in run a0_r10).
+  ``make views-d0`` has not yet given D0 checked hand-off views.
 - D0's ECO route moved four signal nets that the stage did not touch
   (``_001725_``, ``_019945_``, ``_019946_`` and ``net83``, all within 15 um of the
   new cells) to clear shorts with its new wires, so it did not route only
-  its own nets. The 89 clock nets whose non-default rules were held off
-  during the route keep their shapes, but D0's DEF now marks their segments
-  ``TAPER`` (default rule), and a later ECO on D0 would route beside them at
-  default spacing (*D0 ECO*).
+  its own nets. The 89 clock nets whose non-default rules are held off during
+  the route keep their shapes and, since commit 7fe5e08, B0's rule marks
+  (*D0 clock nets and their non-default rule*). Run d0_r1's DEF marked every
+  segment of them ``TAPER``.
 - D0's ECO leaves the two old clear gates of ``u_sync_req`` (``_069274_`` and
   ``_112943_``) in place with their outputs unloaded, so that no B0 cell moves
   or goes. Its cell query follows B0's synthesized structure and stops on

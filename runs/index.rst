@@ -266,6 +266,7 @@ Records
    d0_clock_rule
    e0_checks
    e0_trials
+   d0_handoff
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).

@@ -114,8 +114,9 @@ These items are open:
   trial outlines; T1 (30,091 um2) routes globally with no overflow and is
   E0's outline. Its detailed route, closing stage, sign-off and views have not
   run yet, so E0 is not signed off ([E0 floorplan trials](runs/e0_trials.rst)).
-- `make signoff-d0` has not run in one piece from a clean checkout, and
-  `make views-d0` has not run, so D0 has no hand-off views yet
+- `make signoff-d0` ran in one piece from a clean checkout (52 min on run
+  a0_r10's B0, SIGNOFF PASS, [Run a0_r10 and D0's clean sign-off](runs/d0_handoff.rst)),
+  but not yet at a release commit, and D0 has no checked hand-off views yet
   ([Known weaknesses](doc/known_weaknesses.rst)).
 - B0's clock-tree root input is at 89.2 ps against the 90 ps limit
   ([Clock-tree slews with the routed wires](runs/clock_slew_reading.rst)).
