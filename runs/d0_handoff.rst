@@ -80,3 +80,22 @@ stage's timing are run d0_r1's (*D0 clock nets and their non-default rule*).
 The frozen check compared D0 with the B0 of run a0_r10. A release run
 (``signoff run --release`` in a clone beside the locked specification) has
 not been made for D0 at this commit.
+
+D0's hand-off views
+-------------------
+
+``make views-d0`` then ran in the same clone, after the sign-off above, in
+10 min 41 s. It wrote the GDS, the LEF abstract with the notch cut out, the
+netlist with and without supplies, Liberty and SPEF at SS, TT and FF (one
+OpenROAD session a corner), and the constraints of every mode and corner.
+Its checks are the ones that B0's views get:
+
+::
+
+   views: ... ide_tx_slow.lib reads back with 875 ports and arcs {{min clock tree path} 2 {max clock tree path} 2 {Reg Clk to Q} 266 hold 605 setup 608}
+   views: the notch check rejects the uncut abstract, as it must
+   notch: PASS, a cell is placed legally in the notch of .../views/d0/ide_tx.lef
+   views_sdc: all 9 constraint files match the sign-off within 0.01 ps
+
+The typical and fast Liberty files read back with the same arcs. The views
+are build products and are not committed.

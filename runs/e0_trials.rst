@@ -18,7 +18,8 @@ You can repeat a trial with, for example,
      NUM_CORES=6 IDE_TX_E0_WIDTH=212.544
    make -f flow/e0.mk map trial BUILD=$PWD/build/flow/ide_tx_e0_t2 ODB=...
 
-The trials ran at commit 6725860 with 6 threads (T2 with
+The trials ran at commit 6725860, with the global-route clock mend of commit
+fc02d9c, at 6 threads (T2 with
 ``IDE_TX_E0_REKEY_CHANNEL=10``, T3 with ``IDE_TX_E0_PAIR_CHANNEL=9``).
 Slack is at SS with scan flops, clock gates, 5% OCV, 30 ps setup and 10 ps
 hold uncertainty in, on global-route estimates, after the flow's repair at
@@ -59,9 +60,9 @@ holds at least half of the cell area (``flow/lib/ghash_region.py``).
      - 30,040
      - 55.81%
      - 8, 9 um
-     - see below
-     - see below
-     - see below
+     - 0 after 30 extra iterations, then stalled (stopped)
+     - +4.5 / +6.9 after the tree; global route not finished
+     - not measured
 
 T1, near A0's width
 -------------------
@@ -167,3 +168,43 @@ band had 18.6 um for its 97 pins with 10 um pair channels, a pitch of 0.19 um
 under the floorplan script's 0.2 um minimum, so the script stopped. T1 showed
 the pair channels nearly empty, so T3 narrows them to 9 um, which gives the
 north pins 20.6 um at a 0.212 um pitch.
+
+Placement met timing by less than T1's (+15.7 ps with ideal clocks, T1
++39.4 ps), and the tree step's repair left +4.5 ps setup and +6.9 ps hold
+(T1 +9.8 and +8.9 ps). The first global route overflowed at the north-east
+end of the state band and along the rekey channel (55 gcells in the 5th
+iteration's report, most at x 90 to 120 um, y 130 to 160 um) and needed extra
+iterations to clear. After the flow's transition repair, the incremental
+global route disabled the non-default rule of the rekey clock nets to reduce
+congestion and had not finished after 58 min 48 s, where T1's whole global
+route step took 18 min::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_rekey_port.data_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_rekey_port.data_clk
+   Command terminated by signal 15
+
+The trial was stopped there. The narrower die puts the state band, the rekey
+channel and the north pins into 121 um, and the band's north-east corner
+becomes the densest part of the block.
+
+Outcome
+-------
+
+T1 is E0's outline. It is the only one of the three that routes globally
+with no overflow and timing met, and its bounding box of 30,091 um2 is
+within the goal. Both neighbours are worse at the same corner: the wider T2
+overflows where the state buses turn into GHASH, and the narrower T3 crowds
+the state band's north-east end. The rekey channel stays the busiest column
+in every outline, since its length is the notch's height.
+
+T1 went on to detailed routing in the flow (``make e0-final``, 8 threads):
+the router reached 0 violations after three optimization iterations, in
+48 min 7 s with a peak of 28.9 GB::
+
+   [INFO DRT-0199]   Number of violations = 11290.
+   [INFO DRT-0199]   Number of violations = 916.
+   [INFO DRT-0199]   Number of violations = 450.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 0.
+
+E0's closing stage (``make eco-e0``) and its sign-off have not run.

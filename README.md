@@ -116,7 +116,7 @@ These items are open:
   run yet, so E0 is not signed off ([E0 floorplan trials](runs/e0_trials.rst)).
 - `make signoff-d0` ran in one piece from a clean checkout (52 min on run
   a0_r10's B0, SIGNOFF PASS, [Run a0_r10 and D0's clean sign-off](runs/d0_handoff.rst)),
-  but not yet at a release commit, and D0 has no checked hand-off views yet
+  but not yet at a release commit; `make views-d0` wrote its views with every view check passing
   ([Known weaknesses](doc/known_weaknesses.rst)).
 - B0's clock-tree root input is at 89.2 ps against the 90 ps limit
   ([Clock-tree slews with the routed wires](runs/clock_slew_reading.rst)).
