@@ -208,3 +208,38 @@ the router reached 0 violations after three optimization iterations, in
    [INFO DRT-0199]   Number of violations = 0.
 
 E0's closing stage (``make eco-e0``) and its sign-off have not run.
+
+The flow then filled the rows and wrote the GDS (``make e0-final`` took
+52 min 17 s in all). The project's own target check on the flow's routed
+database, with the limit at 85 ps and the wires extracted at SS, TT and FF
+(``CLOCK_SLEW_LIMIT_PS=85 make -f scripts/own/own.mk own-targets``, func
+mode), passes:
+
+::
+
+   targets: SLVT 159 of 83131 standard cells (0.19%, 0.15% of their area), limit 35%
+   targets: hold buffers 7550, 550.5 um2 of 11123.8 um2 standard-cell area (4.95%), limit under 8%
+   targets: SS corner: worst clock-tree slew 69.1 ps at u_hold_line.g_stage\[9\].data_q\[141\]$_DFF_P_/CLK, 0 pins over 85 ps
+   targets: TT corner: worst clock-tree slew 61.0 ps at u_hold_line.g_stage\[9\].data_q\[141\]$_DFF_P_/CLK, 0 pins over 85 ps
+   targets: FF corner: worst clock-tree slew 57.7 ps at u_hold_line.g_stage\[9\].data_q\[141\]$_DFF_P_/CLK, 0 pins over 85 ps
+   targets: PASS
+
+The check also prints A0's 46% as the target beside E0's 55.71% starting
+utilization. That line is for information and does not judge E0, whose
+utilization the floorplan check holds instead.
+
+.. image:: pictures/e0_t1_units.png
+   :alt: E0's routed cells by unit
+
+The picture shows the routed cells of run e0_t1 by RTL unit (``make
+unit-picture PICTURE_ODB=build/flow/ide_tx_e0/results/6_final.odb``). GHASH
+fills the centre and reaches up to the state band, the finalization and
+mask logic sit below the notch beside the mask pins, and the hold line lies
+south of the centre rather than in a strip along the south edge, since no
+region holds it there.
+
+.. image:: pictures/e0_t1_routed.png
+   :alt: E0's routed GDS
+
+The routed GDS of run e0_t1 (``make -f flow/e0.mk gds-picture``) is
+dominated by the M8 and M9 mesh.

@@ -41,14 +41,14 @@ Figures for C0 are from run c0_r1 at commit 56b2dc4 ([Release
 | Scan modes, paths between `clk` and `clk_csr` (`clk_csr` 1 ns late; `make -f flow/views.mk scan-crossings` on run a0_r9's databases) | no negative slack | setup +394.8 ps, hold +776.3 ps (SS) | setup +365.5 ps, hold +767.6 ps (SS) | setup +267.4 ps, hold +661.5 ps (SS; `scan-crossings` on run c0_r1's database, *Release 1.3*) | not run; the sign-off's shift and capture: setup +364.4 ps (SS), hold +4.1 ps (FF) over all paths | not yet run |
 | Scan modes, port paths (tester model, budgets from the mean arrival; sign-offs at 90b07fa) | no negative slack | inputs setup +1.364 ns, hold +0.739 ns; outputs setup +2.519 ns, hold +0.300 ns | inputs +1.362 / +0.734 ns; outputs +2.519 / +0.295 ns | within the sign-off's shift and capture slack above | within the sign-off's shift and capture slack | not yet run |
 | Max transition | 120 ps (B0, C0, D0, E0: 90 ps) | met, worst 115.9 ps at SS (`_066644_/A`) | met, worst 89.3 ps at SS (`clkbuf_0_clk/A`) | met, worst 86.6 ps at SS (`wire59093/A`) | met, worst 89.5 ps at SS (`clkbuf_0_clk/A`) | not yet run |
-| Clock-tree slew, worst tree pin at SS / TT / FF (`scripts/own/targets.tcl`, the same in func, shift and capture) | B0, C0, D0, E0: 90 ps; A0: none on the clock path | 91.4 / 88.0 / 86.9 ps (`clkbuf_0_clk/A`) | 89.2 / 86.8 / 86.2 ps (`clkbuf_0_clk/A`) | 71.8 / 62.9 / 59.7 ps | 89.5 / 87.0 / 86.5 ps (`clkbuf_0_clk/A`) | not yet run |
+| Clock-tree slew, worst tree pin at SS / TT / FF (`scripts/own/targets.tcl`, the same in func, shift and capture) | B0, C0, D0, E0: 90 ps; A0: none on the clock path | 91.4 / 88.0 / 86.9 ps (`clkbuf_0_clk/A`) | 89.2 / 86.8 / 86.2 ps (`clkbuf_0_clk/A`) | 71.8 / 62.9 / 59.7 ps | 89.5 / 87.0 / 86.5 ps (`clkbuf_0_clk/A`) | 69.1 / 61.0 / 57.7 ps, limit 85 ps in the own check (run e0_t1's routed flow database, before the closing stage; not signed off) |
 | Clock slew at TT | 60 ps | 55.2 ps | 55.3 ps | 48.1 ps | 55.3 ps | not yet run |
 | Port-register skew | 5% of the period | 34.3 ps at SS | 34.0 ps at SS | 29.9 ps at SS (limit 45.5 ps at 909 ps) | 34.0 ps at SS | not yet run |
 | Static IR drop, 5 mW per SRAM (C0: 5.5 mW) | 3% per rail | 2.01% on the worse rail | 2.01% | 2.20% with 5.5 mW per SRAM | 2.01% | not yet run |
 | Routing, LVS, equivalence, crossings, structure, macros | clean | pass | pass | pass | pass (equivalence against A0's synthesized netlist with the ECO's edits) | not yet run |
 | Frozen A0 (ports, logic, clock tree, pins, grid layers) | unchanged but for listed clock buffers | - | pass (only the clock port's buffer resized) | - (a new layout) | frozen against B0 (ports, pins, pin order, outline, placement, clock tree, M8 and M9 with their vias): pass, 0 changes | not yet run |
 | DRC, kit deck | no class beyond a stock block's | pass, 0 violations | pass, 0 violations | pass, 0 violations | pass, 0 violations | not yet run |
-| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) | 0 after 8 passes, 67 min (flow); 0 after 8 passes, 2,947 nets (closing stage) | 0 after 4 passes, 34 min (22 nets; 4 neighbours moved) | not yet run |
+| Detailed routing | no violation | 0 after 7 passes, 57 min (the a0 stage's route of the whole block) | 0 after 5 passes, 58 min (3,707 nets) | 0 after 8 passes, 67 min (flow); 0 after 8 passes, 2,947 nets (closing stage) | 0 after 4 passes, 34 min (22 nets; 4 neighbours moved) | 0 after 3 optimization passes, 48 min (run e0_t1, the flow's route) |
 | Gate-level simulation, zero, random and all-ones starts | every run passes | 24 of 24 pass | 24 of 24 pass | 24 of 24 pass at 0.909 ns | 24 of 24 pass | not yet run |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass; mutants 96.7%, control 90% | same RTL, mutants 96.7%, control 90% | pass at 0.909 ns; mutants 96.7%, control 90% | pass with the reset cases at 4 cycles; coverage 100%, mutants 96.7%, control 90% | not yet run |
 | Power, func workload | (recorded) | 124.1 (SRAMs 88.8) mW | 124.2 mW | 136.8 (SRAMs 97.5) mW at 1.1 GHz | 124.2 (SRAMs 88.8) mW | not yet run |
@@ -57,8 +57,8 @@ Figures for C0 are from run c0_r1 at commit 56b2dc4 ([Release
 | Cells | about 64,000 at HOLD_DEPTH 12 | 63,923 synthesized, 78,066 placed, 10,663 um2 | 79,428 placed (start 78,077 + 1,362) | 64,061 synthesized, 82,719 placed, 11,114.6 um2 | 63,932 in the equivalence reference (A0's 63,923 + 9), 79,437 placed (B0's 79,428 + 9) | 63,811 synthesized, 8,505.5 um2 (run e0_t1); 83,131 after global route |
 | Outline (bounding box) | at most 35,800 um2 (E0: 30,100 um2) | 201.3 x 176.0 um, 35,439 um2 | frozen | A0's, 201.3 x 176.0 um, 35,439 um2, checked by `make c0-dropin` | B0's (frozen) | 200.4 x 150.1 um, 30,091 um2, notch kept at A0's 66.5 x 69.1 um (run e0_t1, commit 6725860) |
 | Starting utilization | 46% | 45.9% | frozen | 45.95% in A0's outline (the 46% start is A0's target) | B0's (frozen) | 55.71% (run e0_t1; E0 departs from A0's 46% on purpose, *Revision E0* in the specification) |
-| SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) | 0% | not yet run |
-| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) | 4.20% (6,399 buffers, 466.9 of 11,114.6 um2) | 3.80% (5,610 buffers, 409.4 of 10,779.6 um2) | not yet run |
+| SLVT share | at most 35% | 0% | 0% | 0.23% (194 of 82,719, all from repair's flavor swaps) | 0% | 0.19% (159 of 83,131) (run e0_t1's routed flow database, before the closing stage; not signed off) |
+| Hold buffers after the tree | under 8% of standard-cell area | 3.67% (5,362 buffers, 391.2 of 10,663.3 um2) | 3.80% (5,610 buffers, 248 of them added by the ECO; 409.4 of 10,778.4 um2) | 4.20% (6,399 buffers, 466.9 of 11,114.6 um2) | 3.80% (5,610 buffers, 409.4 of 10,779.6 um2) | 4.95% (7,550 buffers, 550.5 of 11,123.8 um2) (run e0_t1's routed flow database, before the closing stage; not signed off) |
 | Instances added by the ECO | at most 3% | - | 1,362 (1.74%): 1,114 transition buffers, 248 hold buffers | closing stage: 6 (0.01%), 4 transition buffers and 2 hold buffers | D0 ECO: 9 (0.01%), two synchronizer flops and seven gates; 2 old gates left unloaded | not yet run |
 | Cells resized by the ECO | (reported) | - | 75, of them 1 clock buffer (the clock port's); 4 more drivers swapped from RVT to LVT (the sign-off counts 78 cells with another master, since the repair had resized one of the four) | closing stage: 1 (no clock buffer) | D0 ECO: 0 | not yet run |
 | Core reset `rst_n` in the bench reset cases (`FIGURE core_reset_cycles`) | D0, E0: at most 4 `clk` cycles | 12 (erratum) | 12 (erratum) | 12 (erratum) | 4 | not yet run |
@@ -112,8 +112,8 @@ These items are open:
 
 - E0, the area-reduced revision, is placed and globally routed in three
   trial outlines; T1 (30,091 um2) routes globally with no overflow and is
-  E0's outline. Its detailed route, closing stage, sign-off and views have not
-  run yet, so E0 is not signed off ([E0 floorplan trials](runs/e0_trials.rst)).
+  E0's outline. The flow routed it to 0 violations, but its closing stage,
+  `make signoff-e0` and views have not run yet, so E0 is not signed off ([E0 floorplan trials](runs/e0_trials.rst)).
 - `make signoff-d0` ran in one piece from a clean checkout (52 min on run
   a0_r10's B0, SIGNOFF PASS, [Run a0_r10 and D0's clean sign-off](runs/d0_handoff.rst)),
   but not yet at a release commit; `make views-d0` wrote its views with every view check passing
