@@ -1,7 +1,7 @@
 Known weaknesses of ide_tx
 ==========================
 
-Revisions A0, B0, C0 and D0 each give SIGNOFF PASS. The points below are what
+Revisions A0, B0, C0 and D0 each give SIGNOFF PASS, and E0 is not yet signed off. The points below are what
 their sign-offs and the flow that builds them still leave open. Where a record
 shows a point, its title is given in italics.
 
@@ -53,6 +53,30 @@ Revision D0
   found no stale acknowledge on the released RTL, and proved that none can
   occur in its zero-delay model, so the late acknowledge that the erratum
   describes rests on the crossing delays (*Handshake proof*).
+
+Revision E0
+-----------
+
+- E0 is not signed off. Its flow ran from synthesis to a routed GDS with 0
+  routing violations (run e0_t1), but the closing stage (``make eco-e0``),
+  ``make signoff-e0``, its own checks on the closed database and ``make
+  views-e0`` have not run, so it has no sign-off figures and no hand-off
+  views (*E0 floorplan trials*).
+- Only the outline was tried at three widths. The rekey channel (8 um), the
+  pair channels (10 um) and the state band's place were set once and changed
+  only where a trial needed it, so a narrower die with another band
+  arrangement has not been tried.
+- E0 creates no placement region, so the hold line lies south of the centre
+  rather than in a strip along the south edge, and GHASH reaches up to the
+  state band (run e0_t1's unit picture).
+- ``scripts/own/targets.tcl`` prints A0's 46% as the starting-utilization
+  target beside E0's 55.71%. The line does not judge, and the floorplan check
+  holds E0 to 55 to 57%.
+- For E0 the floorplan check follows a scan chain through up to 31 buffers a
+  hop, where it follows 5 for A0, since E0's placement put up to 17 repair
+  buffers between a north scan port and its chain. Its notch obstruction test
+  cannot tell the flow's obstructions from those that OpenROAD adds for a
+  notched die (*Floorplan and clock-slew checks of revision E0*).
 
 Released revisions A0, B0 and C0
 --------------------------------
@@ -126,7 +150,9 @@ Flow and repair stages
   on the machine (flow 2 h 14 min, a0 stage 70 min, B0 81 min, sign-offs 51
   min side by side), and 6 h 5 min on run a0_r9, which shared it, over the
   five hours aimed at. Stage a0's route of the whole block (57 min) is the
-  largest step that an incremental route could shorten.
+  largest step that an incremental route could shorten. Run a0_r10 took
+  2 h 45 min on a later, faster machine (*Run a0_r10 and D0's clean
+  sign-off*).
 - ``signoff run`` takes the flow's build folder from ``[vars] run`` and the final
   database's folder from ``layout``: ``make signoff`` builds the run ``ide_tx``,
   ``-D run=a0_r4`` names another run, and ``-D layout=flow/ide_tx`` judges the
