@@ -229,6 +229,56 @@ below the table give cause and fix for each run that decided something.
      - 0
      - 79,448
      - -
+   * - a0_r10
+     - commit 4a78a1e, ``make signoff`` in a fresh clone, A0 and B0
+     - signed off (SIGNOFF PASS 28 and 29 checks), digests equal to release 1.0's
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - d0 clean
+     - commit ccd3155, ``make signoff-d0`` and ``make views-d0`` on run a0_r10's B0
+     - signed off (SIGNOFF PASS 29 checks), views written
+     - +11.3 (stage's own)
+     - 0
+     - +4.1 (stage's own)
+     - -
+     - 0
+     - 79,448
+     - -
+   * - e0_t1
+     - commit 6725860 (mend fc02d9c), D0's patched RTL, E0 at 200.448 x 150.120 um
+     - routed by the flow, 0 violations
+     - +8.6 (global route)
+     - 0
+     - +9.6 (global route)
+     - 0
+     - 0
+     - 83,131
+     - 11,124
+   * - e0_t2
+     - as e0_t1, 212.544 x 141.480 um, rekey channel 10 um
+     - global route, stopped with overflow
+     - +10.9 (tree)
+     - 0
+     - +9.1 (tree)
+     - 110
+     - -
+     - 82,406
+     - 11,059
+   * - e0_t3
+     - as e0_t1, 189.216 x 158.760 um, pair channels 9 um
+     - global route stalled and stopped
+     - +4.5 (tree)
+     - 0
+     - +6.9 (tree)
+     - 0 before repair
+     - -
+     - -
+     - -
 
 Records
 -------
