@@ -99,3 +99,16 @@ Its checks are the ones that B0's views get:
 
 The typical and fast Liberty files read back with the same arcs. The views
 are build products and are not committed.
+
+Release checks at commit a633059
+---------------------------
+
+``signoff run --release -j 4`` ran for A0, B0 and D0 side by side in a clone
+of commit a633059 beside the locked specification, on run a0_r10's A0 and B0 and
+the clean D0 above, in about 30 min::
+
+   SIGNOFF PASS ide_tx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ide_tx_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ide_tx_d0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+C0 was not rebuilt for these checks and has no release run at this commit.
