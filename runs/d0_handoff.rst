@@ -101,7 +101,7 @@ The typical and fast Liberty files read back with the same arcs. The views
 are build products and are not committed.
 
 Release checks at commit a633059
----------------------------
+--------------------------------
 
 ``signoff run --release -j 4`` ran for A0, B0 and D0 side by side in a clone
 of commit a633059 beside the locked specification, on run a0_r10's A0 and B0 and
