@@ -1,8 +1,9 @@
 # ide_tx revision E0 closing stage on the routed database
 #
-# The same repair script as A0's stages (eco/repair.tcl), on the E0 flow's
+# The same repair script as A0's stages (eco/repair.tcl, through
+# eco/e0/repair.tcl, which settles pending estimates), on the E0 flow's
 # routed database with E0's constraints, then the RVT to LVT swaps of
-# eco/vt_fix.tcl. Writes build/eco/$(RUN)/c0/results.
+# eco/vt_fix.tcl. Writes build/eco/$(RUN)/e0/results.
 
 RUN ?= ide_tx_e0
 STAGE := e0
@@ -24,7 +25,7 @@ START_SPEF ?= $(basename $(START)).spef
 START_DEF ?= $(basename $(START)).def
 PYTHON ?= python3
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-ECO_TCL := $(ROOT)/eco/repair.tcl
+ECO_TCL := $(ROOT)/eco/e0/repair.tcl
 ECO_DROP_NETS := $(BUILD)/access_risk.txt
 ECO_ENV = ECO_NAME=$(STAGE) ECO_START=$(START) ECO_START_SDC=$(START_SDC) ECO_START_SPEF=$(START_SPEF) ECO_OVERLAY= \
 	ECO_OUT=$(RESULTS) ECO_REPORTS=$(BUILD)/reports ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_SKEW=1 \
@@ -38,7 +39,7 @@ eco: $(RESULTS)/6_final.gds
 	@cat $(BUILD)/reports/$(STAGE)_counts.txt
 	@cat $(BUILD)/reports/$(STAGE)_clock_slew.txt
 
-$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ROOT)/eco/vt_fix.tcl $(ECO_DROP_NETS)
+$(RESULTS)/6_final.odb: $(START) $(START_SDC) $(START_SPEF) $(ECO_TCL) $(ROOT)/eco/repair.tcl $(ROOT)/eco/vt_fix.tcl $(ECO_DROP_NETS)
 	mkdir -p $(RESULTS) $(BUILD)/reports
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
 	$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco $(ECO_ENV) ECO_ROUTED=1
