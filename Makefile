@@ -203,13 +203,15 @@ e0-synth e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-map e0-picture
 	$(E0_FLOW) $(patsubst e0-%,%,$@)
 
 # Global placement with the CI checks and the floorplan check, then the early
-# sign-off. It reads D0's patched copies as they stand (make d0-sources).
+# sign-off and D0's scan-enable check. It reads D0's patched copies as they
+# stand (make d0-sources).
 .PHONY: e0-ci-place e0-early eco-e0 signoff-e0 signoff-e0-checks views-e0
 e0-ci-place:
 	@test -d build/d0/rtl -a -d build/d0/tb || { echo "e0-ci-place: run make d0-sources first"; exit 1; }
 	$(E0_FLOW) ci-place
 	signoff run signoff/ide_tx_e0.toml -j $(SIGNOFF_CORES) --early $(E0_BUILD)/results/3_3_place_gp.odb \
 	  --out build/signoff/e0_early
+	$(MAKE) --no-print-directory d0-scan-enable-ci
 
 e0-early: d0-sources
 	signoff run signoff/ide_tx_e0.toml -j $(SIGNOFF_CORES) --early $(E0_BUILD)/results/3_3_place_gp.odb \
@@ -248,7 +250,7 @@ signoff-e0-checks:
 	for mode in shift capture; do \
 	  CLOCK_SLEW_LIMIT_PS=$(E0_CLOCK_SLEW_PS) SIGNOFF_MODE=$$mode $(MAKE) --no-print-directory own-targets ODB=$(E0_ODB) \
 	    OWN_BUILD=$(CURDIR)/build/own/e0_$$mode \
-	    SDC="$(CURDIR)/constraints/ide_tx_scan.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
+	    SDC="$(CURDIR)/constraints/ide_tx_d0_scan.sdc $(CURDIR)/eco/ide_tx_b0.sdc" || status=1; \
 	done; \
 	$(E0_FLOW) check-floorplan ODB=$(E0_ODB) || status=1; \
 	signoff run signoff/ide_tx_e0.toml -j 6 $(RECORD) --out build/signoff/ide_tx_e0 || status=1; \

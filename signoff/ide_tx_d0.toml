@@ -2,40 +2,30 @@ include = "signoff/ide_tx_d0.limits.toml"
 design = "design_d0.json"
 patience = 4
 
-# The flow run whose revision B0 database the D0 ECO starts from; make signoff builds ide_tx
+# D0 is laid out from its own RTL by flow/d0.mk in B0's slot, then closed by
+# its own stage (eco/d0_close.mk)
 [vars]
-run = "ide_tx"
+run = "ide_tx_d0"
+layout = "eco/ide_tx_d0/d0"
 
-# files.synth is A0's synthesized netlist with the ECO's edits (make -f
-# eco/d0/eco_d0.mk synth-eco), so that the equivalence check matches B0's
-# mapping outside the handshake; the rtl check compares the layout with D0's RTL
 [files]
-synth = "build/flow/ide_tx_d0/results/1_synth_eco.v"
-odb = "build/eco/$run/d0/results/6_final.odb"
-gds = "build/eco/$run/d0/results/6_final.gds"
+synth = "build/flow/$run/results/1_synth.v"
+odb = "build/$layout/results/6_final.odb"
+gds = "build/$layout/results/6_final.gds"
 
 # Functional mode first: it is the main mode
 [[mode]]
 name = "func"
 sdc = ["constraints/ide_tx.sdc", "eco/ide_tx_b0.sdc"]
 
+# The scan modes time scan_en against the tester
 [[mode]]
 name = "shift"
-sdc = ["constraints/ide_tx_scan.sdc", "eco/ide_tx_b0.sdc"]
+sdc = ["constraints/ide_tx_d0_scan.sdc", "eco/ide_tx_b0.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ide_tx_scan.sdc", "eco/ide_tx_b0.sdc"]
-
-# Revision B0 is frozen but for the ECO's new cells and nets. Its two new
-# flops are sinks of an existing leaf net of the clock tree. M8, M9 and the
-# vias to and between them carry only the power grid.
-[frozen]
-start = "build/eco/$run/b0/results/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["u_rst_sync_csr_core.stage_q*"]
-reason = "the register-port reset's new synchronizer into clk adds two flops, each hung on an existing leaf buffer of the clk tree"
+sdc = ["constraints/ide_tx_d0_scan.sdc", "eco/ide_tx_b0.sdc"]
 
 # Simulation models of the memories; the platform's models OR a write into the old word
 [[macro]]

@@ -20,11 +20,11 @@ sdc = ["constraints/ide_tx_e0.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ide_tx_scan.sdc", "eco/ide_tx_b0.sdc"]
+sdc = ["constraints/ide_tx_d0_scan.sdc", "eco/ide_tx_b0.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ide_tx_scan.sdc", "eco/ide_tx_b0.sdc"]
+sdc = ["constraints/ide_tx_d0_scan.sdc", "eco/ide_tx_b0.sdc"]
 
 # Simulation models of the memories; the platform's models OR a write into the old word
 [[macro]]
