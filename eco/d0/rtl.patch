@@ -138,18 +138,19 @@
    assign counter_read = read_q;
 --- a/rtl/ide_replay_log.sv
 +++ b/rtl/ide_replay_log.sv
-@@ -19,7 +19,9 @@
+@@ -19,7 +19,10 @@
    output logic [7:0]   tag_write_seq,
    input  logic         alloc_new,
    input  logic [7:0]   alloc_seq,
 -  output logic [255:0] tag_written
 +  input  logic [7:0]   alloc_next,
++  input  logic [7:0]   alloc_oldest,
 +  output logic [255:0] tag_written,
 +  output logic [255:0] logged
  );
  
    logic         write_q;
-@@ -27,6 +29,19 @@
+@@ -27,6 +30,19 @@
    logic [127:0] write_data_q;
    logic         write_clk;
    logic [255:0] written_q;
@@ -169,19 +170,20 @@
  
    // Counter and stream by sequence number
    ide_ram_ctrlog u_counter_log (
-@@ -82,6 +97,57 @@
+@@ -82,6 +98,58 @@
      end
    end
  
 +  // Logged bits: a number's bit is set when a new flit is allocated to it, which writes its
 +  // counter-log entry, and cleared at the core reset and when a sequence jump allocates it with no
-+  // flit. An allocation whose number is not next skips the numbers from next up to its own, and
-+  // those are cleared in the cycle after it; the next first beat comes 16 beats later.
++  // flit. An allocation beyond next skips the numbers from next up to its own, and those are
++  // cleared in the cycle after it; the next first beat comes 16 beats later. An allocation behind
++  // next, inside the window, skips none.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      jump_q <= 1'b0;
 +    end else begin
-+      jump_q <= alloc_new && alloc_seq != alloc_next;
++      jump_q <= alloc_new && 8'(alloc_seq - alloc_oldest) > 8'(alloc_next - alloc_oldest);
 +    end
 +  end
 +
@@ -227,7 +229,7 @@
    assign tag_write_busy = write_q;
    assign tag_write_seq  = write_seq_q;
    assign tag_written    = written_q;
-@@ -91,6 +157,7 @@
+@@ -91,6 +159,7 @@
      if (!rst) begin
        assert (!(ctrlog_read && ctrlog_write));
        assert (!(taglog_read && write_q));
@@ -299,18 +301,19 @@
      .tag_write_busy    (tag_write_busy),
      .tag_write_seq     (tag_write_seq),
      .alloc_valid       (alloc_new_q),
-@@ -317,7 +329,9 @@
+@@ -317,7 +329,10 @@
      .tag_write_seq  (tag_write_seq),
      .alloc_new      (alloc_new_q),
      .alloc_seq      (alloc_seq_q),
 -    .tag_written    (tag_written)
 +    .alloc_next     (next),
++    .alloc_oldest   (oldest),
 +    .tag_written    (tag_written),
 +    .logged         (logged)
    );
  
    // Acknowledge window and retries
-@@ -513,6 +527,7 @@
+@@ -513,6 +528,7 @@
    ) u_csr_regs (
      .clk        (clk),
      .rst        (rst),
