@@ -17,9 +17,16 @@ Revision C0 runs ``clk`` at 1.1 GHz (0.909 ns) and keeps ``clk_csr`` at
 that involve both clocks are given for C0 in ns or ``clk_csr`` cycles under
 Register port and Resets.
 
-Revision D0 is B0 with a changed register-port handshake, and every figure of
-B0 holds for it. Only the minimum length of ``rst_n`` and the outcome of a
-register access across a reset differ, as given under Resets.
+Revision D0 is B0 with a changed register-port handshake and two mends, and
+every figure of B0 holds for it. The minimum length of ``rst_n`` and the
+outcome of a register access across a reset differ, as given under Resets.
+D0's ready outputs fall a cycle before its core reset acts (Resets), and D0
+discards a replayed flit whose number a sequence jump skipped (Replay and
+acknowledgement). A0, B0 and C0 carry both faults that these mends correct.
+On them a beat, retry, mask response or rekey can still be taken on the edge
+on which the core reset acts, and is lost. A replay of a skipped number is
+sent with what the logs hold from an earlier flit of that number, or its
+trailer waits in ingress until the next core reset.
 
 Ports
 -----
@@ -170,8 +177,9 @@ Ports
 
 Every valid/ready pair follows the AXI4-Stream rule: a transfer takes place in
 a cycle where both are high, and the sender keeps valid and its data stable
-until then. Every output of the block comes from a register, so no ready
-depends combinationally on a valid or on data.
+until then. Every output of the block comes from a register, on D0 with each
+ready gated by the synchronized core reset (Resets), so no ready depends
+combinationally on a valid or on data.
 
 Flit format
 -----------
@@ -264,8 +272,10 @@ does, and the event is counted in ``MASK_LATE``. Replayed flits make no request.
 ``msk_rsp_ready`` is high from the cycle after the core reset ends (the reset
 synchronizer's release). The clear walk lasts 128 cycles, so a mask requested
 before a core reset and answered within 20 cycles arrives while no request is
-outstanding. A response that arrives while no request is
-outstanding is taken and discarded, and counted in ``MASK_STRAY``. The engine
+outstanding. A response that arrives while no request is outstanding
+(transferred on ``msk_req_`` and not yet answered) is taken and discarded, and
+counted in ``MASK_STRAY``. A request that is presented but not yet taken,
+or taken in the same cycle as the response, is not outstanding. The engine
 keeps no limit on outstanding requests beyond its own pipeline, which holds at
 most four.
 
@@ -296,8 +306,10 @@ the counter was not a multiple of 4 and the stream was keyed, an open aggregate
 is abandoned and counted in ``ABANDON``. The held flit then proceeds and is at
 position 0.
 
-A rekey of an idle stream (no flit in the pipeline and no mask outstanding)
-takes ``rky_ready`` within 8 cycles of ``rky_valid``. A rekey of a stream with traffic stops ingress for at most 64
+A rekey of an idle stream (no flit of that stream in the pipeline and no mask
+of it outstanding) is taken within 8 cycles, counted from the first edge that
+samples ``rky_valid`` high to the edge of the transfer. Other streams may send
+meanwhile. A rekey of a stream with traffic stops ingress for at most 64
 cycles, counted from the first cycle in which the held beat 0 is at the head of
 ingress, when masks arrive within 20 cycles and egress is always ready.
 
@@ -321,23 +333,42 @@ All three are 0 after a core reset. A number N is *sent-outstanding* if
 (N - oldest) mod 256 < (next - oldest) mod 256.
 
 The adapter sends acknowledgements and retries on ``rty_``. ``rty_ready``
-depends only on internal state.
+depends only on internal state. It is low only in the cycle after each retry
+that it takes, while a forwarded retry waits (``ing_rpl_valid`` high), and
+from the core reset to the end of the clear walk, which on D0 includes the
+cycle before the core reset's first edge (Resets).
 
 * An acknowledgement (``rty_replay`` = 0) of a sent-outstanding N acknowledges
   every flit up to N, so ``oldest`` becomes N + 1.
 * A retry (``rty_replay`` = 1) of a sent-outstanding N is forwarded:
   ``ing_rpl_valid`` rises with ``ing_rpl_seq`` = N and stays high until
-  ``ing_rpl_ready``. ``rty_ready`` stays low while a forwarded retry waits.
+  ``ing_rpl_ready``.
 * Any other acknowledgement or retry is taken, dropped and counted in
   ``RTY_DROP``.
 
 The protocol layer answers a retry by resending flits N onward with the replay
 bit set. A replayed flit is checked at its beat 0. If its number is not
-allocated, the whole flit (16 beats) is taken and discarded, and counted in
-``RPL_DROP``. Otherwise it is sent with the counter that was logged for that
-number in ``tdata[55:0]`` of beat 0. Its trailer is zero unless the logged
-counter's position is 3, and then it is the logged tag. A replayed flit does
-not change any counter, hash state or pointer, and makes no mask request.
+allocated, or on D0 is allocated but not logged, the whole flit (16 beats) is
+taken and discarded, and counted in ``RPL_DROP``. Otherwise it is sent with
+the counter that was logged for that number in ``tdata[55:0]`` of beat 0. Its
+trailer is zero unless the logged counter's position is 3, and then it is the
+logged tag. A replayed flit does not change any counter, hash state or
+pointer, and makes no mask request.
+
+An acknowledgement taken before ingress takes the replayed beat 0 counts in
+its check, and one taken on or after the edge that takes its beat 2 does not.
+In between, either outcome is correct.
+
+On D0 each sequence number has a logged bit. Allocating the number to a new
+flit sets it, and a core reset clears every bit. A new flit whose number N
+lies beyond ``next`` ((N - oldest) mod 256 > (next - oldest) mod 256) clears
+the bits of the numbers from ``next`` up to N - 1, modulo 256, because those
+numbers are allocated with no flit. A new flit whose number lies behind
+``next`` clears none. On A0, B0 and
+C0 a replay of such a skipped number is sent with the counter, stream,
+position and tag that the logs hold from an earlier flit of that number. If
+that flit closed an aggregate and its tag-written bit has since been cleared,
+the replayed trailer waits in ingress until the next core reset.
 
 Each log entry has a tag-written bit. Allocating the entry's number to a new
 flit clears it, logging the tag sets it, and a core reset clears every bit. An
@@ -349,7 +380,10 @@ the write goes first and ingress stops for one cycle.
 
 ``ing_new_ready`` comes from a register. It is high in a cycle when, at the
 end of the cycle before, fewer than 254 flits were allocated and
-unacknowledged ((next - oldest) mod 256 < 254). You present
+unacknowledged ((next - oldest) mod 256 < 254). A new flit is allocated on
+the edge on which its beat 0 leaves the ingress register, at the earliest the
+second edge after the edge on which ingress took it, and an acknowledgement
+counts from the edge that ends its transfer. You present
 the beat 0 of a new flit only while it is high. Ingress stops a new flit's
 beat 0 while 255 flits are allocated and unacknowledged, and it always accepts
 replayed flits, so a retry can always empty the window.
@@ -388,8 +422,9 @@ Register port
 
 An access starts when ``csr_req`` is high. You keep ``csr_req``, ``csr_we``,
 ``csr_addr`` and ``csr_wdata`` stable until ``csr_ack``, which is high for one
-``clk_csr`` cycle. ``csr_rdata`` is valid in that cycle and holds its value
-until the next ``csr_ack``. A new access may start in the cycle after
+``clk_csr`` cycle. After a read, ``csr_rdata`` is valid in that cycle and
+holds its value until the next ``csr_ack``. After a write, the value of
+``csr_rdata`` is free. A new access may start in the cycle after
 ``csr_ack``. Each access crosses to ``clk`` and back. Only ``csr_addr[7:2]``
 is decoded.
 
@@ -441,8 +476,9 @@ phase between the clocks, with each crossing taking up to one ``clk`` period.
      - ``STATUS``
      - RO
      - [0] clear walk done, [1] window full (255 allocated), [2] rekey
-       pending, [15:8] allocated and unacknowledged flits, [23:16]
-       ``oldest``, [31:24] ``next``
+       pending, set from the first edge that samples ``rky_valid`` high until
+       the edge on which ``rky_ready`` takes the rekey, [15:8] allocated and
+       unacknowledged flits, [23:16] ``oldest``, [31:24] ``next``
    * - 0x0C
      - ``SCRATCH``
      - RW
@@ -488,9 +524,14 @@ phase between the clocks, with each crossing taking up to one ``clk`` period.
      - RO, W clears
      - retries taken from ``rty_`` to be forwarded on ``ing_rpl_``
 
-Counters are 16 bits wide in [15:0] and stop at 0xFFFF. A write of any value
-clears a counter. When a write clears a counter in the cycle that an event
-would count, the counter becomes 0 and the event is not counted. Other
+Bits that the table does not list read 0 (``STATUS`` [7:3], ``CONFIG``
+[31:16] and [31:16] of every counter). Counters are 16 bits wide in [15:0]
+and stop at 0xFFFF. A write of any value clears a counter. A counter takes its
+event within 16 cycles of the transfer that causes it, or, for a beat that
+goes on to egress, before that beat leaves egress. The beats of a discarded
+replayed flit count in ``FRAME_ERR`` and ``RPL_DROP`` as they pass the ingress
+register, which can be later while ingress is stopped. A write that clears
+the counter within that time may leave the event counted or not. Other
 addresses read 0, and writes to them and to RO registers have no effect. Every
 register, ``SCRATCH`` included, belongs to ``clk`` and is cleared by the core
 reset alone.
@@ -500,10 +541,36 @@ Resets
 
 Each reset is asserted and released through a two-stage synchronizer of its
 own clock, so the logic behind it enters and leaves reset on a clock edge. The
-logic sees a change of the pin on the second or third rising edge after it,
-and a transfer can still complete in the cycles between. The sentences below
-that say "while the reset is low" mean the synchronized reset.
-In test mode (``test_mode`` = 1) the synchronizers are bypassed.
+synchronizer passes a change of the pin on the second or third rising edge
+after it, and the flops act on the next edge. When ``rst_n`` falls, call the
+following edges of ``clk`` e1, e2 and e3 (each one edge later if e1 samples
+the fall late). The synchronized core reset is asserted from e2, in the cycle
+from e2 to e3, and the flops take their reset values on e3. After ``rst_n``
+rises, the core runs again from the third edge, or the fourth if the rise is
+sampled late. The outputs fall as follows.
+
+.. list-table:: Outputs at a core reset
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outputs
+     - A0, B0 and C0
+     - D0
+   * - ``ing_tready``, ``rty_ready``, ``msk_rsp_ready``, ``rky_ready``
+     - on e3
+     - from e2, in the cycle from e2 to e3
+   * - ``egr_tvalid``, ``ing_rpl_valid``, ``msk_req_valid``, ``ing_new_ready``
+     - on e3
+     - on e3
+
+On D0 no transfer on a ready output completes on e3. On A0, B0 and C0 a beat,
+retry, mask response or rekey can still be taken on e3 and is lost, and a
+mask response taken then is neither paired nor counted as stray. On every
+revision a transfer on a valid output can still complete on e3. The sentences
+below that say "while the reset is low" mean the synchronized reset. In test
+mode (``test_mode`` = 1) the synchronizers are bypassed and the synchronized
+reset follows the pin directly, so the flops act on the first edge that
+samples ``rst_n`` low, and on D0 the ready outputs fall with ``rst_n`` itself.
 
 At power-up the registers hold any value until the first core reset has
 acted, so the outputs, the valid signals included, are undefined until the
@@ -524,8 +591,9 @@ transfer before the first reset ends.
      - 10.908 ns (12 ``clk`` cycles)
      - 4 ``clk`` cycles
      - everything on ``clk``: pipelines, hold line, output buffer, logs'
-       pointers and tag-written bits, counters, registers; then a clear walk
-       of 128 cycles sets every stream's counter to 0 and clears its keyed bit
+       pointers, tag-written bits and (on D0) logged bits, counters,
+       registers; then a clear walk of 128 cycles sets every stream's
+       counter to 0 and clears its keyed bit
    * - ``rst_csr_n``
      - 4 ``clk_csr`` cycles
      - 16 ns (4 ``clk_csr`` cycles)
@@ -551,13 +619,15 @@ erratum also adds the A0 and B0 column of the register access timing (Register
 port), in place of the approximate six ``clk_csr`` cycles that the released
 documents gave for an access.
 
-While ``rst_n`` is low and until the clear walk ends, the ready outputs
-``ing_tready``, ``rty_ready`` and ``rky_ready``, the valid outputs
-``egr_tvalid``, ``ing_rpl_valid`` and ``msk_req_valid``, and
-``ing_new_ready`` are low. ``msk_rsp_ready`` is the exception: it is high from
-the end of the reset, during the walk too. Flits in flight are lost. Egress restarts at a
-flit boundary, so its next beat has the first-beat bit. A mask response that
-was outstanding at the reset counts as stray.
+Once fallen, the ready outputs ``ing_tready``, ``rty_ready`` and
+``rky_ready``, the valid outputs ``egr_tvalid``, ``ing_rpl_valid`` and
+``msk_req_valid``, and ``ing_new_ready`` stay low until the clear walk ends.
+``ing_tready``, ``rty_ready`` and ``ing_new_ready`` rise 128 cycles after the
+first edge on which the core runs again, and bit 0 of ``STATUS`` is set one
+edge earlier. ``msk_rsp_ready`` is the exception: it is high from the first
+edge on which the core runs again, during the walk too. Flits in flight are
+lost. Egress restarts at a flit boundary, so its next beat has the first-beat
+bit. A mask response that was outstanding at the reset counts as stray.
 
 On A0, B0 and C0, a register access meets a reset as follows. A core reset
 alone leaves the register-port front end running. An access in flight when

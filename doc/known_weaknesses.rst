@@ -95,6 +95,17 @@ Released revisions A0, B0 and C0
   shows the hazard from 4 to 7 cycles at 1.0 ns and from 4 to 8 at 0.909 ns
   with its zero-delay crossings, and passes from 8 and 9.
   Revision D0 takes the hazard out of the design and needs 4 cycles.
+- A0, B0 and C0 carry two faults that D0 mends (*Interface of ide_tx*,
+  Resets, and Replay and acknowledgement). Their ready outputs are flops that
+  the core reset clears on the edge on which it acts, so a beat, retry, mask
+  response or rekey can still be taken on that edge and is lost. A mask
+  response taken then is neither paired nor counted as stray. A replayed flit
+  whose number a sequence jump skipped is sent with the counter, stream,
+  position and tag that the logs hold from an earlier flit of that number,
+  or, when that flit closed an aggregate and its tag-written bit has since
+  been cleared, its trailer waits in ingress until the next core reset. D0
+  gates every ready and its transfer with the synchronized reset, and
+  discards such a replay whole and counts it in ``RPL_DROP``.
 - B0's clock-tree root input ``clkbuf_0_clk/A`` is at 89.2 ps at SS against
   the 90 ps limit, read the same by the sign-off and by
   ``scripts/own/targets.tcl`` (*Clock-tree slews with the routed wires*).

@@ -68,8 +68,9 @@ with egress always ready.
 
 The hold line advances in every cycle unless its exit holds a valid beat that
 egress does not take. ``ing_tready`` is driven from a flop on the skid
-buffer's fill level, and egress decides its space from a register of its own,
-so back-pressure never needs a path across the die within one cycle.
+buffer's fill level (on D0 gated with the synchronized core reset), and egress
+decides its space from a register of its own, so back-pressure never needs a
+path across the die within one cycle.
 Each skid entry has its own clock gate, enabled by ``ing_tready`` and the
 write pointer, which are both registered. The free entry therefore takes the
 port's data in every ready cycle, and ``ing_tvalid`` only moves the pointer
@@ -110,7 +111,7 @@ Every unit runs on ``clk`` except the register-port front end, which runs on
    * - Replay logs
      - Counter and stream per sequence number, written at allocation. Tag
        per sequence number, written at finalization. A tag-written bit per
-       entry
+       entry, and on D0 a logged bit
      - ``fakeram_256x64`` (counter, stream, valid), ``fakeram_256x128``
        (tag), 256 flops
    * - GHASH
@@ -326,10 +327,19 @@ state or pointer. At its beat 0 the framer checks its sequence number against
 the window. A number that is not allocated has nothing in the logs, so the
 whole flit is discarded and counted. This is what happens to a replay that the
 protocol layer continues across a core reset, because the reset empties the
-window. Otherwise the counter log is read at beat 0 and the logged counter and
-stream are written into the header. The trailer is zero unless the logged
-position is 3. Then it is the logged tag, read from the tag log while the
-trailer waits in the ingress register.
+window. On D0 the framer also reads the number's logged bit, which the
+allocation of a new flit sets and the core reset clears. A new flit whose
+number lies beyond ``next`` in the window's order clears, in the next cycle,
+the bits of the numbers that it skips from ``next`` up to its own, so a replay
+of a skipped number is discarded as well. One that lies behind ``next`` skips
+none. A0, B0 and C0 have no logged bit and send such a replay
+with whatever the logs hold for that number from an earlier flit. When that
+flit closed an aggregate and its tag-written bit has since been cleared, the
+replayed trailer holds ingress until the next core reset. Otherwise the
+counter log is read at beat 0 and the logged counter and stream are written
+into the header. The trailer is zero unless the logged position is 3. Then it
+is the logged tag, read from the tag log while the trailer waits in the
+ingress register.
 
 A replayed closing trailer whose tag-written bit is still clear holds ingress
 until the tag is written. The tag of a closing flit is logged no later than
@@ -385,11 +395,14 @@ The rekey then
   counter was not a multiple of 4.
 
 ``rky_ready`` is raised for one cycle after both writes are done, and the held
-beat 0 proceeds at position 0. A rekey of an idle stream gives ``rky_ready`` 6
-cycles after ``rky_valid`` rises, against the 8 that *Interface of ide_tx*
-allows. The longest ingress stall measured for a rekey of a stream that sends
-back to back is 14 cycles (bench run ``test=rekey``), against a bound of 64.
-The throughput figure is measured with rekeys of idle streams only.
+beat 0 proceeds at position 0. A rekey of an idle stream is taken 6 to 8
+cycles after the first edge that samples ``rky_valid`` high, against the 8
+that *Interface of ide_tx* allows. It takes 6 unless another stream's beat 0
+enters the ingress register as it starts, which delays the counter read by a
+cycle, or a row read and a write-back hold the key write off the state macros.
+The longest ingress stall measured for a rekey of a stream that sends back to
+back is 14 cycles (bench run ``test=rekey``), against a bound of 64. The
+throughput figure is measured with rekeys of idle streams only.
 
 Resets
 ------
@@ -417,10 +430,14 @@ erratum. Revision D0 changes the handshake so that four cycles suffice again
 (Revision D0). The synchronizer delays the assertion as well. Its output is
 asserted after the second rising edge after the pin falls, or after the third
 if the fall is sampled late, and the flops take their reset values on the next
-edge.
-Until then the block runs normally and may complete transfers. The registered
-ready and valid outputs fall on that edge and stay low until the clear walk
-has ended.
+edge. On D0 each ready output, and the transfer that it qualifies, is gated
+with the synchronized reset, so the readies are low from the edge that
+asserts it and no transfer on a ready port completes on the edge that resets
+the flops. The valid outputs and ``ing_new_ready`` are registered and fall on
+that edge. On A0, B0 and C0 the ready outputs are flops that fall on that edge
+too, so until then the block runs normally and a beat, retry, mask response or
+rekey that it takes on that edge is lost. Every output but ``msk_rsp_ready``
+stays low until the clear walk has ended.
 
 After ``rst_n`` the engine walks all 128 counter-file entries in 128 cycles,
 writing counter 0 and clearing the keyed bit. The hash state rows and the logs
@@ -1135,6 +1152,11 @@ the timer adds are at most about 410 ps, the late arrival of ``clk`` at SS
      - 750 and 1,750
      - 1,250 and 2,250
 
+A0, B0 and C0 hold ``scan_en`` at its mode's value by case analysis and do
+not time it, while D0's sign-off times its paths to every scan flop's SE pin
+and every clock gate's test enable in both modes against these budgets, setup
+at SS and hold at FF.
+
 On revisions A0 and B0 these budgets leave at least 1.36 ns of setup slack and
 0.73 ns of hold slack on every input path, and 2.51 ns and 0.29 ns on every
 output path, at all three corners (Release 1.1, Scan modes).
@@ -1509,8 +1531,11 @@ changed, so that the core reset again needs only the four ``clk`` cycles that
 its synchronizer needs. It runs at 1.0 GHz with B0's limits. Its function and
 every other figure are B0's: 64 beats in at most 66 cycles, the first beat
 within ``HOLD_DEPTH`` + 6 cycles, the register access times and the clear
-walk. D0 is made by a functional ECO on B0's signed-off database and keeps
-B0's slot. A0, B0 and C0 stay as released.
+walk. D0 also mends two faults that A0, B0 and C0 keep. Its ready outputs are
+gated with the synchronized core reset, so that none takes a transfer on the
+edge on which the reset acts (Resets), and it discards a replay of a number
+that a sequence jump skipped (Replay and acknowledgement). D0 is laid out
+from its own RTL in B0's slot. A0, B0 and C0 stay as released.
 
 The RTL is frozen, so the change needs a reason from a failing test or a
 review. The bench run ``test=resets`` fails with a core reset of 4 ``clk``
@@ -1582,8 +1607,9 @@ that should have cleared it (review row D1, worked below). With
 the register-port reset acts in the core until the fall of ``req_q`` has
 reached ``req_sync``.
 
-The front end, every other unit and the handshake's timing outside a reset
-are B0's. No port accepts a transfer while the logic behind it is in reset.
+The front end and the handshake's timing outside a reset are B0's, and so is
+every other unit but for the two mends above. No port accepts a transfer
+while the logic behind it is in reset.
 
 Resets as the ports see them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1781,37 +1807,22 @@ the core never ran.
 Layout and limits
 ~~~~~~~~~~~~~~~~~
 
-D0 is built by a functional ECO on B0's signed-off database, whose DEF and
-netlist equal release 1.0's digests. It keeps B0's outline, signal pins,
-macros, power grid, clock tree and the place of every B0 cell. The ECO adds
-and rewires the fewest cells. About ten are expected, the two flops of
-``u_rst_sync_csr_core`` and a few gates, and more than 50 would mean a change
-larger than planned. New cells go on free sites beside their loads without
-moving a B0 cell, and only the nets that the ECO touches are routed again,
-incrementally. The ECO lists every output that it leaves unloaded.
-
-The two new flops are not scan flops, like the other reset synchronizers, so
-the chains are B0's. They take their clock from the nearest existing leaf
-buffer of the ``clk`` tree. No clock buffer is added, moved or removed, and the
-sign-off's frozen comparison against B0's database (ports, pins, outline,
-placement and clock tree) names the two new sinks as its only exception. The
-final netlist is proved equivalent to A0's synthesized netlist with the same
-edits (``make -f eco/d0/eco_d0.mk synth-eco``), and compared with D0's RTL
-by the sign-off's rtl check. A fresh synthesis of D0's RTL maps the GHASH
-multiplier apart from B0's layout, and the equivalence proof could not match
-the two (*Release 1.4*).
+D0 is laid out from its own RTL by its own flow (``flow/d0.mk``) and closing
+stage (``eco/d0_close.mk``). Its outline and notch, signal pins, macros and
+power grid with the M8 and M9 mesh and its bump points are A0's, which B0
+keeps, and the drop-in check compares them with A0's footprint table
+(``flow/ide_tx_c0/a0_footprint.txt``). The cells, clock tree and wires are
+D0's own. The reset synchronizers' flops are not scan flops, so the chains
+hold the same registers as B0's, stitched by place. The sign-off's
+equivalence check compares the final netlist with the flow's synthesized
+netlist of D0's RTL, and its rtl check compares the layout with the RTL.
 
 D0 is held to B0's limits: ``clk`` at 1.0 GHz and ``clk_csr`` at 250 MHz,
-setup uncertainty 30 ps, hold uncertainty 10 ps, maximum transition 90 ps,
-every port budget, SLVT at most 35% of cells, hold buffers under 8% of the
-standard-cell area, static IR drop within 3% with 5 mW for each SRAM, signal
-routing on M1 to M7, and setup with no new failing endpoint against B0.
-
-The clock tree is where it is tight. B0's root input ``clkbuf_0_clk/A`` reads
-89.2 ps at SS against 90 ps (*Clock-tree slews with the routed wires*), and
-B0's second ECO round, which routed 2,753 nets around it, once raised it by
-1.1 ps (*Release 1.1*). The ECO's route keeps away from the root's wire, and
-every clock-tree pin is read again at SS, TT and FF in every mode after it.
+setup uncertainty 30 ps, hold uncertainty 10 ps, maximum transition 90 ps on
+data and clock paths, every port budget, SLVT at most 35% of cells, hold
+buffers under 8% of the standard-cell area, static IR drop within 3% with
+5 mW for each SRAM, and signal routing on M1 to M7. Its scan modes time
+``scan_en`` to every SE pin (Port budgets in shift and capture).
 
 Verification
 ~~~~~~~~~~~~
@@ -1839,7 +1850,7 @@ minimum. It checks these properties:
 The proof must fail on the released handshake with a 4-cycle core reset and
 pass on D0's. D0's sign-off runs the bench's reset cases with ``rst_n`` at 4
 ``clk`` cycles (``+core_reset_cycles=4``) and every other run as for B0. The
-review table names the proof, bench and ECO runs that check these claims
+review table names the proof and bench runs that check these claims
 (*Design review of ide_tx*, Revision D0 review).
 
 Revision E0

@@ -18,7 +18,9 @@ through global placement, ``signoff run signoff/ide_tx_c0.toml --early`` and the
 drop-in check against A0's footprint), and for revision D0 (``make ci-d0``:
 ``signoff run signoff/ide_tx_d0.toml --only lock,design,bench,coverage,mutants``
 on D0's patched copies, D0's reset cases from the random and all-ones
-starts, and both handshake proofs). The random starts are Verilator seeds 1 to 3 and all ones, as
+starts, and both handshake proofs), and E0's flow through global placement with
+its early sign-off and D0's scan-enable check on that placed netlist, which must
+pass with D0's scan constraints and fail with A0's. The random starts are Verilator seeds 1 to 3 and all ones, as
 in the sign-off's gate-level simulation. You can start a single bench run from
 one of them by name, for example ``tb/run.sh registers@seed2`` or
 ``tb/run.sh resets@ones``.
@@ -81,31 +83,27 @@ Targets
      - copies ``rtl/`` and ``tb/`` into ``build/d0`` and applies
        ``eco/d0/rtl.patch`` and ``eco/d0/tb.patch`` (a file whose content is
        unchanged keeps its date)
-   * - ``make d0-synth``
-     - synthesizes D0's RTL with the flow's own synthesis into
-       ``build/flow/ide_tx_d0`` (for reference; the equivalence check reads the
-       next one)
-   * - ``make -f eco/d0/eco_d0.mk synth-eco``
-     - applies the ECO's edits to A0's synthesized netlist
-       (``eco/d0/synth_eco.tcl``), writing D0's equivalence reference
-       ``build/flow/ide_tx_d0/results/1_synth_eco.v``
+   * - ``make d0-synth`` to ``make d0-final``, ``make d0-grt``
+     - D0's flow (``flow/d0.mk``, 10 threads) into ``build/flow/ide_tx_d0``,
+       from D0's RTL in B0's slot with the outline, pins, macros and grid of
+       A0's footprint
    * - ``make eco-d0``
-     - the D0 ECO stage on B0's database (``eco/d0/eco_d0.mk``, 8 threads, about
-       45 minutes), then ``make d0-wires``
-   * - ``make d0-wires``
-     - compares every net's routing in B0's DEF and D0's, and fails on a changed
-       net that the stage did not touch, outside 15 um of the new cells, or on
-       the clock's root nets
+     - D0's closing stage on the routed database (``eco/d0_close.mk``, the
+       repair of ``eco/repair.tcl`` with D0's constraints)
+   * - ``make d0-scan-enable``
+     - times ``scan_en`` to every SE pin of the scan flops and clock gates in
+       shift and capture, setup at SS and hold at FF, one session each
+       (``scripts/own/scan_enable.tcl``; ``ODB=`` names another database)
    * - ``make signoff-d0``
-     - the D0 ECO stage, then ``synth-eco``, D0's own checks (the four-state
-       reset check with both resets at their minimums and register accesses,
-       scan flush, slews and shares in each mode), the reset cases from random
-       starts, ``make formal-d0``, ``make d0-wires`` and ``signoff run
-       signoff/ide_tx_d0.toml``; B0's database is built by ``make signoff``'s
-       steps when missing, and each step's times go to
-       ``build/signoff/d0_times.txt``
+     - D0's flow, its closing stage, D0's own checks (the four-state reset
+       check with both resets at their minimums and register accesses, scan
+       flush, slews and shares in each mode), the scan-enable check, the
+       drop-in check against A0's footprint, the reset cases from random
+       starts, ``make formal-d0`` and ``signoff run signoff/ide_tx_d0.toml``;
+       each step's times go to ``build/signoff/d0_times.txt``
    * - ``make views-d0``
-     - D0's hand-off views, as ``make views`` writes B0's
+     - D0's hand-off views, with the scan modes' constraints that time
+       ``scan_en``
    * - ``make formal-d0``, ``make formal-released``
      - the handshake proof (SymbiYosys, abc pdr) on D0's RTL, which must pass,
        and on the released RTL, which must fail on
@@ -150,8 +148,8 @@ Folders
        scripts, hand-off views
    * - ``eco/``
      - the repair stages on the routed database: A0 closure, the B0 ECO, C0's
-       closing stage, and in ``eco/d0/`` revision D0's patches and functional
-       ECO
+       closing stage, D0's and E0's closing stages, and in ``eco/d0/``
+       revision D0's patches
    * - ``formal/``
      - the proof of the register port's handshake
    * - ``scripts/``
