@@ -14,3 +14,6 @@ export IDE_TX_SDC = $(PROJECT_DIR)/constraints/ide_tx_d0.sdc
 
 # Parasitics, flavors and the scan-enable budget
 export LAYER_PARASITICS_FILE = $(D0_DIR)/setup.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(D0_DIR)/route_post.tcl
