@@ -8,42 +8,32 @@ shows a point, its title is given in italics.
 Revision D0
 -----------
 
-- D0's equivalence reference (``files.synth``) is A0's synthesized netlist
-  with the ECO's own edits (``make -f eco/d0/eco_d0.mk synth-eco``), not a
-  fresh synthesis of D0's RTL. A fresh synthesis mapped the whole flattened
-  design differently, and equiv left 509 registers of the GHASH multiplier
-  undecided after 3,420 s (the first ``make signoff-d0`` run). With the edited
-  netlist equiv passes in about a minute, and the layout is compared with
-  D0's RTL itself by the rtl check, which covers 487 multiplier registers on
-  20,000 random cycles only, as it does for A0 and B0.
-- ``make signoff-d0`` first ran in one piece from a clean checkout at
-  commit ccd3155, not at a release commit, in 52 min 11 s on run a0_r10's B0
-  database (*Run a0_r10 and D0's clean sign-off*). A machine without B0's
-  database needs ``make signoff`` first (2 h 45 min in run a0_r10).
-  ``make views-d0`` has not yet given D0 checked hand-off views.
-- D0's ECO route moved four signal nets that the stage did not touch
-  (``_001725_``, ``_019945_``, ``_019946_`` and ``net83``, all within 15 um of the
-  new cells) to clear shorts with its new wires, so it did not route only
-  its own nets. The 89 clock nets whose non-default rules are held off during
-  the route keep their shapes and, since commit 7fe5e08, B0's rule marks
-  (*D0 clock nets and their non-default rule*). Run d0_r1's DEF marked every
-  segment of them ``TAPER``.
-- D0's ECO leaves the two old clear gates of ``u_sync_req`` (``_069274_`` and
-  ``_112943_``) in place with their outputs unloaded, so that no B0 cell moves
-  or goes. Its cell query follows B0's synthesized structure and stops on
-  any other database.
-- The incremental detailed route of 22 nets still runs the router's passes
-  over the whole block (34 of the stage's 43 minutes, 31 GB).
+- D0 is laid out anew from its RTL in A0's outline (run d0_r2), no longer
+  B0's database with an ECO. The logged bits and their range clear add about
+  3,000 cells, so synthesis gives 66,953 cells, 47.06% of the notched core,
+  against the 46% from which A0's outline was sized.
+- The ECO scripts of run d0_r1 (``eco/d0/eco_d0.mk``, ``eco_d0.tcl``,
+  ``synth_eco.tcl``, ``net_names.tcl``, ``wires.py``, ``eco_picture.py``) no
+  longer build anything. They run at commit 0977f0d, on B0's database.
+- D0's ready outputs are an AND of a flop and the synchronized core reset. In
+  the scan modes that reset follows ``rst_n``, so each ready output has a path
+  from the ``rst_n`` pin, which the scan modes time like any port-to-port
+  path. The bench's reset-edge check is off in test mode, and it does not
+  judge the valid outputs or ``ing_new_ready``, which may fall on the edge on
+  which the reset acts.
+- The flow gives ``scan_en`` two core cycles from its functional input delay
+  (1.6 ns). The sign-off's scan modes hold it to the tester's window
+  (2.25 ns from its latest arrival), so the flow is the stricter of the two.
 - On D0 an access that the front end has taken can be dropped, never carried
   out and never acknowledged, when the register-port reset alone reaches the
   core first. On B0 the core carried such an access out. The interface allows
   both outcomes on D0 (*Interface of ide_tx*, Resets on revision D0), and
   D0's bench patch loosens the released bench's check for that case
   (*D0 bench*).
-- No mutant of the sign-off's draw falls in D0's changed logic. The changed
-  lines are tested by the bench runs on the released RTL and on D0 without
-  the register-port reset into the core, which both fail (*D0 bench*), and by
-  the proof.
+- The sign-off's mutant draw on D0 put four of its 30 mutants into the range
+  clear of the logged bits, and the run ``replay`` catches them since
+  ``replay_sweep`` was added to it (29 of 30 caught). The counter-log bit 18
+  mutant survives, as on A0 (Released revisions below).
 - The handshake proof models crossings without delay inside a clock period
   and synchronizers without metastability beyond two flops, and leaves out
   the scan modes, a stopped clock and the netlist. On the released RTL it
@@ -106,6 +96,11 @@ Released revisions A0, B0 and C0
   been cleared, its trailer waits in ingress until the next core reset. D0
   gates every ready and its transfer with the synchronized reset, and
   discards such a replay whole and counts it in ``RPL_DROP``.
+- The scan modes of A0, B0 and C0 hold ``scan_en`` by case analysis, so no
+  path from it to an SE pin is timed in their sign-offs, and the flow gave it
+  five core cycles from its functional input delay, about twice the tester's
+  window. Their databases were not rebuilt for ``make d0-scan-enable``, so
+  there is no figure, and each revision has a row in ``signoff/pending``.
 - B0's clock-tree root input ``clkbuf_0_clk/A`` is at 89.2 ps at SS against
   the 90 ps limit, read the same by the sign-off and by
   ``scripts/own/targets.tcl`` (*Clock-tree slews with the routed wires*).
