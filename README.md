@@ -9,8 +9,10 @@ and tag per sequence number so that replayed flits keep them, and passes the
 flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 1.0 GHz in the ASAP7 kit, with eleven SRAM macros. The chiplet carries eight
 copies. Revision C0 is its 1.1 GHz speed grade, a drop-in for revision A0, and
-revision D0 is B0's layout with a register port that needs only a 4-cycle core
-reset. Revision B0 is A0 after a hold and transition ECO for 10 ps of hold
+revision D0 takes B0's slot with a register port that needs only a 4-cycle core
+reset, ready outputs that take no transfer on the edge on which the core reset
+acts, and replays of sequence numbers that a jump skipped discarded. A0, B0
+and C0 carry those last two faults. Revision B0 is A0 after a hold and transition ECO for 10 ps of hold
 uncertainty and a 90 ps transition limit. Revision E0 is the area-reduced part,
 with D0's function at 1.0 GHz in a bounding box of at most 30,100 um2 and the
 notch kept at A0's size.
@@ -79,7 +81,7 @@ what `make ci` runs in full, and the folders of the repository.
 | --- | --- |
 | `make bench` | the testbench's runs from zeros, random and all-ones starts |
 | `make signoff` | rebuilds A0 and B0 from a clean checkout to GDS and signs both off |
-| `make signoff-c0`, `make signoff-d0` | builds C0 from RTL, or D0's ECO on B0's database, and signs it off |
+| `make signoff-c0`, `make signoff-d0` | builds C0 or D0 from RTL through its closing stage and signs it off |
 | `make signoff-e0` | builds E0 from RTL through its closing stage and signs it off |
 | `make views`, `views-c0`, `views-d0`, `views-e0` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make model` | runs the Murphi models (needs the Debian package `rumur`; outside CI) |
