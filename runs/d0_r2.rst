@@ -97,3 +97,64 @@ nets went 4,230, 651, 530 and 0 violations. The stage took 40 min.
 
 .. image:: pictures/d0_r2_final_units.png
    :alt: Cells of revision D0 after the closing stage, shaded by RTL unit
+
+Sign-off
+--------
+
+``make signoff-d0-checks RECORD=--record`` ran on the closed database at
+commit 6d380a4 from 03:47 to 04:23 UTC. Every own check passed: the reset
+cases from random and all-ones starts, the handshake proof (43 s), the
+four-state reset check with both resets at their minimums and register
+accesses, the scan flush, the targets in func, shift and capture, the
+scan-enable check and the drop-in check::
+
+   scan_enable: shift setup at SS: worst slack 1376.4 ps at u_egress.out_data[41]$_DFFE_PP_/SE over 9074 SE pins
+   scan_enable: shift hold at FF: worst slack 846.2 ps at u_csr_front.core_wdata[30]$_DFFE_PP_/SE over 9074 SE pins
+   targets: SLVT 147 of 87183 standard cells (0.17%, 0.14% of their area), limit 35%
+   targets: hold buffers 7236, 532.6 um2 of 11596.8 um2 standard-cell area (4.59%), limit under 8%
+   targets: SS corner: worst clock-tree slew 65.0 ps at clkbuf_leaf_30_u_ghash.u_mult.partial_clk/A, 0 pins over 90 ps
+   dropin: 875 of 875 signal pins match A0's, 875 in the input
+   SIGNOFF PASS ide_tx_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Capture gives the same scan-enable figures as shift. The sign-off's own
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run d0_r1 (ECO on B0)
+     - Run d0_r2
+   * - Setup, worst (func, SS)
+     - +19.0 ps
+     - +8.3 ps (``u_ghash.op_q[9]`` to ``g_copy[0].key_copy_q[61]``)
+   * - Hold, worst (FF)
+     - +2.8 ps
+     - +5.2 ps
+   * - Scan modes, setup (SS)
+     - +364.4 ps
+     - +222.6 ps
+   * - Max transition (SS)
+     - 89.5 ps
+     - 89.2 ps
+   * - Clock slew at TT
+     - 55.3 ps
+     - 53.1 ps
+   * - Port-register skew (func, SS)
+     - 34.0 ps
+     - 42.0 ps
+   * - Static IR drop
+     - 2.01%
+     - 2.01%
+   * - Power, func workload
+     - 124.2 mW
+     - 126.3 mW
+   * - Placed cells
+     - 79,437
+     - 87,183
+
+The scan modes now also time the paths from ``rst_n`` to the ready outputs,
+which the reset-gated readies bring (``rst_n`` to ``msk_rsp_ready`` +491.2 ps
+in shift at SS). The frozen check no longer applies, since D0 is not B0's
+database, and the record check wrote D0's rows of ``runs/signoff.csv``
+afresh. ``make views-d0`` has not run on this layout.

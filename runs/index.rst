@@ -249,6 +249,16 @@ below the table give cause and fix for each run that decided something.
      - 0
      - 79,448
      - -
+   * - d0_r2
+     - commit ec27147 (flow d9fa820), D0's repaired RTL in B0's slot
+     - signed off (SIGNOFF PASS 28 checks) after the closing stage
+     - +8.3 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 87,183
+     - 11,597
    * - e0_t1
      - commit 6725860 (mend fc02d9c), D0's patched RTL, E0 at 200.448 x 150.120 um
      - routed by the flow, 0 violations
@@ -317,6 +327,7 @@ Records
    e0_checks
    e0_trials
    d0_handoff
+   d0_r2
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
