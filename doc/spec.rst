@@ -2028,8 +2028,10 @@ Notch and utilization against the requirements
 E0 is a derivative, and it departs on purpose from two figures of the
 requirements. The notch of a third of the width by 40% of the height and the
 46% starting utilization describe A0 and B0, which keep them. E0's notch is
-33.2% of its width and 46.0% of its height, and E0 starts at 55.71% (run
-e0_t1).
+33.2% of its width and 46.0% of its height, and E0 started at 55.71% (run
+e0_t1). With D0's repaired RTL, whose logged bits add about 350 um2 of cells,
+it starts at 57.13% in the same outline (the placement of ``make ci``), and
+that start has not been routed.
 
 The notch keeps the unchanged AES engine's room at A0's size. A notch at the
 proportions in E0's die would be 60.048 um high (0.4 x 150.120), 9.07 um
@@ -2046,7 +2048,7 @@ of the GHASH region and the track use of its global route instead (Trials).
 
 With ``IDE_TX_REVISION=e0``, which E0's flow sets, the floorplan check holds
 E0 to E0's figures: the notch at 66.528 x 69.120 um, each mask and rekey
-pin against A0's pin table, a start of 55 to 57%, and a bounding box of at
+pin against A0's pin table, a start of 55 to 58%, and a bounding box of at
 most 30,100 um2 (*Floorplan and clock-slew checks of revision E0*).
 
 Macros

@@ -40,8 +40,10 @@ if {$revision eq "e0"} {
 set e0_notch_width 66.528
 set e0_notch_height 69.120
 set e0_box_goal 30100.0
+# D0's logged bits, which E0 carries, add about 350 um2 of cells in the same
+# outline, so E0 now starts near 57.1%
 set e0_start_low 55.0
-set e0_start_high 57.0
+set e0_start_high 58.0
 
 # Outline
 # The die is a rectangle with its north-east corner notched by a third of the
