@@ -132,7 +132,8 @@ These items are open:
   off again after this change to the pending list.
 - D0's layout ran stage by stage (flow, then `make eco-d0`, then
   `make signoff-d0-checks`), not as one `make signoff-d0`, and not at a
-  release commit; `make views-d0` has not run on it.
+  release commit. `make views-d0` wrote its views at commit b1e2f6e, every view
+  check passing, and its scan-mode constraints leave `scan_en` free.
 - B0's clock-tree root input is at 89.2 ps against the 90 ps limit
   ([Clock-tree slews with the routed wires](runs/clock_slew_reading.rst)).
 
