@@ -1,8 +1,8 @@
 Run d0_r2: revision D0 from its own RTL in B0's slot
 ====================================================
 
-Run d0_r2 lays revision D0 out anew, from D0's RTL with the three repairs of
-this release: every ready output gated with the synchronized core reset, the
+Run d0_r2 lays revision D0 out anew, from D0's RTL with its three repairs:
+every ready output gated with the synchronized core reset, the
 logged bit of each sequence number, and ``scan_en`` timed in the scan modes.
 D0 had been B0's database with a functional ECO (run d0_r1). B0's database
 was not on this machine, and rebuilding it takes ``make signoff``, so D0 was
