@@ -138,19 +138,21 @@
    assign counter_read = read_q;
 --- a/rtl/ide_replay_log.sv
 +++ b/rtl/ide_replay_log.sv
-@@ -19,7 +19,10 @@
+@@ -19,7 +19,12 @@
    output logic [7:0]   tag_write_seq,
    input  logic         alloc_new,
    input  logic [7:0]   alloc_seq,
 -  output logic [255:0] tag_written
 +  input  logic [7:0]   alloc_next,
 +  input  logic [7:0]   alloc_oldest,
++  input  logic         ack_valid,
++  input  logic [7:0]   ack_seq,
 +  output logic [255:0] tag_written,
 +  output logic [255:0] logged
  );
  
    logic         write_q;
-@@ -27,6 +30,19 @@
+@@ -27,6 +32,28 @@
    logic [127:0] write_data_q;
    logic         write_clk;
    logic [255:0] written_q;
@@ -166,19 +168,28 @@
 +  logic [255:0] at_or_after_from;
 +  logic [255:0] at_or_after_to;
 +  logic [255:0] skipped;
++  logic [15:0]  oldest_hi_gt;
++  logic [15:0]  oldest_hi_eq;
++  logic [15:0]  oldest_lo_ge;
++  logic [15:0]  ack_hi_gt;
++  logic [15:0]  ack_hi_eq;
++  logic [15:0]  ack_lo_gt;
++  logic [255:0] at_or_after_oldest;
++  logic [255:0] after_ack;
++  logic [255:0] acked;
 +  logic [255:0] logged_q;
  
    // Counter and stream by sequence number
    ide_ram_ctrlog u_counter_log (
-@@ -82,6 +98,58 @@
+@@ -82,6 +109,75 @@
      end
    end
  
 +  // Logged bits: a number's bit is set when a new flit is allocated to it, which writes its
-+  // counter-log entry, and cleared at the core reset and when a sequence jump allocates it with no
-+  // flit. An allocation beyond next skips the numbers from next up to its own, and those are
-+  // cleared in the cycle after it; the next first beat comes 16 beats later. An allocation behind
-+  // next, inside the window, skips none.
++  // counter-log entry. It is cleared at the core reset, when a sequence jump allocates the number
++  // with no flit, and when an acknowledgement takes the number out of the window. An allocation
++  // beyond next skips the numbers from next up to its own, and those are cleared in the cycle after
++  // it, since the next first beat comes 16 beats later. An allocation behind next skips none.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      jump_q <= 1'b0;
@@ -212,13 +223,30 @@
 +                                                 : at_or_after_from[i] || !at_or_after_to[i];
 +  end
 +
++  // Clear the acknowledged numbers, oldest up to ack_seq, on the edge on which oldest moves. Once a
++  // new flit behind next has let oldest pass next, the window wraps over these numbers, so their
++  // old entries must not count as logged.
++  for (genvar n = 0; n < 16; n++) begin : g_ack_nibble
++    assign oldest_hi_gt[n] = 4'(n) > alloc_oldest[7:4];
++    assign oldest_hi_eq[n] = 4'(n) == alloc_oldest[7:4];
++    assign oldest_lo_ge[n] = 4'(n) >= alloc_oldest[3:0];
++    assign ack_hi_gt[n]    = 4'(n) > ack_seq[7:4];
++    assign ack_hi_eq[n]    = 4'(n) == ack_seq[7:4];
++    assign ack_lo_gt[n]    = 4'(n) > ack_seq[3:0];
++  end
++
++  for (genvar i = 0; i < 256; i++) begin : g_ack
++    assign at_or_after_oldest[i] = oldest_hi_gt[i / 16] || (oldest_hi_eq[i / 16] && oldest_lo_ge[i % 16]);
++    assign after_ack[i]          = ack_hi_gt[i / 16] || (ack_hi_eq[i / 16] && ack_lo_gt[i % 16]);
++    assign acked[i] = ack_seq >= alloc_oldest ? at_or_after_oldest[i] && !after_ack[i]
++                                              : at_or_after_oldest[i] || !after_ack[i];
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      logged_q <= 256'd0;
 +    end else begin
-+      if (jump_q) begin
-+        logged_q <= logged_q & ~skipped;
-+      end
++      logged_q <= logged_q & ~(jump_q ? skipped : 256'd0) & ~(ack_valid ? acked : 256'd0);
 +      if (alloc_new) begin
 +        logged_q[alloc_seq] <= 1'b1;
 +      end
@@ -229,7 +257,7 @@
    assign tag_write_busy = write_q;
    assign tag_write_seq  = write_seq_q;
    assign tag_written    = written_q;
-@@ -91,6 +159,7 @@
+@@ -91,6 +187,7 @@
      if (!rst) begin
        assert (!(ctrlog_read && ctrlog_write));
        assert (!(taglog_read && write_q));
@@ -239,7 +267,16 @@
  
 --- a/rtl/ide_retry_ctrl.sv
 +++ b/rtl/ide_retry_ctrl.sv
-@@ -54,7 +54,9 @@
+@@ -18,6 +18,8 @@
+   input  logic [7:0] sent_seq,
+   output logic [7:0] oldest,
+   output logic [7:0] next,
++  output logic       ack_valid,
++  output logic [7:0] ack_seq,
+   output logic [7:0] allocated_count,
+   output logic       window_full,
+   output logic       event_rty_drop,
+@@ -54,7 +56,9 @@
    logic [7:0] count_q;
    logic       full_q;
  
@@ -250,7 +287,7 @@
  
    // Register each transfer before judging it, because rty_seq arrives late
    always_ff @(posedge clk) begin
-@@ -141,7 +143,7 @@
+@@ -141,11 +145,13 @@
      end
    end
  
@@ -259,6 +296,12 @@
    assign ing_rpl_valid   = rpl_valid_q;
    assign ing_rpl_seq     = rpl_seq_q;
    assign ing_new_ready   = new_ready_q;
+   assign oldest          = oldest_q;
++  assign ack_valid       = acknowledge;
++  assign ack_seq         = cap_seq_q;
+   assign next            = next_q;
+   assign allocated_count = count_q;
+   assign window_full     = full_q;
 --- a/rtl/ide_tx.sv
 +++ b/rtl/ide_tx.sv
 @@ -53,6 +53,7 @@
@@ -269,7 +312,16 @@
  
    // Ingress and framer
    logic         head_valid;
-@@ -145,6 +146,7 @@
+@@ -127,6 +128,8 @@
+ 
+   // Window
+   logic [7:0]   oldest;
++  logic         ack_valid;
++  logic [7:0]   ack_seq;
+   logic [7:0]   next;
+   logic [7:0]   allocated_count;
+   logic         window_full;
+@@ -145,6 +148,7 @@
    logic         tag_write_busy;
    logic [7:0]   tag_write_seq;
    logic [255:0] tag_written;
@@ -277,7 +329,7 @@
    logic         sent_valid;
  
    // Register port
-@@ -176,6 +178,15 @@
+@@ -176,6 +180,15 @@
      .rst       (rst_csr)
    );
  
@@ -293,7 +345,7 @@
    // Ingress
    ide_ing_skid #(
      .WIDTH (146)
-@@ -232,6 +243,7 @@
+@@ -232,6 +245,7 @@
      .allocated_count   (allocated_count),
      .replay_closing    (replay_closing),
      .tag_written       (tag_written),
@@ -301,19 +353,30 @@
      .tag_write_busy    (tag_write_busy),
      .tag_write_seq     (tag_write_seq),
      .alloc_valid       (alloc_new_q),
-@@ -317,7 +329,10 @@
+@@ -317,7 +331,12 @@
      .tag_write_seq  (tag_write_seq),
      .alloc_new      (alloc_new_q),
      .alloc_seq      (alloc_seq_q),
 -    .tag_written    (tag_written)
 +    .alloc_next     (next),
 +    .alloc_oldest   (oldest),
++    .ack_valid      (ack_valid),
++    .ack_seq        (ack_seq),
 +    .tag_written    (tag_written),
 +    .logged         (logged)
    );
  
    // Acknowledge window and retries
-@@ -513,6 +528,7 @@
+@@ -339,6 +358,8 @@
+     .sent_seq        (egress_data[143:136]),
+     .oldest          (oldest),
+     .next            (next),
++    .ack_valid       (ack_valid),
++    .ack_seq         (ack_seq),
+     .allocated_count (allocated_count),
+     .window_full     (window_full),
+     .event_rty_drop  (events[0]),
+@@ -513,6 +534,7 @@
    ) u_csr_regs (
      .clk        (clk),
      .rst        (rst),
