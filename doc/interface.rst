@@ -21,12 +21,14 @@ Revision D0 is B0 with a changed register-port handshake and two mends, and
 every figure of B0 holds for it. The minimum length of ``rst_n`` and the
 outcome of a register access across a reset differ, as given under Resets.
 D0's ready outputs fall a cycle before its core reset acts (Resets), and D0
-discards a replayed flit whose number a sequence jump skipped (Replay and
-acknowledgement). A0, B0 and C0 carry both faults that these mends correct.
-On them a beat, retry, mask response or rekey can still be taken on the edge
-on which the core reset acts, and is lost. A replay of a skipped number is
-sent with what the logs hold from an earlier flit of that number, or its
-trailer waits in ingress until the next core reset.
+discards a replayed flit whose number has logged no flit since it entered the
+window (Replay and acknowledgement). A0, B0 and C0 carry the faults that these
+mends correct. On them a beat, retry, mask response or rekey can still be
+taken on the edge on which the core reset acts, and is lost. A replay of a
+number that a sequence jump skipped, or that an acknowledgement took out of
+the window before the window wrapped over it again, is sent with what the
+logs hold from an earlier flit of that number, or its trailer waits in
+ingress until the next core reset.
 
 Ports
 -----
@@ -360,15 +362,24 @@ its check, and one taken on or after the edge that takes its beat 2 does not.
 In between, either outcome is correct.
 
 On D0 each sequence number has a logged bit. Allocating the number to a new
-flit sets it, and a core reset clears every bit. A new flit whose number N
-lies beyond ``next`` ((N - oldest) mod 256 > (next - oldest) mod 256) clears
-the bits of the numbers from ``next`` up to N - 1, modulo 256, because those
-numbers are allocated with no flit. A new flit whose number lies behind
-``next`` clears none. On A0, B0 and
-C0 a replay of such a skipped number is sent with the counter, stream,
-position and tag that the logs hold from an earlier flit of that number. If
-that flit closed an aggregate and its tag-written bit has since been cleared,
-the replayed trailer waits in ingress until the next core reset.
+flit sets it. The bit is cleared in three cases, all numbers modulo 256:
+
+* A core reset clears every bit.
+* A new flit whose number N lies beyond ``next``
+  ((N - oldest) mod 256 > (next - oldest) mod 256) clears the bits of the
+  numbers from ``next`` up to N - 1, which are allocated with no flit.
+* An acknowledgement of a sent-outstanding N clears the bits of the numbers
+  from ``oldest`` up to N, on the edge on which ``oldest`` becomes N + 1.
+
+A new flit whose number lies behind ``next`` clears none. The last case
+matters after such a flit. An acknowledgement of a number from ``next`` up to
+``sent`` - 1 then moves ``oldest`` past ``next``, and the window wraps over
+numbers whose flits were acknowledged earlier, so a replay of one of them is
+discarded. On A0, B0 and C0 a replay of a skipped number, or of a number that
+such a wrapped window holds, is sent with the counter, stream, position and
+tag that the logs hold from an earlier flit of that number. If that flit
+closed an aggregate and its tag-written bit has since been cleared, the
+replayed trailer waits in ingress until the next core reset.
 
 Each log entry has a tag-written bit. Allocating the entry's number to a new
 flit clears it, logging the tag sets it, and a core reset clears every bit. An

@@ -8,6 +8,11 @@ shows a point, its title is given in italics.
 Revision D0
 -----------
 
+- D0's latest RTL mend, the clear of the logged bits by each
+  acknowledgement, is not laid out or signed off. Run d0_r2 and its views are
+  of the RTL before it. Synthesis of the mended RTL gave 67,702 cells and
+  8,934.6 um2, 47.32% of the notched core, and that run was stopped during
+  placement.
 - D0 is laid out anew from its RTL in A0's outline (run d0_r2), no longer
   B0's database with an ECO. The logged bits and their range clear add about
   3,000 cells, so synthesis gives 66,953 cells, 47.06% of the notched core,
@@ -94,8 +99,10 @@ Released revisions A0, B0 and C0
   the core reset clears on the edge on which it acts, so a beat, retry, mask
   response or rekey can still be taken on that edge and is lost. A mask
   response taken then is neither paired nor counted as stray. A replayed flit
-  whose number a sequence jump skipped is sent with the counter, stream,
-  position and tag that the logs hold from an earlier flit of that number,
+  whose number a sequence jump skipped, or whose number an acknowledgement
+  took out of the window before a new flit behind ``next`` let the window wrap
+  over it again, is sent with the counter, stream, position and tag that the
+  logs hold from an earlier flit of that number,
   or, when that flit closed an aggregate and its tag-written bit has since
   been cleared, its trailer waits in ingress until the next core reset. D0
   gates every ready and its transfer with the synchronized reset, and

@@ -327,13 +327,18 @@ state or pointer. At its beat 0 the framer checks its sequence number against
 the window. A number that is not allocated has nothing in the logs, so the
 whole flit is discarded and counted. This is what happens to a replay that the
 protocol layer continues across a core reset, because the reset empties the
-window. On D0 the framer also reads the number's logged bit, which the
-allocation of a new flit sets and the core reset clears. A new flit whose
-number lies beyond ``next`` in the window's order clears, in the next cycle,
-the bits of the numbers that it skips from ``next`` up to its own, so a replay
-of a skipped number is discarded as well. One that lies behind ``next`` skips
-none. A0, B0 and C0 have no logged bit and send such a replay
-with whatever the logs hold for that number from an earlier flit. When that
+window. On D0 the framer also reads the number's logged bit, and discards a
+replay whose bit is clear. The allocation of a new flit sets the bit. The core
+reset clears every bit. A new flit whose number lies beyond ``next`` in the
+window's order clears, in the next cycle, the bits of the numbers that it
+skips from ``next`` up to its own. An acknowledgement of N clears the bits
+from ``oldest`` up to N on the edge on which ``oldest`` moves. This matters
+once a new flit behind ``next`` has let an acknowledgement move ``oldest``
+past ``next``, because the window then wraps over numbers whose flits were
+acknowledged earlier. A new flit behind ``next`` clears none. A0, B0 and C0
+have no logged bit and send a replay of a skipped number, or of a number that
+such a wrapped window holds, with whatever the logs hold for that number from
+an earlier flit. When that
 flit closed an aggregate and its tag-written bit has since been cleared, the
 replayed trailer holds ingress until the next core reset. Otherwise the
 counter log is read at beat 0 and the logged counter and stream are written
@@ -1531,10 +1536,12 @@ changed, so that the core reset again needs only the four ``clk`` cycles that
 its synchronizer needs. It runs at 1.0 GHz with B0's limits. Its function and
 every other figure are B0's: 64 beats in at most 66 cycles, the first beat
 within ``HOLD_DEPTH`` + 6 cycles, the register access times and the clear
-walk. D0 also mends two faults that A0, B0 and C0 keep. Its ready outputs are
+walk. D0 also mends faults that A0, B0 and C0 keep. Its ready outputs are
 gated with the synchronized core reset, so that none takes a transfer on the
 edge on which the reset acts (Resets), and it discards a replay of a number
-that a sequence jump skipped (Replay and acknowledgement). D0 is laid out
+that has logged no flit since it entered the window, one that a sequence jump
+skipped or one that an acknowledgement took out of the window before the
+window wrapped over it again (Replay and acknowledgement). D0 is laid out
 from its own RTL in B0's slot. A0, B0 and C0 stay as released.
 
 The RTL is frozen, so the change needs a reason from a failing test or a

@@ -11,8 +11,8 @@ flits to the die-to-die adapter. It serves 128 streams at one beat per cycle at
 copies. Revision C0 is its 1.1 GHz speed grade, a drop-in for revision A0, and
 revision D0 takes B0's slot with a register port that needs only a 4-cycle core
 reset, ready outputs that take no transfer on the edge on which the core reset
-acts, and replays of sequence numbers that a jump skipped discarded. A0, B0
-and C0 carry those last two faults. Revision B0 is A0 after a hold and transition ECO for 10 ps of hold
+acts, and replays discarded for sequence numbers that have logged no flit
+since they entered the window. A0, B0 and C0 carry those last faults. Revision B0 is A0 after a hold and transition ECO for 10 ps of hold
 uncertainty and a 90 ps transition limit. Revision E0 is the area-reduced part,
 with D0's function at 1.0 GHz in a bounding box of at most 30,100 um2 and the
 notch kept at A0's size.
@@ -32,6 +32,8 @@ run a0_r8's), signed off again with the configuration of commit 90b07fa
 ([Release 1.1](runs/release_1_1.rst)). Figures for D0 are from run d0_r2, its
 layout from RTL at commit d9fa820 and its sign-off and own checks
 (`make signoff-d0-checks`) at commit 6d380a4 ([Run d0_r2](runs/d0_r2.rst)).
+That layout predates D0's latest RTL mend (the acknowledgement's clear of the
+logged bits, commit bf3d34e), which is not yet laid out or signed off.
 The clock-tree
 slew row of A0, B0 and C0 comes from their own checks at commit b658330 in a
 clone beside the locked specification ([Release 1.4](runs/release_1_4.rst)).
@@ -104,11 +106,11 @@ These items are closed:
 - A0 and B0 (release 1.0's layouts, [Run a0_r8](runs/a0_r8.rst)) and C0
   ([Run c0_r1](runs/c0_r1.rst)) give SIGNOFF PASS with 29, 30 and 29 checks
   ([Release 1.4](runs/release_1_4.rst)).
-- D0 is repaired and laid out anew from its RTL in B0's slot: its ready outputs
-  take no transfer on the edge on which the core reset acts, a replay of a
-  number that a sequence jump skipped is discarded and counted, and its scan
-  modes time `scan_en`. It gives SIGNOFF PASS with 28 checks at commit 6d380a4
-  ([Run d0_r2](runs/d0_r2.rst)). The ECO scripts of its earlier layout stay in
+- D0 was repaired and laid out anew from its RTL in B0's slot: its ready
+  outputs take no transfer on the edge on which the core reset acts, a replay
+  of a number that a sequence jump skipped is discarded and counted, and its
+  scan modes time `scan_en`. That layout gives SIGNOFF PASS with 28 checks at
+  commit 6d380a4 ([Run d0_r2](runs/d0_r2.rst)). The ECO scripts of its earlier layout stay in
   `eco/d0` and run at commit 0977f0d.
 - A0 and B0 need a 12-cycle core reset as an erratum, and D0 needs 4
   ([Reset length](runs/reset_length.rst), [D0 bench](runs/d0_bench.rst)).
@@ -118,14 +120,24 @@ These items are closed:
 
 These items are open:
 
+- D0's RTL has a further mend since run d0_r2: an acknowledgement of N clears
+  the logged bits from `oldest` up to N, so that a replay of an acknowledged
+  number is discarded when a new flit behind `next` has let the window wrap
+  over it. The bench run `replay_ack_wrap` (inside `replay`) fails on the RTL
+  before the mend and passes after it. D0 with this mend is not yet laid out
+  or signed off. The layout of run d0_r2, its figures above and the views of
+  `make views-d0` are of the RTL before it.
+
 - E0, the area-reduced revision, is placed and globally routed in three
   trial outlines; T1 (30,091 um2) routes globally with no overflow and is
   E0's outline. The flow routed it to 0 violations, but its closing stage,
   `make signoff-e0` and views have not run yet, so E0 is not signed off ([E0 floorplan trials](runs/e0_trials.rst)).
-- A0, B0 and C0 carry two faults that D0 mends: a ready port can take a
+- A0, B0 and C0 carry the faults that D0 mends: a ready port can take a
   transfer on the edge on which the core reset acts, and a replay of a
-  skipped sequence number is sent with an earlier flit's log or holds
-  ingress until the next core reset ([Known weaknesses](doc/known_weaknesses.rst)).
+  sequence number that a jump skipped, or that an acknowledgement took out of
+  the window before a new flit behind `next` let the window wrap over it
+  again, is sent with an earlier flit's log or holds ingress until the next
+  core reset ([Known weaknesses](doc/known_weaknesses.rst)).
 - The scan modes of A0, B0 and C0 hold `scan_en` by case analysis, so its
   paths are not timed in their sign-offs, and there is no figure because
   their databases were not rebuilt (`signoff/pending`). They were not signed
