@@ -35,10 +35,14 @@ Revision D0
   both outcomes on D0 (*Interface of ide_tx*, Resets on revision D0), and
   D0's bench patch loosens the released bench's check for that case
   (*D0 bench*).
-- The sign-off's mutant draw on D0 put four of its 30 mutants into the range
-  clear of the logged bits, and the run ``replay`` catches them since
-  ``replay_sweep`` was added to it (29 of 30 caught). The counter-log bit 18
-  mutant survives, as on A0 (Released revisions below).
+- The sign-off's mutant draw on D0's present RTL puts five of its 30 mutants
+  into the range clears of the logged bits. With the acknowledgement's clear,
+  an earlier lap's bits no longer reach a jump, so ``replay_sweep`` stopped
+  catching the jump's mutants, and ``replay_window_sweep`` (inside
+  ``replay``) was added for both clears. It catches all five (29 of 30 caught,
+  control 18 of 20, in the sign-off's mutant check on the sources at the
+  commit that added it). The counter-log bit 18 mutant survives, as on A0
+  (Released revisions below).
 - The handshake proof models crossings without delay inside a clock period
   and synchronizers without metastability beyond two flops, and leaves out
   the scan modes, a stopped clock and the netlist. On the released RTL it

@@ -259,6 +259,16 @@ below the table give cause and fix for each run that decided something.
      - 0
      - 87,183
      - 11,597
+   * - d0_r3
+     - commit bf3d34e, D0's RTL with the acknowledgement's clear of the logged bits
+     - global placement, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,702 (synthesis)
+     - 8,935 (synthesis)
    * - e0_t1
      - commit 6725860 (mend fc02d9c), D0's patched RTL, E0 at 200.448 x 150.120 um
      - routed by the flow, 0 violations
@@ -328,6 +338,7 @@ Records
    e0_trials
    d0_handoff
    d0_r2
+   d0_r3
 
 Run a0_r4 after the clock tree: WNS -23.3 ps, TNS -34.4 ps, hold +9.3 ps with
 7,996 hold buffers, and global routing with no overflow (see *Run a0_r4*).
