@@ -369,7 +369,8 @@ flit sets it. The bit is cleared in three cases, all numbers modulo 256:
   ((N - oldest) mod 256 > (next - oldest) mod 256) clears the bits of the
   numbers from ``next`` up to N - 1, which are allocated with no flit.
 * An acknowledgement of a sent-outstanding N clears the bits of the numbers
-  from ``oldest`` up to N, on the edge on which ``oldest`` becomes N + 1.
+  from ``oldest`` up to N, on the edge on which ``oldest`` becomes N + 1. A
+  new flit allocated on that edge keeps its own bit set.
 
 A new flit whose number lies behind ``next`` clears none. The last case
 matters after such a flit. An acknowledgement of a number from ``next`` up to
