@@ -37,8 +37,10 @@ RTL before the fix:
    [5145 ns] replay_ack_wrap: acknowledgement of 15 taken, oldest 16 past next 13, 253 numbers allocated
    BENCH FAIL replay of acknowledged sequence 100 offered at egress with counter 0, stream 45, position 0
 
-On the fixed RTL every run of the sign-off's bench passes, ``replay`` with
-this test included.
+A copy of the RTL with ``HOLD_DEPTH`` at 20 fails in the same way (at
+5214 ns). On the fixed RTL the test passes at both depths, all 81 runs of
+``tb/run.sh`` pass, and every run of the sign-off's bench passes, ``replay``
+with this test included.
 
 With the fix, the acknowledgements of an earlier lap clear its bits, so the
 jumps of ``replay_sweep`` no longer meet a logged bit, and the sign-off's
