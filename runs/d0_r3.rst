@@ -39,8 +39,9 @@ RTL before the fix:
 
 A copy of the RTL with ``HOLD_DEPTH`` at 20 fails in the same way (at
 5214 ns). On the fixed RTL the test passes at both depths, all 81 runs of
-``tb/run.sh`` pass, and every run of the sign-off's bench passes, ``replay``
-with this test included.
+``tb/run.sh`` pass (before ``replay_window_sweep`` below was added), and
+every run of the sign-off's bench passes, ``replay`` with this test
+included.
 
 With the fix, the acknowledgements of an earlier lap clear its bits, so the
 jumps of ``replay_sweep`` no longer meet a logged bit, and the sign-off's
