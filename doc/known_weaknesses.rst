@@ -57,7 +57,7 @@ Revision E0
 -----------
 
 - E0 builds D0's repaired RTL, whose logged bits raise E0's starting
-  utilization from 55.71% (run e0_t1) to 57.13% in the same outline. The
+  utilization from 55.71% (run e0_t1) to 57.44% in the same outline. The
   floorplan check's band for E0 was widened from 55 to 57% to 55 to 58% for
   that, and no E0 layout at the new start has been routed.
 - E0 is not signed off. Its flow ran from synthesis to a routed GDS with 0

@@ -2036,9 +2036,9 @@ E0 is a derivative, and it departs on purpose from two figures of the
 requirements. The notch of a third of the width by 40% of the height and the
 46% starting utilization describe A0 and B0, which keep them. E0's notch is
 33.2% of its width and 46.0% of its height, and E0 started at 55.71% (run
-e0_t1). With D0's repaired RTL, whose logged bits add about 350 um2 of cells,
-it starts at 57.13% in the same outline (the placement of ``make ci``), and
-that start has not been routed.
+e0_t1). With D0's repaired RTL, whose logged bits and their clears add about
+430 um2 of cells, it starts at 57.44% in the same outline (the placement of
+``make ci``), and that start has not been routed.
 
 The notch keeps the unchanged AES engine's room at A0's size. A notch at the
 proportions in E0's die would be 60.048 um high (0.4 x 150.120), 9.07 um
