@@ -8,14 +8,9 @@ shows a point, its title is given in italics.
 Revision D0
 -----------
 
-- D0's latest RTL mend, the clear of the logged bits by each
-  acknowledgement, is not laid out or signed off. Run d0_r2 and its views are
-  of the RTL before it. Synthesis of the mended RTL gave 67,702 cells and
-  8,934.6 um2, 47.32% of the notched core, and that run was stopped during
-  placement.
-- D0 is laid out anew from its RTL in A0's outline (run d0_r2), no longer
-  B0's database with an ECO. The logged bits and their range clear add about
-  3,000 cells, so synthesis gives 66,953 cells, 47.06% of the notched core,
+- D0 is laid out anew from its RTL in A0's outline (run d0_r3), no longer
+  B0's database with an ECO. The logged bits and their range clears add about
+  3,800 cells, so synthesis gives 67,702 cells, 47.32% of the notched core,
   against the 46% from which A0's outline was sized.
 - The ECO scripts of run d0_r1 (``eco/d0/eco_d0.mk``, ``eco_d0.tcl``,
   ``synth_eco.tcl``, ``net_names.tcl``, ``wires.py``, ``eco_picture.py``) no

@@ -260,15 +260,15 @@ below the table give cause and fix for each run that decided something.
      - 87,183
      - 11,597
    * - d0_r3
-     - commit bf3d34e, D0's RTL with the acknowledgement's clear of the logged bits
-     - global placement, stopped
-     - -
-     - -
-     - -
-     - -
-     - -
-     - 67,702 (synthesis)
-     - 8,935 (synthesis)
+     - commit f511edf (fix bf3d34e), D0's RTL with the acknowledgement's clear of the logged bits
+     - signed off (SIGNOFF PASS 28 checks) after the closing stage
+     - +22.0 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 87,949
+     - 11,680
    * - e0_t1
      - commit 6725860 (mend fc02d9c), D0's patched RTL, E0 at 200.448 x 150.120 um
      - routed by the flow, 0 violations

@@ -54,18 +54,18 @@ ide_tx_d0,bench_core_reset_cycles,4
 ide_tx_d0,bench_cycles_per_64_beats,64
 ide_tx_d0,bench_first_beat_latency,16
 ide_tx_d0,bench_hold_depth,12
-ide_tx_d0,cell_area_um2,11596.8
+ide_tx_d0,cell_area_um2,11680.1
 ide_tx_d0,core_area_um2,34628.5
 ide_tx_d0,die_area_um2,35439
 ide_tx_d0,excepted_endpoints,680
 ide_tx_d0,exceptions,10
 ide_tx_d0,first_beat_latency_over_depth,4
-ide_tx_d0,hold_slack_ns,0.0052
+ide_tx_d0,hold_slack_ns,0.005071
 ide_tx_d0,max_delays_ns,1
 ide_tx_d0,multicycles,2
 ide_tx_d0,period_ns,1
-ide_tx_d0,power_mw,126.268
-ide_tx_d0,setup_slack_ns,0.008267
-ide_tx_d0,synth_cells,67092
+ide_tx_d0,power_mw,125.634
+ide_tx_d0,setup_slack_ns,0.022019
+ide_tx_d0,synth_cells,67691
 ide_tx_d0,timed_endpoints,75930
-ide_tx_d0,wire_length_um,587088
+ide_tx_d0,wire_length_um,594878
