@@ -101,11 +101,11 @@ Closing stage
    eco: after  slew violations 0, hold WNS 5.1 ps (0 failing), setup WNS 24.3 ps (0 failing)
    clock pins: worst 72.5 ps at the slow corner, 0 over the tree's 80 ps
 
-Its repair put a buffer on each of four slews over the 5% margin under
-90 ps, and 31 hold buffers came with them (35 cells, 0.04%; no cell resized
-or moved). The incremental route of 2,926 nets went 4,153, 624, 426 and 6
-violations, then held at 4 for 24 passes before reaching 0 on the 29th,
-which is most of the stage's time.
+Its repair put four buffers on nets whose slews were over the 5% margin
+under 90 ps, and its hold repair added 31 hold buffers (35 cells, 0.04%; no
+cell resized or moved). The incremental route of 2,926 nets went 4,153, 624,
+426 and 6 violations, then held at 4 for 24 passes before reaching 0 on the
+29th.
 
 .. image:: pictures/d0_r3_final_units.png
    :alt: Cells of revision D0 after the closing stage, shaded by RTL unit
@@ -172,3 +172,9 @@ flit (limit 18 at HOLD_DEPTH 12) and a 4-cycle core reset. Coverage was 100%
 of lines and branches, and the mutant check caught 29 of 30 (the counter-log
 bit 18 mutant survives) and 18 of 20 in the control draw. The record check
 wrote D0's rows of ``runs/signoff.csv`` afresh.
+
+``make views-d0`` then wrote D0's hand-off views of this layout at commit
+732b455 in 17 min 53 s. The notch check passes, and each of the nine mode and
+corner constraint files times its ports within 0.001 ps of the sign-off
+(worst setup at the ports 22.0 ps at ``ing_tready`` in ``func`` at SS, and
+590.1 ps at ``rty_ready`` in shift and capture at SS).
